@@ -1,0 +1,505 @@
+// Weight-gradient partition
+
+module wgu_partition
+  import wgu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out,
+  input  logic         act_in_valid,
+  input  logic [255:0] act_in_data,
+  input  logic         act_in_end,
+  input  logic         act_in_discard,
+  input  logic [9:0]   act_in_user,
+  input  logic         grad_in_valid,
+  input  logic [127:0] grad_in_data,
+  input  logic         grad_in_end,
+  input  logic         grad_in_discard,
+  input  logic [3:0]   grad_in_tag,
+  input  logic         mask_in_valid,
+  input  logic [31:0]  mask_in_data,
+  input  logic         mask_in_end,
+  input  logic         mask_in_discard,
+  input  logic [3:0]   mask_in_slot,
+  output logic         act_credit,
+  output logic         grad_credit,
+  output logic         slot_release,
+  output logic [3:0]   slot_release_id,
+  output logic         drain_valid,
+  output logic [63:0]  drain_data,
+  output logic         drain_last,
+  input  logic         drain_credit,
+  output logic [2:0]   error_event
+);
+
+  // Scan chains are stitched in layout, so the RTL drives the outputs low and leaves
+  // scan_in unread.
+  assign scan_out = '0;
+
+  // register the reset once more
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  // input registers
+  logic act_valid;
+  logic [255:0] act_data;
+  logic act_end;
+  logic act_discard;
+  logic [9:0] act_user;
+  logic grad_valid;
+  logic [127:0] grad_data;
+  logic grad_end;
+  logic grad_discard;
+  logic [3:0] grad_tag;
+  logic mask_valid;
+  logic [31:0] mask_data;
+  logic mask_end;
+  logic mask_discard;
+  logic [3:0] mask_slot;
+  logic drain_credit_in;
+  logic act_data_clock;
+  logic grad_data_clock;
+  logic mask_data_clock;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      act_valid <= 1'b0;
+      act_end <= 1'b0;
+      act_discard <= 1'b0;
+      act_user <= '0;
+      grad_valid <= 1'b0;
+      grad_end <= 1'b0;
+      grad_discard <= 1'b0;
+      grad_tag <= '0;
+      mask_valid <= 1'b0;
+      mask_end <= 1'b0;
+      mask_discard <= 1'b0;
+      mask_slot <= '0;
+      drain_credit_in <= 1'b0;
+    end else begin
+      act_valid <= act_in_valid;
+      act_end <= act_in_end;
+      act_discard <= act_in_discard;
+      act_user <= act_in_user;
+      grad_valid <= grad_in_valid;
+      grad_end <= grad_in_end;
+      grad_discard <= grad_in_discard;
+      grad_tag <= grad_in_tag;
+      mask_valid <= mask_in_valid;
+      mask_end <= mask_in_end;
+      mask_discard <= mask_in_discard;
+      mask_slot <= mask_in_slot;
+      drain_credit_in <= drain_credit;
+    end
+  end
+
+  // gate the data input registers by their valid
+  wgu_clock_gate u_act_data_gate (
+    .clk(clk),
+    .enable(act_in_valid | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(act_data_clock)
+  );
+
+  wgu_clock_gate u_grad_data_gate (
+    .clk(clk),
+    .enable(grad_in_valid | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(grad_data_clock)
+  );
+
+  wgu_clock_gate u_mask_data_gate (
+    .clk(clk),
+    .enable(mask_in_valid | ~core_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(mask_data_clock)
+  );
+
+  always_ff @(posedge act_data_clock) begin
+    act_data <= act_in_data;
+  end
+
+  always_ff @(posedge grad_data_clock) begin
+    grad_data <= grad_in_data;
+  end
+
+  always_ff @(posedge mask_data_clock) begin
+    mask_data <= mask_in_data;
+  end
+
+  // activation buffer and scale file
+  logic act_read_enable;
+  logic [3:0] read_block;
+  logic [3:0] read_group;
+  logic read_load;
+  logic read_load_half;
+  logic [255:0] act_word;
+  logic scale_write;
+  logic scale_half;
+  logic [2:0] scale_row;
+  logic tile_push;
+  logic [11:0] tile_push_entry;
+  logic [31:0] block_scale;
+
+  logic tile_pending;
+  logic tile_half;
+  logic tile_grad_slot;
+  logic [15:0] tile_outer_mask;
+  logic tile_job_first;
+  logic tile_job_last;
+  logic tile_acc_half;
+  logic [3:0] tile_job_slot;
+
+  wgu_act_buffer u_act_buffer (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .fill_valid(act_valid),
+    .fill_data(act_data),
+    .fill_end(act_end),
+    .fill_discard(act_discard),
+    .fill_user(act_user),
+    .read_enable(act_read_enable),
+    .read_half(tile_half),
+    .read_address({read_block, read_group}),
+    .load(read_load),
+    .load_half(read_load_half),
+    .read_word(act_word),
+    .scale_write(scale_write),
+    .scale_half(scale_half),
+    .scale_row(scale_row),
+    .tile_push(tile_push),
+    .tile_entry(tile_push_entry)
+  );
+
+  wgu_act_scales u_act_scales (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .write_enable(scale_write),
+    .write_half(scale_half),
+    .write_row(scale_row),
+    .write_data(act_data),
+    .lookup_half(tile_half),
+    .lookup_block(read_block),
+    .lookup_scale_block(read_group[3:2]),
+    .block_scale(block_scale)
+  );
+
+  // tile queue
+  logic tile_valid;
+  logic [11:0] tile_entry;
+  logic tile_pop;
+
+  wgu_queue #(
+    .WIDTH(12)
+  ) u_tile_queue (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .push(tile_push),
+    .push_data(tile_push_entry),
+    .pop(tile_pop),
+    .head_valid(tile_valid),
+    .head_data(tile_entry)
+  );
+
+  // gradient buffer and queue
+  logic [255:0] grad_word;
+  logic [31:0] grad_exponent;
+  logic grad_head_valid;
+  logic [3:0] grad_head_tag;
+  logic grad_head_slot;
+  logic grad_pop;
+  logic grad_free_valid;
+  logic grad_free_slot;
+  logic tile_done;
+  logic grad_credit_event;
+
+  wgu_grad_buffer u_grad_buffer (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .fill_valid(grad_valid),
+    .fill_data(grad_data),
+    .fill_end(grad_end),
+    .fill_discard(grad_discard),
+    .fill_tag(grad_tag),
+    .read_enable(act_read_enable),
+    .read_slot(tile_grad_slot),
+    .read_group(read_group),
+    .load(read_load),
+    .read_word(grad_word),
+    .lookup_slot(tile_grad_slot),
+    .lookup_scale_block(read_group[3:2]),
+    .grad_exponent(grad_exponent),
+    .head_valid(grad_head_valid),
+    .head_tag(grad_head_tag),
+    .head_slot(grad_head_slot),
+    .pop(grad_pop),
+    .release_valid(tile_done),
+    .release_slot(tile_grad_slot),
+    .free_valid(grad_free_valid),
+    .free_slot(grad_free_slot),
+    .credit(grad_credit_event)
+  );
+
+  // mask store
+  logic [15:0] slot_valid;
+  logic [15:0] slot_bad;
+  logic [15:0] slot_in_use;
+  logic claim_valid;
+  logic [3:0] claim_slot;
+  logic job_release;
+  logic close_valid;
+  logic [3:0] close_slot;
+  logic release_valid;
+  logic [3:0] release_slot;
+  logic [3:0] select_slot;
+  logic [15:0] outer_mask;
+  logic fetch_request;
+  logic [7:0] fetch_address;
+  logic fetch_grant;
+  logic first_request;
+  logic [7:0] first_address;
+  logic first_grant;
+  logic [31:0] mask_read_data;
+  logic bad_mask;
+
+  // release a slot at the last op of a job's last tile, or from the sequencer
+  assign job_release = tile_done & tile_job_last;
+  assign release_valid = job_release | close_valid;
+  assign release_slot = job_release ? tile_job_slot : close_slot;
+
+  wgu_mask_store u_mask_store (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .fill_valid(mask_valid),
+    .fill_data(mask_data),
+    .fill_end(mask_end),
+    .fill_discard(mask_discard),
+    .fill_slot(mask_slot),
+    .slot_valid(slot_valid),
+    .slot_bad(slot_bad),
+    .slot_in_use(slot_in_use),
+    .claim_valid(claim_valid),
+    .claim_slot(claim_slot),
+    .release_valid(release_valid),
+    .release_slot(release_slot),
+    .select_slot(select_slot),
+    .outer_mask(outer_mask),
+    .fetch_request(fetch_request),
+    .fetch_address(fetch_address),
+    .fetch_grant(fetch_grant),
+    .first_request(first_request),
+    .first_address(first_address),
+    .first_grant(first_grant),
+    .read_data(mask_read_data),
+    .bad_mask(bad_mask)
+  );
+
+  // tile sequencer
+  logic issue_idle;
+  logic shadow_busy;
+  logic prepare_valid;
+  logic prepare_half;
+  logic prepare_grad_slot;
+  logic [15:0] prepare_outer_mask;
+  logic prepare_job_first;
+  logic prepare_job_last;
+  logic prepare_acc_half;
+  logic [3:0] prepare_job_slot;
+  logic act_free;
+  logic tag_mismatch;
+  logic framing;
+
+  wgu_tile_sequencer u_tile_sequencer (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .tile_valid(tile_valid),
+    .tile_entry(tile_entry),
+    .tile_pop(tile_pop),
+    .grad_valid(grad_head_valid),
+    .grad_tag(grad_head_tag),
+    .grad_slot(grad_head_slot),
+    .grad_pop(grad_pop),
+    .grad_free_valid(grad_free_valid),
+    .grad_free_slot(grad_free_slot),
+    .slot_valid(slot_valid),
+    .slot_bad(slot_bad),
+    .slot_in_use(slot_in_use),
+    .claim_valid(claim_valid),
+    .claim_slot(claim_slot),
+    .release_valid(close_valid),
+    .release_slot(close_slot),
+    .select_slot(select_slot),
+    .outer_mask(outer_mask),
+    .issue_idle(issue_idle),
+    .shadow_busy(shadow_busy),
+    .prepare_valid(prepare_valid),
+    .prepare_half(prepare_half),
+    .prepare_grad_slot(prepare_grad_slot),
+    .prepare_outer_mask(prepare_outer_mask),
+    .prepare_job_first(prepare_job_first),
+    .prepare_job_last(prepare_job_last),
+    .prepare_acc_half(prepare_acc_half),
+    .prepare_job_slot(prepare_job_slot),
+    .act_free(act_free),
+    .tag_mismatch(tag_mismatch),
+    .framing(framing)
+  );
+
+  // metadata decoder
+  logic block_ready;
+  logic block_start;
+  logic [3:0] block_number;
+  logic [15:0] block_index;
+  logic block_last;
+
+  wgu_metadata_decoder u_metadata_decoder (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .prepare_valid(prepare_valid),
+    .prepare_half(prepare_half),
+    .prepare_grad_slot(prepare_grad_slot),
+    .prepare_outer_mask(prepare_outer_mask),
+    .prepare_job_first(prepare_job_first),
+    .prepare_job_last(prepare_job_last),
+    .prepare_acc_half(prepare_acc_half),
+    .prepare_job_slot(prepare_job_slot),
+    .shadow_busy(shadow_busy),
+    .fetch_request(fetch_request),
+    .fetch_address(fetch_address),
+    .fetch_grant(fetch_grant),
+    .first_request(first_request),
+    .first_address(first_address),
+    .first_grant(first_grant),
+    .read_data(mask_read_data),
+    .block_ready(block_ready),
+    .block_start(block_start),
+    .block_number(block_number),
+    .block_index(block_index),
+    .block_last(block_last),
+    .tile_pending(tile_pending),
+    .tile_half(tile_half),
+    .tile_grad_slot(tile_grad_slot),
+    .tile_outer_mask(tile_outer_mask),
+    .tile_job_first(tile_job_first),
+    .tile_job_last(tile_job_last),
+    .tile_acc_half(tile_acc_half),
+    .tile_job_slot(tile_job_slot)
+  );
+
+  // address generator and op registers
+  logic bank_credit;
+  logic op_valid;
+  logic [31:0] op_sel;
+  logic op_k;
+  logic [2:0] op_pass;
+  logic [3:0] op_g;
+  logic [3:0] op_b;
+  logic op_block_first;
+  logic op_block_last;
+  logic op_tile_last;
+  logic op_job_first_tile;
+  logic op_job_last_tile;
+  logic op_acc_half;
+  logic [15:0] op_outer_mask;
+  logic [63:0] op_act_exp;
+  logic [31:0] op_grad_exp;
+
+  wgu_address_generator u_address_generator (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .block_ready(block_ready),
+    .block_start(block_start),
+    .block_number(block_number),
+    .block_index(block_index),
+    .block_last(block_last),
+    .tile_pending(tile_pending),
+    .tile_half(tile_half),
+    .tile_outer_mask(tile_outer_mask),
+    .tile_job_first(tile_job_first),
+    .tile_job_last(tile_job_last),
+    .tile_acc_half(tile_acc_half),
+    .bank_credit(bank_credit),
+    .read_enable(act_read_enable),
+    .read_block(read_block),
+    .read_group(read_group),
+    .load(read_load),
+    .load_half(read_load_half),
+    .tile_done(tile_done),
+    .issue_idle(issue_idle),
+    .block_scale(block_scale),
+    .grad_exponent(grad_exponent),
+    .op_valid(op_valid),
+    .op_sel(op_sel),
+    .op_k(op_k),
+    .op_pass(op_pass),
+    .op_g(op_g),
+    .op_b(op_b),
+    .op_block_first(op_block_first),
+    .op_block_last(op_block_last),
+    .op_tile_last(op_tile_last),
+    .op_job_first_tile(op_job_first_tile),
+    .op_job_last_tile(op_job_last_tile),
+    .op_acc_half(op_acc_half),
+    .op_outer_mask(op_outer_mask),
+    .op_act_exp(op_act_exp),
+    .op_grad_exp(op_grad_exp)
+  );
+
+  // compute back
+  wgu_compute u_compute (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .op_valid(op_valid),
+    .op_act_word(act_word),
+    .op_grad_word(grad_word),
+    .op_sel(op_sel),
+    .op_k(op_k),
+    .op_pass(op_pass),
+    .op_g(op_g),
+    .op_b(op_b),
+    .op_block_first(op_block_first),
+    .op_block_last(op_block_last),
+    .op_tile_last(op_tile_last),
+    .op_job_first_tile(op_job_first_tile),
+    .op_job_last_tile(op_job_last_tile),
+    .op_acc_half(op_acc_half),
+    .op_outer_mask(op_outer_mask),
+    .op_act_exp(op_act_exp),
+    .op_grad_exp(op_grad_exp),
+    .bank_credit(bank_credit),
+    .drain_valid(drain_valid),
+    .drain_data(drain_data),
+    .drain_last(drain_last),
+    .drain_credit(drain_credit_in)
+  );
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      act_credit <= 1'b0;
+      grad_credit <= 1'b0;
+      slot_release <= 1'b0;
+      slot_release_id <= 4'd0;
+      error_event <= '0;
+    end else begin
+      act_credit <= tile_done | act_free;
+      grad_credit <= grad_credit_event;
+      slot_release <= release_valid;
+      slot_release_id <= release_slot;
+      error_event[EVENT_BAD_MASK] <= bad_mask;
+      error_event[EVENT_TAG_MISMATCH] <= tag_mismatch;
+      error_event[EVENT_FRAMING] <= framing;
+    end
+  end
+
+endmodule
