@@ -1,0 +1,27 @@
+// Gradient SRAM wrapper
+
+module wgu_sram_grad (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [5:0] addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  // hold the macro off during scan shift
+  logic enable;
+
+  assign enable = ce & ~scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
