@@ -650,8 +650,11 @@ be missed and neither domain can use a FIFO entry from before the other's reset.
        without a drain packet, every credit returns to its reset value and the tile and gradient
        queues are emptied. A drain packet in flight is abandoned without its ``drain_tlast``. Every
        register returns to its reset value. The link goes down, so the ring answers retry until
-       the handshake completes and reads retry until the copies are fresh. SRAM contents are kept
-       but never used again without being rewritten.
+       the handshake completes and reads retry until the copies are fresh. The ring domain learns
+       of the reset only through the handshake's synchronisers, so an access answered within three
+       ring cycles of the first core edge at which ``rst_n`` is low can still be answered from the
+       state before the reset. SRAM contents are kept but never used again without being
+       rewritten.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is 0 and flits are dropped while ``ring_rst_n`` is low. The link goes
        down. The core keeps its register values and its stream and drain traffic. After the reset
@@ -707,6 +710,11 @@ Requests that meet
      - A write that arrives while the link is down is answered retry. A write answered before the
        reset is applied or lost, and the order is free, because after the reset every register holds
        its reset value in either case.
+   * - ring read against a core reset
+     - A read answered within three ring cycles of the first core edge at which ``rst_n`` is low
+       may return the value from before the reset with an ok status, because the two clocks have
+       no common edge to order the two events. Every later read is answered retry until the copies
+       are fresh, and then returns the reset value.
    * - ring write against a ring reset
      - A write answered before the reset is applied if the core took it from the FIFO before it saw
        the ring's request, and lost otherwise. The order is free. A read after the copies are

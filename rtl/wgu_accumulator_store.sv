@@ -286,16 +286,27 @@ module wgu_accumulator_store (
 
   assign bank_ready = ready;
 
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A block must start on a bank that is written back, and a bank whose credit went
   // back must never be held by the drain.
-  start_on_clean_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  start_on_clean_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !block_start || (!dirty[block_start_bank] && !(load_pending && !block_start_job_first)));
 
-  writeback_after_update: assert property (@(posedge clk) disable iff (!rst_n)
+  writeback_after_update: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !writeback_go || (!busy_slots[{writeback_pointer, writeback_count, 1'b0}]
                       && !busy_slots[{writeback_pointer, writeback_count, 1'b1}]));
 
-  credited_not_held: assert property (@(posedge clk) disable iff (!rst_n)
+  credited_not_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(landed[writeback_pointer] && credited[writeback_pointer]) || !writeback_hold);
 
 endmodule

@@ -63,10 +63,21 @@ module wgu_drain_fifo
     end
   end
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !push || count < (POINTER_W+1)'(DEPTH) || send);
 
-  credit_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !drain_credit || credits < 3'(DRAIN_CREDITS) || send);
 
 endmodule

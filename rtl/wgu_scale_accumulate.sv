@@ -171,15 +171,26 @@ module wgu_scale_accumulate (
   assign landed_last = flight_valid[LATENCY-1] & flight_last[LATENCY-1];
   assign landed_bank = flight_slot[LATENCY-1][3];
 
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A slot must never be read while its previous update is still in the adder,
   // and never before its bank is loaded.
-  read_after_update: assert property (@(posedge clk) disable iff (!rst_n)
+  read_after_update: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !queue_valid || !busy_slots[queue_slot]);
 
-  read_after_load: assert property (@(posedge clk) disable iff (!rst_n)
+  read_after_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !queue_valid || bank_ready[queue_bank]);
 
-  handoff_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  handoff_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !handoff_valid || !queue_valid || queue_index == 3'd7);
 
 endmodule

@@ -16,6 +16,9 @@ module wgu_tb;
   localparam int CUT_RESET_CYCLES = 5;
   localparam int RING_START_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 6;
+  localparam int SHORT_RESET_CYCLES = 2;
+  localparam int CROSSING_WINDOW_CYCLES = 3;
+  localparam int WATCH_CYCLES = 30;
   localparam int SETTLE_CYCLES = 400;
   localparam int HOLDOFF_CYCLES = 5000;
   localparam int RETRY_LIMIT = 2000;
@@ -187,6 +190,8 @@ module wgu_tb;
   bit ring_acted;
   bit ring_sampled_valid;
   bit ring_sampled_reset;
+  realtime reset_fell_at;
+  realtime reset_rose_at;
 
   // outcome
   int errors;
@@ -663,6 +668,15 @@ module wgu_tb;
     ring_sampled_reset = ring_rst_n;
   end
 
+  // core reset edges
+  always @(negedge rst_n) begin
+    reset_fell_at = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    reset_rose_at = $realtime;
+  end
+
   // ring master
   function automatic logic [47:0] flit(input logic [3:0] opcode, input logic [3:0] hop, input logic [7:0] address,
                                       input logic [31:0] data);
@@ -786,10 +800,47 @@ module wgu_tb;
     ring_expect_read(REG_PACKET_COUNT, expected_packets[number]);
   endtask
 
+  // Write each value and read the register back in the next ring cycle. The read must answer retry or the
+  // value just written, because an accepted write is outstanding until its echo returns.
+  task automatic ring_read_after_write(input logic [7:0] address, input logic [31:0] values [4]);
+    logic [3:0] status;
+    logic [3:0] read_status;
+    int attempts;
+    int retried;
+    int fresh;
+
+    $display("ring: %s read in the ring cycle after each write", register_name(address));
+    retried = 0;
+    fresh = 0;
+    foreach (values[n]) begin
+      attempts = 0;
+      do begin
+        ring_request[0] = flit(RING_WRITE, 4'h0, address, values[n]);
+        ring_request[1] = flit(RING_READ, 4'h0, address, 32'h0);
+        ring_burst(2);
+        ring_status(0, status);
+        ring_status(1, read_status);
+        attempts++;
+      end while (status == RING_RETRY && attempts < RETRY_LIMIT);
+      if (status != RING_WRITE_OK) begin
+        report($sformatf("write of %h to %s answered %h", values[n], register_name(address), status));
+      end else if (read_status == RING_READ_OK && ring_response[1][31:0] != values[n]) begin
+        report($sformatf("%s read right after the write of %h answered ok with %h", register_name(address), values[n],
+                         ring_response[1][31:0]));
+      end else if (read_status == RING_READ_OK) begin
+        fresh++;
+      end else if (read_status == RING_RETRY) begin
+        retried++;
+      end
+      ring_expect_read(address, values[n]);
+    end
+    $display("ring: %s reads right after a write: %0d retry, %0d ok with the new value", register_name(address),
+             retried, fresh);
+  endtask
+
   // ring run: before traffic
   task automatic ring_registers();
     logic [3:0] status;
-    logic [3:0] read_status;
     logic [31:0] last_scratch;
     int retried [$];
     int retries;
@@ -815,18 +866,8 @@ module wgu_tb;
     ring_expect_read(REG_ID, ID_VALUE);
 
     // read in the ring cycle after an accepted write
-    $display("ring: read right after a write");
-    do begin
-      ring_request[0] = flit(RING_WRITE, 4'h0, REG_SCRATCH, 32'h5A5A_0001);
-      ring_request[1] = flit(RING_READ, 4'h0, REG_SCRATCH, 32'h0);
-      ring_burst(2);
-      ring_status(0, status);
-      ring_status(1, read_status);
-    end while (status == RING_RETRY);
-    if (read_status == RING_READ_OK && ring_response[1][31:0] != 32'h5A5A_0001) begin
-      report($sformatf("read after a write returned %h with ok", ring_response[1][31:0]));
-    end
-    ring_expect_read(REG_SCRATCH, 32'h5A5A_0001);
+    ring_read_after_write(REG_SCRATCH, '{32'h5A5A_0004, 32'h5A5A_0003, 32'h5A5A_0002, 32'h5A5A_0001});
+    ring_read_after_write(REG_CONTROL, '{32'h1, 32'h2, 32'h0, CONTROL_RESET});
 
     // back-to-back writes, retried ones repeated in order
     $display("ring: writes in consecutive ring cycles");
@@ -865,6 +906,214 @@ module wgu_tb;
       end
     end
     ring_expect_read(REG_SCRATCH, last_scratch);
+    ring_expect_read(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // Write three values to SCRATCH in consecutive ring cycles. With pulse set, a short core reset starts right after
+  // the ring edge that takes the third write, so that the write is still in the FIFO when the core resets.
+  task automatic ring_write_three(input logic [31:0] values [3], input bit pulse, output realtime edge_at);
+    logic [3:0] status;
+    int repeat_from;
+
+    for (int i = 0; i < 3; i++) begin
+      ring_request[i] = flit(RING_WRITE, 4'h0, REG_SCRATCH, values[i]);
+    end
+    edge_at = 0;
+    for (int i = 0; i <= 3; i++) begin
+      @(negedge ring_clk);
+      if (i >= 1) begin
+        ring_response_valid[i - 1] = ring_out_valid;
+        ring_response[i - 1] = ring_out_data;
+      end
+      if (i < 3) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_request[i];
+      end else begin
+        ring_idle();
+      end
+      if (pulse && i == 2) begin
+        @(posedge ring_clk);
+        edge_at = $realtime;
+        core_reset_request = SHORT_RESET_CYCLES;
+      end
+    end
+
+    // Repeat from the first retried write on, so that the last value still lands last.
+    repeat_from = 3;
+    for (int i = 2; i >= 0; i--) begin
+      ring_status(i, status);
+      if (status == RING_RETRY) begin
+        repeat_from = i;
+      end else if (status != RING_WRITE_OK) begin
+        report($sformatf("write of %h to SCRATCH answered %h", values[i], status));
+      end
+    end
+    if (repeat_from < 3 && pulse) begin
+      report($sformatf("write of %h to SCRATCH answered retry with the write FIFO empty", values[repeat_from]));
+    end else begin
+      for (int i = repeat_from; i < 3; i++) begin
+        ring_expect_write(REG_SCRATCH, values[i], RING_WRITE_OK);
+      end
+    end
+    $display("ring: SCRATCH written with %h, %h and %h, %0d repeated after retry", values[0], values[1], values[2],
+             3 - repeat_from);
+  endtask
+
+  // Read the registers in turn, one read in every ring cycle from the current one on. The first ok answer of each
+  // must give its expected value, and so must every ok answer over the next window ring cycles. Times given are
+  // those of the rising ring edge that made the answer.
+  task automatic ring_watch(input logic [7:0] address [2], input logic [31:0] want [2], input int count,
+                            input int window, input string after);
+    logic [3:0] status;
+    logic [31:0] value;
+    int first [2];
+    int retries [2];
+    int late_retries [2];
+    int good [2];
+    int wrong [2];
+    realtime wrong_at [2];
+    logic [31:0] wrong_value [2];
+    int settled;
+    int k;
+    int r;
+
+    for (int j = 0; j < 2; j++) begin
+      first[j] = -1;
+      retries[j] = 0;
+      late_retries[j] = 0;
+      good[j] = 0;
+      wrong[j] = 0;
+    end
+    settled = -1;
+    for (int i = 0; i <= RETRY_LIMIT; i++) begin
+
+      // judge the answer to flit i - 1
+      if (i >= 1) begin
+        k = i - 1;
+        r = k % count;
+        ring_response_valid[k % 32] = ring_out_valid;
+        ring_response[k % 32] = ring_out_data;
+        ring_status(k % 32, status);
+        value = ring_out_data[31:0];
+        if (status == RING_RETRY) begin
+          if (first[r] < 0) begin
+            retries[r]++;
+          end else begin
+            late_retries[r]++;
+          end
+        end else if (status == RING_READ_OK && first[r] < 0) begin
+          first[r] = k;
+          $display("ring: first ok read of %s after the %s, answered at %t, gives %h after %0d retries",
+                   register_name(address[r]), after, $realtime - 2ns, value, retries[r]);
+          if (value != want[r]) begin
+            report($sformatf("first ok read of %s after the %s, answered at %t, gives %h, expected %h",
+                             register_name(address[r]), after, $realtime - 2ns, value, want[r]));
+          end
+        end else if (status == RING_READ_OK && value == want[r]) begin
+          good[r]++;
+        end else if (status == RING_READ_OK) begin
+          if (wrong[r] == 0) begin
+            wrong_at[r] = $realtime - 2ns;
+            wrong_value[r] = value;
+          end
+          wrong[r]++;
+        end
+        if (settled < 0 && first[0] >= 0 && (count == 1 || first[1] >= 0)) begin
+          settled = k;
+        end
+        if (settled >= 0 && k >= settled + window) begin
+          break;
+        end
+      end
+      if (i == RETRY_LIMIT) begin
+        stop($sformatf("no ok read of %s after the %s within %0d ring cycles", register_name(address[0]), after, i));
+        break;
+      end
+
+      // send flit i
+      ring_request[i % 32] = flit(RING_READ, 4'h0, address[i % count], 32'h0);
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_request[i % 32];
+      @(negedge ring_clk);
+    end
+    ring_idle();
+
+    for (int j = 0; j < count; j++) begin
+      if (wrong[j] > 0) begin
+        report($sformatf("%s answered ok with %h at %t after the %s, expected %h (%0d such reads)",
+                         register_name(address[j]), wrong_value[j], wrong_at[j], after, want[j], wrong[j]));
+      end else if (good[j] == 0) begin
+        report($sformatf("no further ok read of %s in the %0d ring cycles after its first", register_name(address[j]),
+                         window));
+      end
+      $display("ring: %s then read %h in %0d ok reads (%0d other, %0d retry) over %0d ring cycles", register_name(address[j]),
+               want[j], good[j], wrong[j], late_retries[j], window);
+    end
+  endtask
+
+  // Wait for the end of a short core reset, at a falling ring edge, and check that no rising ring edge fell in it.
+  task automatic ring_pulse_placed(input int done_before, input realtime edge_at);
+    while (core_resets_done == done_before) begin
+      @(negedge ring_clk);
+    end
+    $display("ring: core reset from %t to %t, between the ring edges at %t and %t", reset_fell_at, reset_rose_at, edge_at,
+             edge_at + 4ns);
+    if (!(reset_fell_at > edge_at && reset_rose_at < edge_at + 4ns)) begin
+      report("the short core reset was not placed between two rising ring edges");
+    end
+  endtask
+
+  // ring run: a ring reset alone and a short core reset alone, each with the FIFO pointers away from zero
+  task automatic ring_domain_resets();
+    logic [7:0] address [2];
+    logic [31:0] want [2];
+    realtime edge_at;
+    int done_before;
+
+    // ring reset after three writes have crossed
+    $display("ring: three SCRATCH writes, then a ring reset alone");
+    ring_write_three('{32'hCAFE_000A, 32'hCAFE_000B, 32'hCAFE_000C}, 1'b0, edge_at);
+    ring_expect_read(REG_SCRATCH, 32'hCAFE_000C);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES) begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b1;
+    $display("ring: ring reset ends at %t, reading SCRATCH from the first ring cycle", $realtime);
+    address = '{REG_SCRATCH, REG_SCRATCH};
+    want = '{32'hCAFE_000C, 32'hCAFE_000C};
+    ring_watch(address, want, 1, WATCH_CYCLES, "ring reset");
+
+    // short core reset with the last write still in the FIFO
+    $display("ring: CONTROL and three SCRATCH writes, then a %0d-cycle core reset alone", SHORT_RESET_CYCLES);
+    ring_expect_write(REG_CONTROL, 32'h0, RING_WRITE_OK);
+    ring_expect_read(REG_CONTROL, 32'h0);
+    done_before = core_resets_done;
+    ring_write_three('{32'hCAFE_000D, 32'hCAFE_000E, 32'hCAFE_000F}, 1'b1, edge_at);
+    ring_pulse_placed(done_before, edge_at);
+    address = '{REG_SCRATCH, REG_CONTROL};
+    want = '{32'h0, CONTROL_RESET};
+    ring_watch(address, want, 2, WATCH_CYCLES, "core reset with a write in flight");
+
+    // short core reset with every write applied and echoed
+    $display("ring: CONTROL and SCRATCH written and read back, then a %0d-cycle core reset alone", SHORT_RESET_CYCLES);
+    ring_expect_write(REG_CONTROL, 32'h1, RING_WRITE_OK);
+    ring_expect_write(REG_SCRATCH, 32'hCAFE_0010, RING_WRITE_OK);
+    ring_expect_read(REG_CONTROL, 32'h1);
+    ring_expect_read(REG_SCRATCH, 32'hCAFE_0010);
+    done_before = core_resets_done;
+    @(posedge ring_clk);
+    edge_at = $realtime;
+    core_reset_request = SHORT_RESET_CYCLES;
+    ring_pulse_placed(done_before, edge_at);
+
+    // skip the crossing window, in which a read may still be answered from the state before the reset
+    repeat (CROSSING_WINDOW_CYCLES) begin
+      @(negedge ring_clk);
+    end
+    ring_watch(address, want, 2, WATCH_CYCLES, "core reset with no write in flight");
+    ring_expect_read(REG_SCRATCH, 32'h0);
     ring_expect_read(REG_CONTROL, CONTROL_RESET);
   endtask
 
@@ -1161,6 +1410,7 @@ module wgu_tb;
 
     if (test_name == "ring") begin
       ring_registers();
+      ring_domain_resets();
       ring_core_reset();
       ring_control_gates();
       ring_expect_write(REG_SCRATCH, 32'h600D_0003, RING_WRITE_OK);
