@@ -31,12 +31,14 @@ module wgu_link_handshake (
     .q({other_req_seen, other_ack_seen})
   );
 
-  // Step the four-phase request. A reset during release leaves the release
-  // running, because a new request could take the old acknowledge for its
-  // answer, and the link has stayed down since the previous request anyway.
+  // Step the four-phase request. A reset that still sees the acknowledge of an
+  // earlier request finishes that release instead of raising a new request,
+  // because a new request could take the old acknowledge for its answer. The
+  // choice rests on the acknowledge, not on the state, so that a state that
+  // powers up unknown still resets.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (state == RELEASE) begin
+      if (other_ack_seen) begin
         state <= RELEASE;
         req <= 1'b0;
       end else begin
