@@ -1,0 +1,40 @@
+# Partition repair and detailed placement
+
+source flow/partition/read_views.tcl
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FILE)
+source $kit_set_rc
+set_routing_layers -signal M2-M6 -clock M4-M6
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, capacitance and fanout
+# Gain-based buffering builds trees for the high-fanout nets (scan_en, resets, selects).
+buffer_ports
+repair_design -buffer_gain 4.0
+global_connect
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner
+set report_dir $::env(BUILD_DIR)/reports/place
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/setup.txt
+report_checks -path_delay min -group_path_count 5 > $report_dir/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/drv.txt
+set summary [open $report_dir/timing.txt w]
+puts $summary [format "wns_ps  %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "tns_ps  %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+close $summary
+puts [exec cat $report_dir/timing.txt]
+source flow/partition/report.tcl
+report_block_area $report_dir/area.txt
+
+write_db $::env(OUT_DB)
+write_def $::env(BUILD_DIR)/place.def
