@@ -59,7 +59,7 @@ Ports of ``wgu_top``
      - in
      - 10
      - ``clk``
-     - tile fields, constant through a tile
+     - tile fields, taken from a tile's first beat
    * - ``act_tlast``
      - in
      - 1
@@ -199,7 +199,8 @@ Streams
 
 The four streams follow the AMBA AXI4-Stream protocol, with ``tdest``, ``tid`` and ``tuser`` used
 as it defines them. A beat is taken at a rising edge of ``clk`` at which ``rst_n``, ``tvalid`` and
-``tready`` are all high. Every stream is framed by ``tlast``.
+``tready`` are all high. Every stream is framed by ``tlast``. The unit takes a packet's ``tuser``
+and ``tdest`` from its first beat and ignores them on the later beats.
 
 Activation tile
 ---------------
@@ -221,7 +222,7 @@ counted from 0). The tile is broadcast to every partition.
        ``[8*(8*c+t) +: 8]``) is the INT8 activation of channel ``4b + c`` and token ``8g + t``,
        ``c`` 0 to 3, ``t`` 0 to 7.
 
-.. list-table:: ``act_tuser``, constant through a tile
+.. list-table:: ``act_tuser``, taken from a tile's first beat
    :header-rows: 1
    :widths: 14 14 72
 
@@ -248,7 +249,7 @@ Gradient packet
 
 A gradient packet carries one partition's gradient for one tile. It is 1 scale beat and 32 data
 beats, 33 beats, with ``grad_tlast`` on beat 32. ``grad_tdest`` names the partition and
-``grad_tuser`` carries the tag of the tile, and both are constant through the packet.
+``grad_tuser`` carries the tag of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +443,11 @@ the output of stage ``r+1``. Stage 0 feeds the drain port register (a skid buffe
 Each stage is a weighted round robin. The upstream input of stage ``r`` has weight ``2*(3-r)``
 and each local input weight 1, so every partition gets one eighth of the port while all eight
 wait. A stage is work conserving: an empty input is skipped in the same cycle.
+
+Within a round a stage serves its upstream input first, then the west and then the east
+partition. While all eight partitions have beats waiting, every eight consecutive beats on the
+port carry one beat of each partition. The beats that the stages ordered while the port was
+stalled come out first, so after a stall of ``drain_tready`` the rule holds from the 33rd beat on.
 
 Register ring
 =============

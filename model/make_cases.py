@@ -122,7 +122,31 @@ SCENARIOS = [
     ("above_tie", [(11, 8192), (-2, 5), (-30, 1), (-2, -5)], 0x4B800000),
     ("far_exponents", [(-14, 16384), (-200, 1), (-24, 1), (-24, 3)], 0x3F800002),
     ("infinity_then_nan", [(242, -1), (0, 5), "nan_act", (0, 0)], 0x7FC00000),
+
+    # An infinite accumulator keeps its sign through every later finite term.
+    ("infinity_plus_finite", [(242, 1), (0, 7), (0, -7), (50, -100)], 0x7F800000),
+    ("infinity_plus_zero", [(242, 2), (0, 0), (0, 0), (0, 0)], 0x7F800000),
+    ("overflow_by_two_terms", [(127, 1), (127, 1), (0, 3), (-30, -5)], 0x7F800000),
+    ("overflow_from_largest", [(116, 4095), (104, 4095), (104, 1), (0, -5)], 0x7F800000),
+    ("infinity_minus_huge", [(242, 1), (242, -1), (0, 0), (0, 0)], 0x7F800000),
+    ("overflow_from_negative", [(0, -100), (242, 3), (241, -5), (0, 1)], 0x7F800000),
+    ("overflow_late", [(0, 5), (126, 3), (127, 1), (10, 10)], 0x7F800000),
+    ("infinity_minus_largest", [(242, 1), (127, -4095), (116, -4095), (0, 0)], 0x7F800000),
+    ("negative_infinity_plus_finite", [(242, -1), (0, 7), (0, -7), (50, 100)], 0xFF800000),
+    ("negative_infinity_plus_zero", [(242, -2), (0, 0), (0, 0), (0, 0)], 0xFF800000),
+    ("negative_overflow_by_two_terms", [(127, -1), (127, -1), (0, -3), (-30, 5)], 0xFF800000),
+    ("negative_overflow_from_largest", [(116, -4095), (104, -4095), (104, -1), (0, 5)], 0xFF800000),
+    ("negative_infinity_plus_huge", [(242, -1), (242, 1), (0, 0), (0, 0)], 0xFF800000),
+    ("negative_overflow_from_positive", [(0, 100), (242, -3), (241, 5), (0, -1)], 0xFF800000),
+    ("negative_overflow_late", [(0, -5), (126, -3), (127, -1), (10, -10)], 0xFF800000),
+    ("negative_infinity_plus_largest", [(242, -1), (127, 4095), (116, 4095), (0, 0)], 0xFF800000),
 ]
+
+
+def scenario_place(i):
+    """Return (partition, row, block, channel) of scenario i, so that every partition holds four."""
+    channel = 2 * i
+    return i % model.PARTITIONS, i // model.PARTITIONS, channel // 4, channel
 
 
 def int8_factors(product):
@@ -135,20 +159,17 @@ def int8_factors(product):
 
 
 def directed_job_content(rng):
-    """Scenario i sits at partition i // 4, row i % 4, block i, kept weight 0, channel 4i + i % 4.
-
-    The scenario channel carries one nonzero token per scale block (token 32j + channel % 32),
-    so the row's gradient at that token sets the block sum alone.
+    """Each scenario owns one channel, which carries one nonzero token per scale block
+    (token 32j + channel % 32), so the row's gradient at that token sets the block sum alone.
     """
     tile = random_tile(rng)
     gradients = [random_gradient(rng) for _ in range(model.PARTITIONS)]
     masks = [random_mask(rng, None) for _ in range(model.PARTITIONS)]
-    for p in range(4):
-        masks[p].outer |= 0xF << (4 * p)
 
     for i, (_, steps, _) in enumerate(SCENARIOS):
-        p, r, channel = i // 4, i % 4, 4 * i + i % 4
-        masks[p].index[r][i][0] = channel % 4
+        p, r, block, channel = scenario_place(i)
+        masks[p].outer |= 1 << block
+        masks[p].index[r][block][0] = channel % 4
         for t in range(model.TOKENS):
             tile.act[t][channel] = 0
         for j, step in enumerate(steps):
@@ -181,10 +202,10 @@ def drain_packets(beats):
 
 def check_scenarios(result, masks, job):
     for i, (name, _, expected) in enumerate(SCENARIOS):
-        p, r = i // 4, i % 4
+        p, r, block, _ = scenario_place(i)
         kept = model.kept_blocks(masks[p].outer)
         packet = drain_packets(result.drain[p])[job]
-        got = packet[4 * kept.index(i) + r] & 0xFFFFFFFF
+        got = packet[4 * kept.index(block) + r] & 0xFFFFFFFF
         assert got == expected, f"scenario {name}: model gives {got:08x}, expected {expected:08x}"
 
 
@@ -254,8 +275,9 @@ class Case:
         packets = getattr(self.phase, stream)
         self.phase.cut = (stream, len(packets) - 1, beat)
         remainder = packets[-1]
+        user, dest = beat_fields(remainder, beat)
         self.phases.append(Phase())
-        getattr(self.phase, stream).append(Packet(remainder.beats[beat:], remainder.user, remainder.dest))
+        getattr(self.phase, stream).append(Packet(remainder.beats[beat:], user, dest))
 
 
 # file output
@@ -264,22 +286,33 @@ def hex_lines(values, digits):
     return HEADER + "".join(f"{value:0{digits}x}\n" for value in values)
 
 
+def beat_fields(packet, n):
+    if n == 0:
+        return packet.user, packet.dest
+    user = packet.user if packet.later_user is None else packet.later_user
+    dest = packet.dest if packet.later_dest is None else packet.later_dest
+    return user, dest
+
+
 def act_words(packets):
     for packet in packets:
         for n, beat in enumerate(packet.beats):
-            yield int(n == len(packet.beats) - 1) << 266 | packet.user << 256 | beat
+            user, _ = beat_fields(packet, n)
+            yield int(n == len(packet.beats) - 1) << 266 | user << 256 | beat
 
 
 def grad_words(packets):
     for packet in packets:
         for n, beat in enumerate(packet.beats):
-            yield int(n == len(packet.beats) - 1) << 135 | packet.user << 131 | packet.dest << 128 | beat
+            user, dest = beat_fields(packet, n)
+            yield int(n == len(packet.beats) - 1) << 135 | user << 131 | dest << 128 | beat
 
 
 def mask_words(packets):
     for packet in packets:
         for n, beat in enumerate(packet.beats):
-            yield int(n == len(packet.beats) - 1) << 39 | packet.user << 35 | packet.dest << 32 | beat
+            user, dest = beat_fields(packet, n)
+            yield int(n == len(packet.beats) - 1) << 39 | user << 35 | dest << 32 | beat
 
 
 def drain_words(drain):
@@ -338,16 +371,43 @@ def case_workload():
     return case
 
 
+def scramble_later(packets, rng, user_bits, dest=True):
+    """Send other tuser and tdest values on every beat after the first."""
+    for packet in packets:
+        packet.later_user = packet.user ^ rng.randrange(1, 1 << user_bits)
+        if dest:
+            packet.later_dest = (packet.dest + rng.randrange(1, model.PARTITIONS)) % model.PARTITIONS
+
+
 def case_mixed():
     case = Case("mixed", 202)
+
+    # Queue four drains behind a drain held from the start. J3 avoids every block of J1, so
+    # it completes while J1 still drains and fills the drain queue. J4 then waits on J2, with
+    # the first block it shares with J2 missing from J3 in odd partitions. In even partitions
+    # J4 shares no block with J2, so only its last write-back waits for the full queue.
+    low, high, full = 0x3333, 0xCCCC, 0xFFFF
+    outers = [(low, high, high, low), (low, full, high, full)]
+    for n, slot in enumerate((0, 1, 2, 4)):
+        masks = [random_mask(case.rng, 2) for _ in range(model.PARTITIONS)]
+        for p, mask in enumerate(masks):
+            mask.outer = outers[p % 2][n]
+        case.add_job(slot, 1, masks=masks)
+    case.add_job(6, 1, density=None)
+
+    # send other tuser and tdest on the later beats of one job
+    start = {name: len(getattr(case.phase, name)) for name in ("act", "grad", "mask")}
     case.add_job(3, 3, density=None)
+    scramble_later(case.phase.act[start["act"]:], case.rng, 10, dest=False)
+    scramble_later(case.phase.grad[start["grad"]:], case.rng, 4)
+    scramble_later(case.phase.mask[start["mask"]:], case.rng, 4)
     case.add_job(7, 3, density=2)
 
-    # directed exponent limits in partitions 0 to 3
+    # directed exponent limits in every partition
     tile, gradients, masks = directed_job_content(case.rng)
     case.add_masks(12, masks)
     case.add_tile(12, True, True, tile=tile, gradients=gradients)
-    case.checks.append((0, lambda result, masks=masks: check_scenarios(result, masks, 2)))
+    case.checks.append((0, lambda result, masks=masks: check_scenarios(result, masks, 7)))
 
     # both kept weights on one channel in some rows
     masks = [random_mask(case.rng, case.rng.choice((3, 4))) for _ in range(model.PARTITIONS)]
@@ -357,6 +417,11 @@ def case_mixed():
                 mask.index[r][b][1] = mask.index[r][b][0]
     case.add_masks(9, masks)
     case.add_tile(9, True, True)
+
+    # Partition 0 keeps every block and the others half, so its activation credits alone
+    # pace the tiles of this job.
+    masks = [random_mask(case.rng, 4 if p == 0 else 2) for p in range(model.PARTITIONS)]
+    case.add_job(5, 3, masks=masks)
     return case
 
 
@@ -371,6 +436,12 @@ def case_mask_order():
     case.add_job(1, 1, density=None)
     case.add_job(1, 1, density=None)
     case.add_job(0, 1, density=None)
+
+    # Give slots 2 to 15 two jobs each in a row. A job on the neighbouring slot in between
+    # would hide the release of a wrong slot.
+    for slot in range(2, model.SLOTS):
+        case.add_job(slot, 1, density=2)
+        case.add_job(slot, 1, density=2)
     return case
 
 
@@ -393,6 +464,20 @@ def case_bad_mask():
 def case_framing():
     case = Case("framing", 505)
     rng = case.rng
+
+    # Under a drain held from the start, J1 drains, J2 and J3 wait, and J4 fills half B without
+    # a drain, because its short second tile makes it bad. J5 then writes half A while only the
+    # second waiting drain (J3) still holds its blocks.
+    low, high = 0x3333, 0xCCCC
+    for slot, outer, tiles in ((12, low, 1), (13, low, 1), (14, high, 1), (15, high, 2), (12, high, 1)):
+        masks = [random_mask(rng, 2) for _ in range(model.PARTITIONS)]
+        for mask in masks:
+            mask.outer = outer
+        case.add_masks(slot, masks)
+        case.add_tile(slot, True, tiles == 1)
+        if tiles == 2:
+            case.add_tile(slot, False, True, length=200, with_gradients=False)
+
     case.add_job(0, 1, density=None)
 
     # short tile, then long tile, each a one-tile job whose gradients go stale
@@ -450,11 +535,20 @@ def case_reset_tile():
 
 
 def case_reset_grad():
+    # The cut packet starts once the second job frees its gradient slot, because a spare packet
+    # holds the other slot, so the core reset falls while the job's last sums land. The cut beat
+    # sets that timing and must follow any change in the depth of the compute pipeline. The two
+    # jobs keep 17 blocks, so that the last block used cache bank 0.
     case = Case("reset_grad", 707)
-    case.add_job(4, 1, density=None)
-    case.add_job(5, 1, density=None)
+    case.add_job(4, 1, density=2)
+    masks = [random_mask(case.rng, 2) for _ in range(model.PARTITIONS)]
+    for mask in masks:
+        spare = next(b for b in range(4) if not mask.outer >> b & 1)
+        mask.outer |= 1 << spare
+    case.add_job(5, 1, masks=masks)
     case.add_gradient(3, case.next_tag())
-    case.cut_last("grad", 17)
+    case.add_gradient(3, case.next_tag())
+    case.cut_last("grad", 13)
     case.add_job(4, 1, density=None)
     case.add_job(6, 1, density=None)
     return case

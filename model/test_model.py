@@ -232,6 +232,18 @@ def test_missing_mask_hangs():
     assert result.hung and "partition 7" in result.pending
 
 
+def test_later_fields():
+    act, grads, masks = one_hot_job(tag=3, slot=2)
+    expected = model.run([act], grads, masks).drain
+    act.later_user = 0x3FF
+    grads[4].later_user, grads[4].later_dest = 9, 6
+    words = list(cases.grad_words([grads[4]]))
+    assert words[0] >> 128 & 0x7F == 3 << 3 | 4
+    assert all(word >> 128 & 0x7F == 9 << 3 | 6 for word in words[1:])
+    assert list(cases.act_words([act]))[1] >> 256 & 0x3FF == 0x3FF
+    assert model.run([act], grads, masks).drain == expected
+
+
 def test_wrong_input_detected():
     act, grads, masks = one_hot_job()
     expected = model.run([act], grads, masks).drain

@@ -110,6 +110,11 @@ class Packet:
     user: int = 0
     dest: int = 0
 
+    # Fields sent on the beats after the first. The unit takes tuser and tdest from the
+    # first beat alone, so nothing here reads them.
+    later_user: int = None
+    later_dest: int = None
+
 
 def int8(value):
     return value - 256 if value & 0x80 else value

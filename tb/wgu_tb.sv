@@ -23,6 +23,8 @@ module wgu_tb;
   localparam int HOLDOFF_CYCLES = 5000;
   localparam int RETRY_LIMIT = 2000;
   localparam int ERROR_LIMIT = 10;
+  localparam int ORDER_SKIP = 32;
+  localparam int ORDER_BEATS = 64;
 
   // The core reset in the ring run lasts ten ring cycles, so the ring node has surely seen it
   // before it ends and a read in the first ring cycle afterwards can never be served from old copies.
@@ -168,6 +170,9 @@ module wgu_tb;
   int source_count [3];
   int source_taken [3];
   int holdoff_left;
+  int order_left;
+  int order_beats;
+  logic [2:0] order_tid [8];
   int drain_next [8];
   int drain_total;
   int drain_beats_all;
@@ -479,6 +484,53 @@ module wgu_tb;
     $display("FIGURE %s %0d", name, (total + count - 1) / count);
   endtask
 
+  // Check the merge order after a hold-off, while every partition still has beats waiting. The
+  // first ORDER_SKIP beats were ordered inside the merge stages while the port was held.
+  task automatic start_merge_order();
+    order_left = ORDER_SKIP + ORDER_BEATS;
+    order_beats = 0;
+    for (int p = 0; p < 8; p++) begin
+      if (expected_count[phase][p] - drain_next[p] < (ORDER_SKIP + ORDER_BEATS) / 2) begin
+        order_left = 0;
+      end
+    end
+    if (order_left > 0) begin
+      $display("cycle %0d: hold-off ends, checking the merge order", cycle);
+    end else begin
+      $display("cycle %0d: hold-off ends, too few beats left to check the merge order", cycle);
+    end
+  endtask
+
+  // Every eight beats in a row must carry one beat of each partition.
+  task automatic check_merge_order(input int partition);
+    logic [7:0] seen;
+    if (order_left == 0) begin
+      return;
+    end
+    order_left--;
+    order_beats++;
+    if (order_beats <= ORDER_SKIP) begin
+      return;
+    end
+    order_tid[order_beats % 8] = 3'(partition);
+    if (order_beats >= ORDER_SKIP + 8) begin
+      seen = '0;
+      for (int n = 0; n < 8; n++) begin
+        seen[order_tid[n]] = 1'b1;
+      end
+      if (seen != 8'hFF) begin
+        report($sformatf("drain beats %0d to %0d after the hold-off miss partitions %b", order_beats - 8,
+                         order_beats - 1, ~seen));
+        order_left = 0;
+        return;
+      end
+    end
+    if (order_left == 0) begin
+      $display("cycle %0d: drain beats %0d to %0d after the hold-off in merge order", cycle, ORDER_SKIP,
+               order_beats - 1);
+    end
+  endtask
+
   // core side: resets, sources, drain sink and port checks
   always @(posedge clk) begin
     bit judge;
@@ -539,6 +591,7 @@ module wgu_tb;
       drain_next[partition]++;
       drain_total++;
       drain_beats_all++;
+      check_merge_order(partition);
       if (drain_tlast) begin
         drain_packets++;
         $display("cycle %0d: partition %0d packet checked, %0d beats of %0d in phase %0d", cycle, partition,
@@ -638,6 +691,9 @@ module wgu_tb;
     if (holdoff_left > 0) begin
       drain_tready <= 1'b0;
       holdoff_left--;
+      if (holdoff_left == 0) begin
+        start_merge_order();
+      end
     end else if (ready_percent >= 100) begin
       drain_tready <= 1'b1;
     end else begin
@@ -1486,6 +1542,8 @@ module wgu_tb;
     core_resets_done = 0;
     holdoff_left = 0;
     holdoff_at = 0;
+    order_left = 0;
+    order_beats = 0;
     drain_total = 0;
     drain_beats_all = 0;
     drain_packets = 0;
@@ -1559,17 +1617,26 @@ module wgu_tb;
     if (test_name == "workload" || test_name == "mixed") begin
       classify_tiles();
     end
+
+    // Hold the drain from the start, so that drains queue up behind the first.
+    if (test_name == "backpressure" || test_name == "framing") begin
+      holdoff_left = HOLDOFF_CYCLES;
+      $display("drain_tready held low for the first %0d cycles", HOLDOFF_CYCLES);
+    end
     if (test_name == "backpressure") begin
       holdoff_at = expected_total[0] / 3;
     end
 
-    // Allow about four cycles a beat and a margin, tripled under back-pressure.
+    // Allow about four cycles a beat and a margin, tripled under back-pressure, and the hold-offs.
     watchdog_cycles = 20000 + 4 * int'(meta[0][0]) + 2 * int'(meta[0][1] + meta[0][2]) + 4 * int'(meta[0][3]);
     if (phases == 2) begin
       watchdog_cycles += 4 * int'(meta[1][0]) + 2 * int'(meta[1][1] + meta[1][2]) + 4 * int'(meta[1][3]);
     end
     if (source_gap > 0) begin
-      watchdog_cycles = 3 * watchdog_cycles + HOLDOFF_CYCLES;
+      watchdog_cycles = 3 * watchdog_cycles;
+    end
+    if (holdoff_left > 0 || holdoff_at > 0) begin
+      watchdog_cycles += 2 * HOLDOFF_CYCLES;
     end
     if (test_name == "ring") begin
       watchdog_cycles += 60000;
