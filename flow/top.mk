@@ -1,0 +1,112 @@
+# Top level flow
+
+TOP_FLOW := build/topflow
+TOP_VIEWS := $(TOP_FLOW)/partition
+TOP_SDC := constraints/$(TOP).sdc
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+PARTITION_DB ?= $(firstword $(wildcard $(PART)/place.odb $(PART)/floorplan.odb) $(TOP_FLOW)/stub/place.odb)
+
+# Top floorplan settings
+TOP_SPINE ?= 9.72
+TOP_CHANNEL ?= 9.72
+TOP_CORRIDOR ?= 16.2
+TOP_STREAM_REACH ?= 56
+TOP_PLACE_DENSITY ?= 0.45
+TOP_SPINE_DENSITY ?= 0.2
+TOP_DISPLACEMENT ?= 60 30
+TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_DISPLACEMENT)
+export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT
+
+TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST)
+
+.PHONY: top-views top-floorplan top-pdn top-place top-bumps top-check partition-check test-floorplan-check
+
+# Run one step of the top: script, log name, input, output
+define top_step
+	mkdir -p $(TOP_FLOW)/logs $(TOP_FLOW)/tmp
+	$(TOP_ENV) IN_DB=$(3) OUT_DB=$(4) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(TOP_FLOW)/logs/$(2).log
+endef
+
+define top_python_step
+	mkdir -p $(TOP_FLOW)/logs $(TOP_FLOW)/tmp
+	$(TOP_ENV) IN_DB=$(3) OUT_DB=$(4) \
+	  $(OPENROAD) -no_splash -python -exit $(1) 2>&1 | tee $(TOP_FLOW)/logs/$(2).log
+endef
+
+# Partition views, one session a corner
+
+top-views: $(TOP_VIEWS)/wgu_partition.lef
+
+$(STAMPS)/top.views.stamp: FORCE
+	@mkdir -p $(STAMPS)
+	@$(STAMP) $@ --settings "$(PARTITION_DB)" flow/top/partition_views.tcl $(PARTITION_SDC) $(PARTITION_DB)
+
+$(TOP_VIEWS)/wgu_partition.lef: $(STAMPS)/top.views.stamp | $(KIT)
+	mkdir -p $(TOP_FLOW)/logs
+	for corner in slow typical fast; do \
+	  PARTITION_DB=$(PARTITION_DB) VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/top/partition_views.tcl \
+	    2>&1 | tee $(TOP_FLOW)/logs/views_$$corner.log; \
+	done
+
+# Floorplan, partitions and pins
+
+top-floorplan: $(TOP_FLOW)/floorplan.odb
+
+$(STAMPS)/top.floorplan.stamp: $(TOP_VIEWS)/wgu_partition.lef FORCE
+	@$(STAMP) $@ --settings "$(TOP_SETTINGS)" flow/top/read_views.tcl flow/top/floorplan.tcl \
+	  flow/top/place_partitions.py flow/top/pins.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/wgu_partition.lef
+
+$(TOP_FLOW)/floorplan.odb: $(STAMPS)/top.floorplan.stamp | $(KIT)
+	$(call top_step,flow/top/floorplan.tcl,floorplan_die,,$(TOP_FLOW)/tmp/floorplan_die.odb)
+	$(call top_python_step,flow/top/place_partitions.py,floorplan_partitions,$(TOP_FLOW)/tmp/floorplan_die.odb,$(TOP_FLOW)/tmp/floorplan_partitions.odb)
+	$(call top_step,flow/top/pins.tcl,floorplan_pins,$(TOP_FLOW)/tmp/floorplan_partitions.odb,$@)
+
+# Power grid
+
+top-pdn: $(TOP_FLOW)/pdn.odb
+
+$(STAMPS)/top.pdn.stamp: $(TOP_FLOW)/floorplan.odb FORCE
+	@$(STAMP) $@ --settings "$(TOP_SETTINGS)" flow/top/pdn.tcl $(TOP_FLOW)/floorplan.odb
+
+$(TOP_FLOW)/pdn.odb: $(STAMPS)/top.pdn.stamp | $(KIT)
+	$(call top_step,flow/top/pdn.tcl,pdn,$(TOP_FLOW)/floorplan.odb,$@)
+
+# Placement of the channel cells
+
+top-place: $(TOP_FLOW)/place.odb
+
+$(STAMPS)/top.place.stamp: $(TOP_FLOW)/pdn.odb FORCE
+	@$(STAMP) $@ --settings "$(TOP_SETTINGS)|$(DONT_USE_CELLS)" flow/top/seed_channels.py flow/top/place.tcl \
+	  flow/top/legalise.tcl $(TOP_FLOW)/pdn.odb $(TOP_SDC)
+
+$(TOP_FLOW)/place.odb: $(STAMPS)/top.place.stamp | $(KIT)
+	$(call top_python_step,flow/top/seed_channels.py,place_seed,$(TOP_FLOW)/pdn.odb,$(TOP_FLOW)/tmp/place_seed.odb)
+	$(call top_step,flow/top/place.tcl,place_ports,$(TOP_FLOW)/tmp/place_seed.odb,$(TOP_FLOW)/tmp/place_ports.odb)
+	$(call top_python_step,flow/top/seed_channels.py,place_reseed,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_reseed.odb)
+	$(call top_step,flow/top/legalise.tcl,place_legalise,$(TOP_FLOW)/tmp/place_reseed.odb,$@)
+
+# Bump feed points for the sign-off configuration's [power] table
+top-bumps: $(TOP_FLOW)/pdn.odb
+	mkdir -p $(TOP_FLOW)/reports
+	IN_DB=$< OUT_TOML=$(TOP_FLOW)/reports/bump_sources.toml $(OPENROAD) -no_splash -python -exit flow/top/bump_sources.py
+
+# Floorplan and scan targets
+
+top-check: $(TOP_FLOW)/place.odb
+	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level top --db $(TOP_FLOW)/place.odb
+
+partition-check: $(PART)/place.odb
+	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level partition --db $(PART)/place.odb
+
+# Check that a bad top floorplan fails the check
+test-floorplan-check: | $(KIT)
+	mkdir -p $(TOP_FLOW)/logs
+	! $(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level top \
+	  --def tests/cases/floorplan_bad/wgu_top.def --lef build/kit/lef/asap7_tech_1x_201209.lef \
+	  --lef tests/cases/floorplan_bad/wgu_partition.lef > $(TOP_FLOW)/logs/check_bad.log 2>&1
+	grep -q "^FAIL  channels/spine" $(TOP_FLOW)/logs/check_bad.log
+	grep -q "^FAIL  macros/orientation" $(TOP_FLOW)/logs/check_bad.log
+	grep -q "^FAIL  pins/side" $(TOP_FLOW)/logs/check_bad.log
+	@echo "test-floorplan-check: the bad floorplan fails as expected"

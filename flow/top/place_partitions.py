@@ -1,0 +1,76 @@
+# Partition placement
+
+import os
+import re
+import sys
+
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["IN_DB"])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+spine = int(round(float(os.environ["TOP_SPINE"]) * dbu))
+channel = int(round(float(os.environ["TOP_CHANNEL"]) * dbu))
+
+partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "wgu_partition"),
+                    key=lambda inst: inst.getName())
+if len(partitions) != 8:
+    sys.exit(f"partitions: expected 8 wgu_partition instances, found {len(partitions)}")
+master = partitions[0].getMaster()
+width = master.getWidth()
+height = master.getHeight()
+
+
+# Find the drain merge stage that reads a partition's drain: its row, and
+# whether the partition feeds the stage's west or east buffer.
+def merge_input(inst):
+    net = inst.findITerm("drain_valid").getNet()
+    if net is None:
+        sys.exit(f"partitions: {inst.getName()}/drain_valid is not connected")
+    for load in net.getITerms():
+        name = load.getInst().getName()
+        stage = re.search(r"g_merge\\?\[(\d+)\\?\]", name)
+        side = re.search(r"u_(west|east)_buffer", name)
+        if stage and side:
+            return int(stage.group(1)), side.group(1)
+    sys.exit(f"partitions: no drain merge stage reads {inst.getName()}/drain_valid")
+
+
+# Turn the west column so that its pin edge faces the spine as well
+pin_edges = set()
+for mterm in master.getMTerms():
+    if mterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for mpin in mterm.getMPins():
+        for box in mpin.getGeometry():
+            if box.xMin() <= 0:
+                pin_edges.add("west")
+            elif box.xMax() >= width:
+                pin_edges.add("east")
+            else:
+                pin_edges.add("other")
+if pin_edges != {"west"} and pin_edges != {"east"}:
+    sys.exit(f"partitions: signal pins on {sorted(pin_edges)}, expected one vertical edge")
+turn = {"west": "R0", "east": "MY"} if pin_edges == {"east"} else {"west": "MY", "east": "R0"}
+print(f"partitions: pins on the {pin_edges.pop()} edge, west column {turn['west']}, east column {turn['east']}")
+
+# Place row r above the south channel, west and east of the spine
+taken = set()
+for inst in partitions:
+    row, side = merge_input(inst)
+    if (row, side) in taken:
+        sys.exit(f"partitions: two partitions drain into row {row} {side}")
+    taken.add((row, side))
+    x = die.xMin() if side == "west" else die.xMin() + width + spine
+    y = die.yMin() + channel + row * (height + channel)
+    inst.setOrient(turn[side])
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    if box.xMax() > die.xMax() or box.yMax() > die.yMax():
+        sys.exit(f"partitions: {inst.getName()} leaves the die")
+    print(f"partitions: {inst.getName()} row {row} {side} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) {turn[side]}")
+
+odb.write_db(db, os.environ["OUT_DB"])
