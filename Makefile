@@ -45,12 +45,17 @@ test-kit: $(KIT)
 
 # Synthesis settings
 
-SYNTH_VTS ?= LVT RVT SLVT
+# SLVT is left to setup repair at placement, because ABC put 32% of the cells in SLVT when it was
+# offered, and the specification allows 25% at most. RVT comes first for the flops, whose hold
+# into the SRAMs is short.
+SYNTH_VTS ?= RVT LVT
 CLOCK_PERIOD_PS ?= 1000
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 SYNTH_KEEP_MIN_COST ?= 0
 ABC_DRIVER_CELL ?= BUFx2_ASAP7_75t_L
 ABC_LOAD_FF ?= 3.898
+# ABC's delay target is the period less clock-to-output, setup, uncertainty, derate and wires
+ABC_DELAY_PS ?= 750
 TIEHI_CELL ?= TIEHIx1_ASAP7_75t_L H
 TIELO_CELL ?= TIELOx1_ASAP7_75t_L L
 MIN_BUF_CELL ?= BUFx2_ASAP7_75t_L A Y
@@ -59,8 +64,8 @@ PARTITION_ESTIMATE ?= 27000
 TOP_ESTIMATE ?= 12000
 
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/abc.script flow/synth/cell_report.py
-SYNTH_SETTINGS = $(SYNTH_VTS)|$(CLOCK_PERIOD_PS)|$(DONT_USE_CELLS)|$(SYNTH_KEEP_MIN_COST)|$(ABC_DRIVER_CELL)|$(ABC_LOAD_FF)|$(TIEHI_CELL)|$(TIELO_CELL)|$(MIN_BUF_CELL)
-export SYNTH_VTS CLOCK_PERIOD_PS DONT_USE_CELLS SYNTH_KEEP_MIN_COST ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL MIN_BUF_CELL
+SYNTH_SETTINGS = $(SYNTH_VTS)|$(CLOCK_PERIOD_PS)|$(ABC_DELAY_PS)|$(DONT_USE_CELLS)|$(SYNTH_KEEP_MIN_COST)|$(ABC_DRIVER_CELL)|$(ABC_LOAD_FF)|$(TIEHI_CELL)|$(TIELO_CELL)|$(MIN_BUF_CELL)
+export SYNTH_VTS CLOCK_PERIOD_PS ABC_DELAY_PS DONT_USE_CELLS SYNTH_KEEP_MIN_COST ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL MIN_BUF_CELL
 
 # Run one level through Yosys: level, output folder, black boxes, estimate, sources
 define synthesise

@@ -49,9 +49,16 @@ module wgu_accumulator_store (
   logic [1:0]  credited;
   logic [1:0]  ready;
 
+  // block held by the write-back bank
+  logic        writeback_half;
+  logic [3:0]  writeback_index;
+  logic [15:0] writeback_mask;
+  logic        writeback_job_last;
+
   // engines
   logic        writeback_pointer;
   logic [1:0]  writeback_count;
+  logic        writeback_next;
   logic        credit_pointer;
   logic        load_pending;
   logic        load_target;
@@ -93,26 +100,26 @@ module wgu_accumulator_store (
   assign writeback_bank = writeback_pointer;
   assign writeback_row = writeback_count;
   assign writeback_hold = entry_pending
-                        | ((writeback_count == 2'd3) & block_job_last[writeback_pointer] & queue_full);
+                        | ((writeback_count == 2'd3) & writeback_job_last & queue_full);
   assign writeback_go = landed[writeback_pointer] & !writeback_hold;
   assign load_go = !writeback_go & load_pending;
   assign drain_go = !writeback_go & !load_go & drain_request;
-  assign job_done = writeback_go & (writeback_count == 2'd3) & block_job_last[writeback_pointer];
+  assign job_done = writeback_go & (writeback_count == 2'd3) & writeback_job_last;
 
   wgu_drain_reader u_reader (
     .clk(clk),
     .rst_n(rst_n),
     .push(job_done),
-    .push_half(block_half[writeback_pointer]),
-    .push_mask(block_mask[writeback_pointer]),
+    .push_half(writeback_half),
+    .push_mask(writeback_mask),
     .queue_full(queue_full),
     .room(drain_room),
     .read_request(drain_request),
     .read_address(drain_address),
     .read_last(drain_last),
     .read_grant(drain_go),
-    .entry_half(block_half[writeback_pointer]),
-    .entry_block(block_index[writeback_pointer]),
+    .entry_half(writeback_half),
+    .entry_block(writeback_index),
     .entry_row(writeback_count),
     .entry_pending(entry_pending),
     .block_half(block_half[credit_pointer]),
@@ -143,7 +150,7 @@ module wgu_accumulator_store (
 
   always_ff @(posedge clk) begin
     if (writeback_go) begin
-      port_address <= {block_half[writeback_pointer], block_index[writeback_pointer], writeback_count};
+      port_address <= {writeback_half, writeback_index, writeback_count};
       port_data <= writeback_data;
     end else if (load_go) begin
       port_address <= {block_half[load_target], block_index[load_target], load_count};
@@ -199,6 +206,27 @@ module wgu_accumulator_store (
     end
     if (block_end) begin
       block_job_last[block_end_bank] <= block_end_job_last;
+    end
+  end
+
+  // Copy the block of the bank that the write-back pointer will hold next cycle. The copy
+  // keeps the bank select off the paths through the drain reader to the port.
+  assign writeback_next = (writeback_go && writeback_count == 2'd3) ? !writeback_pointer : writeback_pointer;
+
+  always_ff @(posedge clk) begin
+    if (block_start && block_start_bank == writeback_next) begin
+      writeback_half <= block_start_half;
+      writeback_index <= block_start_index;
+      writeback_mask <= block_start_mask;
+    end else begin
+      writeback_half <= block_half[writeback_next];
+      writeback_index <= block_index[writeback_next];
+      writeback_mask <= block_mask[writeback_next];
+    end
+    if (block_end && block_end_bank == writeback_next) begin
+      writeback_job_last <= block_end_job_last;
+    end else begin
+      writeback_job_last <= block_job_last[writeback_next];
     end
   end
 

@@ -58,17 +58,23 @@ module wgu_fp32_add (
   logic [27:0]        norm_result;
   logic signed [10:0] norm_lead;
 
+  // round and pack, stage 5
+  logic               round_valid;
+  logic [31:0]        round_sum;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_valid <= 1'b0;
       align_valid <= 1'b0;
       add_valid <= 1'b0;
       norm_valid <= 1'b0;
+      round_valid <= 1'b0;
     end else begin
       order_valid <= in_valid;
       align_valid <= order_valid;
       add_valid <= align_valid;
       norm_valid <= add_valid;
+      round_valid <= norm_valid;
     end
   end
 
@@ -191,33 +197,37 @@ module wgu_fp32_add (
     end
   end
 
-  // round to nearest even, then flush, saturate and pack
-  always_comb begin
-    logic [23:0]        significand;
-    logic               round_up;
-    logic [24:0]        rounded;
-    logic signed [10:0] lead;
-    logic [22:0]        fraction;
+  // Round to nearest even, then flush, saturate and pack. The result is registered
+  // here because the cache write behind it fans out to every slot.
+  always_ff @(posedge clk) begin
+    if (norm_valid) begin
+      logic [23:0]        significand;
+      logic               round_up;
+      logic [24:0]        rounded;
+      logic signed [10:0] lead;
+      logic [22:0]        fraction;
 
-    significand = norm_result[27:4];
-    round_up = norm_result[3] & ((norm_result[2:0] != 3'd0) | significand[0]);
-    rounded = {1'b0, significand} + 25'(round_up);
-    lead = norm_lead + 11'(rounded[24]);
-    fraction = rounded[24] ? rounded[23:1] : rounded[22:0];
+      significand = norm_result[27:4];
+      round_up = norm_result[3] & ((norm_result[2:0] != 3'd0) | significand[0]);
+      rounded = {1'b0, significand} + 25'(round_up);
+      lead = norm_lead + 11'(rounded[24]);
+      fraction = rounded[24] ? rounded[23:1] : rounded[22:0];
 
-    if (norm_nan) begin
-      out_sum = QUIET_NAN;
-    end else if (norm_infinity) begin
-      out_sum = {norm_infinity_sign, 8'hFF, 23'd0};
-    end else if (norm_zero || lead < -11'sd126) begin
-      out_sum = 32'd0;
-    end else if (lead > 11'sd127) begin
-      out_sum = {norm_sign, 8'hFF, 23'd0};
-    end else begin
-      out_sum = {norm_sign, 8'(lead + 11'sd127), fraction};
+      if (norm_nan) begin
+        round_sum <= QUIET_NAN;
+      end else if (norm_infinity) begin
+        round_sum <= {norm_infinity_sign, 8'hFF, 23'd0};
+      end else if (norm_zero || lead < -11'sd126) begin
+        round_sum <= 32'd0;
+      end else if (lead > 11'sd127) begin
+        round_sum <= {norm_sign, 8'hFF, 23'd0};
+      end else begin
+        round_sum <= {norm_sign, 8'(lead + 11'sd127), fraction};
+      end
     end
   end
 
-  assign out_valid = norm_valid;
+  assign out_valid = round_valid;
+  assign out_sum = round_sum;
 
 endmodule

@@ -68,35 +68,33 @@ module wgu_pe_row
     end
   end
 
-  // multiply
+  // Multiply and add without a load enable. The operands only change with a valid pass,
+  // and only the valid flags decide what the accumulator takes, so the hold mux would
+  // only lengthen the multiplier's cycle.
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      product_k <= operand_k;
-      product_clear <= operand_clear;
-      for (int column = 0; column < COLUMNS; column++) begin
-        product[column] <= operand_act[column] * operand_grad[column];
-      end
+    product_k <= operand_k;
+    product_clear <= operand_clear;
+    for (int column = 0; column < COLUMNS; column++) begin
+      product[column] <= operand_act[column] * operand_grad[column];
     end
   end
 
   // add the two halves of the row
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      logic signed [17:0] low;
-      logic signed [17:0] high;
-      low = '0;
-      high = '0;
-      for (int column = 0; column < HALF; column++) begin
-        low = low + 18'(product[column]);
-      end
-      for (int column = HALF; column < COLUMNS; column++) begin
-        high = high + 18'(product[column]);
-      end
-      partial_k <= product_k;
-      partial_clear <= product_clear;
-      partial_low <= low;
-      partial_high <= high;
+    logic signed [17:0] low;
+    logic signed [17:0] high;
+    low = '0;
+    high = '0;
+    for (int column = 0; column < HALF; column++) begin
+      low = low + 18'(product[column]);
     end
+    for (int column = HALF; column < COLUMNS; column++) begin
+      high = high + 18'(product[column]);
+    end
+    partial_k <= product_k;
+    partial_clear <= product_clear;
+    partial_low <= low;
+    partial_high <= high;
   end
 
   // accumulate over the scale block

@@ -22,7 +22,7 @@ module wgu_scale_accumulate (
   output logic          landed_bank
 );
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   // hand-off register, one entry per row and kept weight
   logic               queue_valid;

@@ -14,9 +14,36 @@ estimate_parasitics -placement
 # Gain-based buffering builds trees for the high-fanout nets (scan_en, resets, selects).
 buffer_ports
 repair_design -buffer_gain 4.0
+
+# Repair setup in LVT and RVT first
+# The margin covers the clock skew and detours that placement does not see yet.
+source flow/partition/report.tcl
+set repair_report $::env(BUILD_DIR)/reports/place/repair.txt
+file delete $repair_report
+report_setup_slack $repair_report "after repair_design"
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin 20
+report_setup_slack $repair_report "after repair in LVT and RVT"
+
+# Let the paths that still fail take SLVT
+# Held back until now to keep SLVT well under the specification's 25% of cells.
+unset_dont_use $slvt_cells
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+repair_timing -setup -setup_margin 20
+report_setup_slack $repair_report "after repair with SLVT"
 global_connect
 
 # Legalise
+detailed_placement
+
+# Repair the paths that legalisation lengthened, and legalise again
+estimate_parasitics -placement
+report_setup_slack $repair_report "after legalisation"
+repair_timing -setup -setup_margin 20
+report_setup_slack $repair_report "after second repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -33,7 +60,6 @@ puts $summary [format "tns_ps  %.1f" [expr {1e12 * [sta::total_negative_slack_cm
 puts $summary [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $summary
 puts [exec cat $report_dir/timing.txt]
-source flow/partition/report.tcl
 report_block_area $report_dir/area.txt
 
 write_db $::env(OUT_DB)

@@ -38,3 +38,13 @@ proc report_block_area {path} {
   close $file
   puts [exec cat $path]
 }
+
+# Append worst and total setup slack to a stage report
+proc report_setup_slack {path label} {
+  set line [format "%-28s wns_ps %8.1f  tns_ns %9.1f" $label \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
+  set file [open $path a]
+  puts $file $line
+  close $file
+  puts "place: $line"
+}

@@ -27,7 +27,8 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Keep the main units
-synth -top $design -run :fine
+# Booth maps the PE multipliers to a radix-4 array with a carry-save tree.
+synth -top $design -booth -run :fine
 keep_hierarchy -min_cost $::env(SYNTH_KEEP_MIN_COST)
 synth -top $design -flatten -run coarse:fine -noabc
 synth -top $design -run fine:check -noabc
@@ -63,7 +64,17 @@ set lib_args {}
 foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-abc -script flow/synth/abc.script -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$lib_args {*}$dont_use
+
+# Fill in the delay target, because abc replaces {D} only in its built-in scripts
+set delay_target [expr {$::env(ABC_DELAY_PS) ne "" ? "-D $::env(ABC_DELAY_PS)" : ""}]
+set file [open flow/synth/abc.script]
+set script [string map [list "{D}" $delay_target] [read $file]]
+close $file
+set abc_script $out_dir/abc.script
+set file [open $abc_script w]
+puts -nonewline $file $script
+close $file
+abc -script $abc_script -constr $constraints {*}$lib_args {*}$dont_use
 splitnets
 opt_clean -purge
 
