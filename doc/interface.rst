@@ -740,8 +740,9 @@ Ports of ``wgu_partition``
 ==========================
 
 Every input is registered at the partition boundary, and every output is driven from a flip-flop.
-An end marker may come with or without a valid beat. ``rst_n`` arrives pipelined by the top and is
-registered once more inside.
+An end marker may come with or without a valid beat. The top sends a marker without a beat only
+after a long packet, and then always with discard high. ``rst_n`` arrives pipelined by the top and
+is registered once more inside.
 
 .. list-table::
    :header-rows: 1

@@ -478,6 +478,10 @@ def case_framing():
         if tiles == 2:
             case.add_tile(slot, False, True, length=200, with_gradients=False)
 
+    # J5 stalls between blocks until J3 drains. The orphan behind it must hold its activation
+    # credit until J5's last read, or the next tile is written over J5's half.
+    case.add_tile(12, False, False)
+
     case.add_job(0, 1, density=None)
 
     # short tile, then long tile, each a one-tile job whose gradients go stale
