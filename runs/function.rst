@@ -1,0 +1,94 @@
+Function sign-off: bench, coverage and mutants
+==============================================
+
+These runs judge the RTL with the sign-off tool's function group at both levels:
+``signoff run signoff/wgu_top.toml --only design,bench,coverage,mutants`` and the same with
+``signoff/wgu_partition.toml``, where the partition is tested in place as ``dut.u_part0`` to
+``dut.u_part7`` by the top's bench. The bench has ten runs, about 3.4 s of simulation together.
+
+First runs
+----------
+
+The bench passed all ten runs at both levels from its first complete version, and coverage
+passed at once (lines and branches over 98% at both levels). The workload run reported
+``FIGURE tile_cycles 512``. Mutants did not pass at either level::
+
+    FAIL  mutants  1 of 2 items passed, 931 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+    FAIL  mutants  1 of 2 items passed, 342 s            (wgu_partition)
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+
+Cause and fix
+-------------
+
+Each survivor was traced to what it changes at the ports, and a test was added for every one
+that legal stimulus can show. Each new test was seen to fail on the mutant itself, both on the
+tool's mutated netlist and on a hand-mutated copy of the RTL.
+
+* Drain merge order: the backpressure and framing runs now check that every eight drain beats
+  carry one beat of each partition while all eight wait.
+* Drain queue and write-back against a waiting drain: both runs now hold ``drain_tready`` low
+  from the start, so that drains queue behind each other and later jobs write back into a half
+  that a waiting drain still holds.
+* Infinity sign: 16 directed cases of negative and positive infinity followed by finite or zero
+  terms, spread over all partitions.
+* Header fields: in one job of the mixed case the beats after the first carry other ``tuser``
+  and ``tdest`` values, which the unit must ignore.
+* Slot release: slots 2 to 15 are used by two jobs in a row in the mask-order case.
+* Credit taken and returned in one cycle: a job that only partition 0's credits pace.
+* A core reset as a job's last sums land, in the reset_grad case. Its cut beat (13) is tied to
+  the depth of the compute pipeline and must be moved if that depth changes.
+* An orphan tile during a stall between blocks, in the framing case.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants over all modules (bar 26 of 30)
+     - control mutants (bar 14 of 20)
+     - lines
+     - branches
+   * - ``wgu_top``, first run
+     - 23
+     - 16
+     - passed
+     - passed
+   * - ``wgu_top``, after the new tests
+     - 28
+     - 20
+     - 99.2%
+     - 99.1%
+   * - ``wgu_partition``, first run
+     - 24
+     - 19
+     - passed
+     - passed
+   * - ``wgu_partition``, after the new tests
+     - 25
+     - 19
+     - 98.9%
+     - 98.6%
+
+Open
+----
+
+The partition's mutant check stays one short of its bar and is listed in ``signoff/pending``.
+The five survivors change nothing that the top's ports can show under legal stimulus in a
+zero-delay simulation:
+
+* an update that beats a load on one cache entry in the same cycle, which the bank order never
+  allows (the assertions ``start_on_clean_bank`` and ``read_after_load`` guard it);
+* the read-data register's clock gate held open, a power-only change, because the register then
+  reloads the same word;
+* one activation macro clocked on the falling edge, which only a timed simulation or timing
+  analysis can show;
+* a gradient tag loaded on idle cycles, which matters only for an end marker without a beat and
+  with discard low, and the top never sends one;
+* a mask bit that only a mask refused by the kept-count check can reach.
+
+The top's two survivors are of the same kind: the same clock gate, and a one-cycle glitch in a
+synchroniser's reset value while the ring link is still down.
