@@ -533,7 +533,9 @@ Floorplan
 Partition outline
 -----------------
 
-The outline is set by the cell and macro area at 53% utilization and a 1.3:1 aspect ratio.
+The outline is set by the cell and macro area at 53% utilization and a 1.3:1 aspect ratio. The
+plan started from an estimate of 27,000 cells. The synthesised partition is larger, so the outline
+is derived from the synthesised netlist (runs ``synthesis`` and ``partition_place`` in ``runs/``).
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -554,34 +556,42 @@ The outline is set by the cell and macro area at 53% utilization and a 1.3:1 asp
    * - accumulator macro
      - 16.72 x 21.6
      - 361.2
-   * - cells (estimate)
-     - 9,000 flip-flops x 0.36 + 18,000 gates x 0.08
-     - 4,680
-   * - total
+   * - cells, synthesised
+     - 59,316 cells
+     - 7,641
+   * - cells, placed
+     - 7,641 x 1.32
+     - 10,086
+   * - total placed
      -
-     - 12,566
+     - 17,972
    * - core area at 53%
-     - 12,566 / 0.53
-     - 23,710
+     - 17,972 / 0.53
+     - 33,910
 
-The cell figure is an estimate. It takes the planned 27,000 cells, of which about 9,000 are
-flip-flops (the activation scale file alone holds 4,096 bits), at the area of a scan flip-flop
-(``SDFHx1``, 0.36 um²) and an average of 0.08 um² for the other cells. It is replaced by the
-synthesised figure after the first synthesis. At 1.3:1 the outline is
-:math:`\sqrt{23{,}710 \times 1.3} = 175.6` um by 135.0 um, which is rounded to **175.5 um x
-135.0 um** (3,250 placement sites by 500 rows). That gives 23,692 um² and a utilization of 53.0%.
+Scan flip-flops, taps, buffering and timing repair grow the synthesised cell area by about a
+third before routing (1.32 in the placement of the partition), so the flow sizes the core for the
+placed area with that factor (``CELL_GROWTH`` in the Makefile). At 1.3:1 the core is
+:math:`\sqrt{33{,}910 \times 1.3} = 210.0` um by 161.5 um, which snaps to **210.4 um x 162.0 um**,
+inside a die of 212.5 um x 164.2 um. The placed partition measures 52.9% utilization.
+
+The plan's estimate gave 175.5 um x 135.0 um. The larger outline widens the unit, and the
+budgets that depend on distance (the top's clock trunk, the spine hops of the broadcast) are
+judged on the placed design.
 
 Inside the partition:
 
 * Signal pins are on the spine-facing edge only, on M4 and M6. The partition has 531 ports, and
-  the 135 um edge offers 2,812 M4 and 2,109 M6 tracks, so pins on every second track use 22% of
-  the edge.
+  the 164.2 um edge offers about 3,420 M4 and 2,565 M6 tracks, so pins on every second track use
+  18% of the edge.
 * Input registers are placed along the pin edge.
 * The eight activation macros form a row along the north (long) edge as four pairs. Pair ``c``
-  holds macro ``c`` of each half, mirrored so that their pin edges face an 8 um channel that holds
-  the bank mux, the read-data register bits and room for about five hold buffers on each SRAM
-  input. The row takes ``4 x (2 x 16.72 + 8) = 165.8`` um of the 175.5 um edge.
-* The crossbars and the PE array are placed in the middle band, 135 - 42.0 - 46.8 = 46.2 um high.
+  holds macro ``c`` of each half, mirrored so that their pin edges face a 6.48 um channel that
+  holds the bank mux, the read-data register bits and room for about five hold buffers on each
+  SRAM input. The pairs are spread over the 210.4 um edge, so the gaps between pairs also hold
+  cells.
+* The crossbars and the PE array are placed in the middle band, 162.0 - 42.0 - 46.8 = 73.2 um
+  high.
 * The gradient, mask and accumulator macros are placed along the south edge, the accumulator
   nearest the pin edge for the drain.
 * The left column is mirrored (MY), so that every pin edge faces the spine.
@@ -590,7 +600,7 @@ Unit outline
 ------------
 
 The unit is two columns of four partitions with a vertical spine between them. Every top channel
-is 10 um wide: the spine, the three channels between partition rows and the south channel along
+is at most 10 um wide (9.72 um, on the placement grid): the spine, the three channels between partition rows and the south channel along
 the die edge. Row ``r`` holds ``u_part{2r}`` (west) and ``u_part{2r+1}`` (east), and row 0 is next
 to the south channel. The top's logic is placed in the channels.
 
@@ -602,11 +612,11 @@ to the south channel. The top's logic is placed in the channels.
      - arithmetic
      - value
    * - width
-     - 2 x 175.5 + 10 (spine)
-     - 361.0 um
+     - 2 x 212.5 + 9.72 (spine)
+     - 434.8 um
    * - height
-     - 10 (south) + 4 x 135.0 + 3 x 10
-     - 580.0 um
+     - 9.72 (south) + 4 x 164.2 + 3 x 9.72
+     - 695.5 um
 
 The stream pins are on the south edge and the ring pins on the west edge. The ``clk``, ``rst_n``
 and ``scan_`` pins are also on the west edge, at the channel between rows 1 and 2, where the ring
@@ -818,7 +828,7 @@ Targets
      - SLVT at most 25% of cells at each level
      - project's Vt script
    * - partition outline
-     - 175.5 um x 135.0 um (1.3:1), 53%
+     - 1.3:1 at 53% (212.5 um x 164.2 um die)
      - CI floorplan check
    * - channels
      - at most 10 um
