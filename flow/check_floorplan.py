@@ -87,6 +87,39 @@ def edge_of(box):
     return "inside"
 
 
+# Macros inside the core, on the manufacturing grid, apart from each other
+def inside_core(box):
+    return (box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
+            and box.xMax() <= core.xMax() and box.yMax() <= core.yMax())
+
+
+def overlap(first, second):
+    return (first.xMin() < second.xMax() and second.xMin() < first.xMax()
+            and first.yMin() < second.yMax() and second.yMin() < first.yMax())
+
+
+grid = tech.getManufacturingGrid() or 1
+outside = [inst.getName() for inst in macros if not (inst.isPlaced() and inside_core(inst.getBBox()))]
+off_grid = [inst.getName() for inst in macros
+            if inst.getLocation()[0] % grid or inst.getLocation()[1] % grid]
+overlaps = []
+for index, first in enumerate(macros):
+    for second in macros[index + 1:]:
+        if overlap(first.getBBox(), second.getBBox()):
+            overlaps.append(f"{first.getName()}/{second.getName()}")
+item("macros/legal", not (outside or off_grid or overlaps),
+     f"{len(macros)} macros, outside the core {len(outside)}, off grid {len(off_grid)}, overlapping {len(overlaps)}")
+
+# Every supply pin of every instance on a supply net
+loose = 0
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            net = iterm.getNet()
+            if net is None or net.getSigType() not in ("POWER", "GROUND"):
+                loose += 1
+item("supply/connected", loose == 0, f"{loose} supply pins without a supply net")
+
 signal_pins = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
 unplaced = [bterm.getName() for bterm in signal_pins if not list(pin_boxes(bterm))]
 item("pins/placed", not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)} pins placed")

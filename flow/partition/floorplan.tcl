@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core at the target utilisation and aspect
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_width [expr {$core_area / $core_height}]
 

@@ -48,6 +48,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Tie the supply pins of the cells that the last repair added
+global_connect
+
 # Report timing at the slow corner
 set report_dir $::env(BUILD_DIR)/reports/place
 estimate_parasitics -placement
