@@ -183,3 +183,7 @@ clean-partition:
 
 # Top level, written alongside
 -include flow/top.mk
+
+# Back end of the partition, and continuous integration
+-include flow/backend.mk
+include flow/ci.mk

@@ -1,0 +1,72 @@
+# Luangwa-WGU
+
+The Luangwa-WGU is the masked weight-gradient unit of a sparse-training accelerator, one per
+compute tile. It computes the transposed output gradient times the activations only at the weights
+kept by a two-level structured mask (two to four of every four 4-channel blocks, then 2:4 inside
+each kept block), on MXINT8 operands with FP32 accumulation. Eight identical hardened partitions
+(`wgu_partition`) each retire 32 kept multiply-accumulates a cycle, and the top (`wgu_top`)
+broadcasts the activation stream, routes the gradient and mask streams, merges the eight drains
+and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
+
+![placed partition](runs/pictures/wgu_partition_place.png)
+
+The design is **not signed off**. What is met and what is open is listed below and in
+`signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
+| tile at 2:4 outer density | input bound, 264 beats | 264 to 266 cycles | bench `test=mixed` |
+| core clock at SS 0.63 V 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | see `runs/index.rst` | partition and top placement |
+| partition cells | 27,000 estimated (sign-off plan 54,000) | 62,500 synthesised | partition synthesis |
+| top cells | 12,000 estimated (sign-off plan 24,000) | 28,400 synthesised | top synthesis |
+| partition outline | about 1.3:1 at 53% | 1.29, 53% at floorplan | partition floorplan |
+| top channels | at most 10 um | 9.72 um | top floorplan |
+| SLVT share | at most 25% of cells at each level | see `runs/index.rst` | partition placement |
+| stream pins | south edge, ring on the west edge | as specified | floorplan check |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified in the flow | floorplan check |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | not yet measured | |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | not yet measured | |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants in `signoff/pending` | `signoff run --only bench,coverage,mutants` |
+
+The documents are in `doc/`: the specification (`specification.rst`), the interface with every
+port and register (`interface.rst`), the bank map (`bank_map.rst`) and the review of the plan
+(`design_review.rst`). Run records are in `runs/`.
+
+## Test command
+
+```
+make ci
+```
+
+This runs the reference model's self-test, the kit set-up test, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement,
+`signoff run --early` at both levels, the floorplan and scan check, and the four-state reset check.
+`.ci/run` calls it with `THREADS=8`.
+
+`make` with no target builds the partition through placement. `make top-place` builds the top
+through placement once the partition is placed.
+
+## Tools
+
+The flow needs the machine's `signoff` command, which is the project's sign-off, and OpenROAD
+with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make.
+The ASAP7 kit and the OpenROAD-flow-scripts platform are read in place from `$FLOW_HOME`
+(default `/opt/orfs/flow`). `make kit` copies the views the flow uses into `build/kit` without
+the withdrawn `fakeram_256x128`, so any instance of it fails to link.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of the unit, one module a file, package `wgu_pkg` |
+| `tb/` | the self-checking testbench and the SRAM overwrite models |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | kit set-up, synthesis, partition and top flows, floorplan check |
+| `checks/` | the project's own checks that sign-off does not make |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `doc/` | specification, interface, bank map, design review |
+| `runs/` | table of runs, run records and layout pictures |
