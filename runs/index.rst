@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run below was made with the scripts of the commit it names and can be repeated with the
+make target in the table. Timing is at the slow corner (SS, 0.63 V, 100 C) with the flow's
+constraints. At placement the clocks are ideal and parasitics are estimated from placement.
+Overflow and DRC counts come from routing and are blank until a level is routed. Records of the
+runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um², cells and macros)
+     - record
+   * - ``wgu_partition``
+     - first placement (``make place``, commit a4f1c8b)
+     - placement
+     - -518.4
+     - -826.7
+     - 3.3
+     -
+     -
+     - 60.0% of a 198.3 x 153.4 um core
+     - ``partition_place.rst``
+   * - ``wgu_partition``
+     - timing fixes (commit b5f010e)
+     - placement
+     - +18.1
+     - 0
+     - +10.8
+     -
+     -
+     - 18,002 in a 195.3 x 151.2 um core (61.0%)
+     - ``partition_place.rst``
+   * - ``wgu_partition``
+     - core sized for the placed area (commit 9658f6b)
+     - placement
+     - +13.2
+     - 0
+     - +11.9
+     -
+     -
+     - 18,022 in a 210.4 x 162.0 um core (52.9%)
+     - this table
+   * - ``wgu_top``
+     - first placement, nearest-channel seeding, no repair (commit 52e2434)
+     - placement
+     - -5,880
+     - -4,423
+     - +43.7
+     -
+     -
+     - 3,780 of cells in the channels
+     - ``top_place.rst``
+
+The function runs (bench, coverage and mutants at both levels) are recorded in
+``function.rst``, and the cell counts of both levels in ``synthesis.rst``.
+
+The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
+same slack to the tenth of a picosecond.
