@@ -1,0 +1,58 @@
+Four-state reset check
+======================
+
+``python3 checks/xcheck/run.py`` simulates the unit in Icarus Verilog with every flip-flop and
+memory starting unknown, holds both resets for 40 core cycles, releases them with the streams
+idle and checks every control output for 400 cycles, then reads the ID register over the ring.
+It runs on the RTL and on the synthesised netlists of both levels (the top's netlist linked with
+the partition's), with the kit's cell models.
+
+First run
+---------
+
+The RTL of both levels and the partition's netlist passed. The top's netlist failed::
+
+    xcheck: netlist_top: XCHECK FAIL ring_out_data (answer X000xxxxxxxx)
+
+The link handshake's reset branch kept its state at RELEASE when it was already there. In gates
+the state powers up unknown, so the next state stayed unknown through the whole reset, the
+request flag and then the link-up term of both domains went unknown, and the ring node answered
+with an unknown opcode. The RTL passed only because the simulator takes the else branch of an
+unknown ``if``.
+
+Fix
+---
+
+The reset branch now chooses between finishing a release and raising a new request on the
+synchronised acknowledge of the other domain, which its own reset has cleared, instead of on the
+state register. The ring run of the bench, which resets each domain alone with writes in
+flight, passes with the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``wgu_top`` RTL
+     - ``wgu_partition`` RTL
+     - ``wgu_partition`` netlist
+     - ``wgu_top`` netlist
+   * - first run (commit 894c02d RTL)
+     - PASS
+     - PASS
+     - PASS
+     - FAIL ``ring_out_data``
+   * - after the fix (commit c056de7, netlists of the timing-fixed RTL)
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+
+A drain FIFO count without its reset (``tests/faults/drain_fifo_count_reset.patch``) fails the
+check on the partition's RTL and netlist and on the top's netlist.
+
+Not covered
+-----------
+
+The check does not show review item m2 for the clock gates. Every gated register holds data
+only, so removing the reset from a gate's enable leaves no control output unknown. It was tried
+on all seven gates and none failed. Scan mode and timed (SDF) simulation were not run.
