@@ -11,11 +11,18 @@ TOP_SPINE ?= 9.72
 TOP_CHANNEL ?= 9.72
 TOP_CORRIDOR ?= 16.2
 TOP_STREAM_REACH ?= 56
-TOP_PLACE_DENSITY ?= 0.45
-TOP_SPINE_DENSITY ?= 0.2
-TOP_DISPLACEMENT ?= 60 30
-TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_DISPLACEMENT)
-export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT
+TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)
+export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH
+
+# Top placement settings
+# The spine is filled more thinly than the row channels, because its M3 and
+# M5 tracks also carry the broadcast and the drain bus past the rows.
+TOP_PLACE_DENSITY ?= 0.5
+TOP_SPINE_DENSITY ?= 0.35
+TOP_DISPLACEMENT ?= 60 60
+TOP_MAX_WIRE ?= 200
+TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
+export TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT TOP_MAX_WIRE
 
 TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST)
 
@@ -78,14 +85,14 @@ $(TOP_FLOW)/pdn.odb: $(STAMPS)/top.pdn.stamp | $(KIT)
 top-place: $(TOP_FLOW)/place.odb
 
 $(STAMPS)/top.place.stamp: $(TOP_FLOW)/pdn.odb FORCE
-	@$(STAMP) $@ --settings "$(TOP_SETTINGS)|$(DONT_USE_CELLS)" flow/top/seed_channels.py flow/top/place.tcl \
-	  flow/top/legalise.tcl $(TOP_FLOW)/pdn.odb $(TOP_SDC)
+	@$(STAMP) $@ --settings "$(TOP_PLACE_SETTINGS)" flow/top/place_ports.tcl flow/top/place_channels.py \
+	  flow/top/channels.tcl flow/top/place.tcl flow/top/repair.tcl $(TOP_FLOW)/pdn.odb $(TOP_SDC)
 
 $(TOP_FLOW)/place.odb: $(STAMPS)/top.place.stamp | $(KIT)
-	$(call top_python_step,flow/top/seed_channels.py,place_seed,$(TOP_FLOW)/pdn.odb,$(TOP_FLOW)/tmp/place_seed.odb)
-	$(call top_step,flow/top/place.tcl,place_ports,$(TOP_FLOW)/tmp/place_seed.odb,$(TOP_FLOW)/tmp/place_ports.odb)
-	$(call top_python_step,flow/top/seed_channels.py,place_reseed,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_reseed.odb)
-	$(call top_step,flow/top/legalise.tcl,place_legalise,$(TOP_FLOW)/tmp/place_reseed.odb,$@)
+	$(call top_step,flow/top/place_ports.tcl,place_ports,$(TOP_FLOW)/pdn.odb,$(TOP_FLOW)/tmp/place_ports.odb)
+	$(call top_python_step,flow/top/place_channels.py,place_channels,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_channels.odb)
+	$(call top_step,flow/top/place.tcl,place_design,$(TOP_FLOW)/tmp/place_channels.odb,$(TOP_FLOW)/tmp/place_design.odb)
+	$(call top_step,flow/top/repair.tcl,place_timing,$(TOP_FLOW)/tmp/place_design.odb,$@)
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: $(TOP_FLOW)/pdn.odb

@@ -100,7 +100,7 @@ macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_128x64 = 2.0
 
-# Bumps: each rail on its own 50 um grid with 16 um pads, VSS offset by
+# Bumps, written by flow/top/bump_sources.py: each rail on its own 50 um grid with 16 um pads, VSS offset by
 # 25 um in x and y. Each pad feeds the M9 straps under it at three points.
 sources.VDD = [
   ["M9", 27.50, 19.0], ["M9", 27.50, 25.0], ["M9", 27.50, 31.0], ["M9", 70.70, 19.0],

@@ -12,16 +12,19 @@ set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set spine $::env(TOP_SPINE)
 set channel $::env(TOP_CHANNEL)
+
+# Rows cover the whole core and the partitions block them, so the top's
+# cells can only land in the spine and the row channels. Two rows stay
+# free at the south and north edges, where pdngen drops the rail vias. The
+# die is two rows taller than the partitions and channels, so that row 3
+# still stands inside the core.
+set edge_rows 0.54
 set die_width [expr {2 * $partition_width + $spine}]
-set die_height [expr {4 * ($partition_height + $channel)}]
+set die_height [expr {4 * ($partition_height + $channel) + $edge_rows}]
 puts [format "floorplan: partition %.3f x %.3f um, unit %.3f x %.3f um" \
   $partition_width $partition_height $die_width $die_height]
 
 # Make die, rows and tracks
-# Rows cover the whole die and the partitions block them, so the top's
-# cells can only land in the spine and the row channels. Two rows stay
-# free at the south and north edges, where pdngen drops the rail vias.
-set edge_rows 0.54
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $edge_rows $die_width [expr {$die_height - $edge_rows}]] \
