@@ -76,18 +76,24 @@ module wgu_drain_merge_stage
   );
 
   // Take the upstream stage through a skid buffer with registered ready
-  wgu_skid_buffer #(
-    .WIDTH(BEAT_W)
-  ) u_upstream_buffer (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(upstream_valid),
-    .in_ready(upstream_ready),
-    .in_data(upstream_beat),
-    .out_valid(upstream_head_valid),
-    .out_ready(grant && chosen == UPSTREAM),
-    .out_data(upstream_head)
-  );
+  if (ROW < ROWS - 1) begin : g_upstream
+    wgu_skid_buffer #(
+      .WIDTH(BEAT_W)
+    ) u_upstream_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(upstream_valid),
+      .in_ready(upstream_ready),
+      .in_data(upstream_beat),
+      .out_valid(upstream_head_valid),
+      .out_ready(grant && chosen == UPSTREAM),
+      .out_data(upstream_head)
+    );
+  end else begin : g_no_upstream
+    assign upstream_ready = 1'b0;
+    assign upstream_head_valid = 1'b0;
+    assign upstream_head = '0;
+  end
 
   assign load = ~out_valid | out_ready;
   assign grant = load & (upstream_head_valid | west_head_valid | east_head_valid);
