@@ -26,7 +26,7 @@ export TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT TOP_MAX_WIRE
 
 TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST)
 
-.PHONY: top-views top-floorplan top-pdn top-place top-bumps top-check partition-check test-floorplan-check
+.PHONY: top-views top-floorplan top-pdn top-scan top-place top-picture top-bumps top-check partition-check test-floorplan-check
 
 # Run one step of the top: script, log name, input, output
 define top_step
@@ -80,19 +80,34 @@ $(STAMPS)/top.pdn.stamp: $(TOP_FLOW)/floorplan.odb FORCE
 $(TOP_FLOW)/pdn.odb: $(STAMPS)/top.pdn.stamp | $(KIT)
 	$(call top_step,flow/top/pdn.tcl,pdn,$(TOP_FLOW)/floorplan.odb,$@)
 
-# Placement of the channel cells
+# Scan flops, swapped before placement so that the channels are sized for them
+
+top-scan: $(TOP_FLOW)/scan.odb
+
+$(STAMPS)/top.scan.stamp: $(TOP_FLOW)/pdn.odb FORCE
+	@$(STAMP) $@ flow/top/scan_swap.py $(TOP_FLOW)/pdn.odb
+
+$(TOP_FLOW)/scan.odb: $(STAMPS)/top.scan.stamp | $(KIT)
+	$(call top_python_step,flow/top/scan_swap.py,scan_swap,$(TOP_FLOW)/pdn.odb,$@)
+
+# Placement of the channel cells, with the chains stitched once the flops are placed
 
 top-place: $(TOP_FLOW)/place.odb
 
-$(STAMPS)/top.place.stamp: $(TOP_FLOW)/pdn.odb FORCE
+$(STAMPS)/top.place.stamp: $(TOP_FLOW)/scan.odb FORCE
 	@$(STAMP) $@ --settings "$(TOP_PLACE_SETTINGS)" flow/top/place_ports.tcl flow/top/place_channels.py \
-	  flow/top/channels.tcl flow/top/place.tcl flow/top/repair.tcl $(TOP_FLOW)/pdn.odb $(TOP_SDC)
+	  flow/top/scan_stitch.py flow/top/channels.tcl flow/top/place.tcl flow/top/repair.tcl $(TOP_FLOW)/scan.odb $(TOP_SDC)
 
 $(TOP_FLOW)/place.odb: $(STAMPS)/top.place.stamp | $(KIT)
-	$(call top_step,flow/top/place_ports.tcl,place_ports,$(TOP_FLOW)/pdn.odb,$(TOP_FLOW)/tmp/place_ports.odb)
+	$(call top_step,flow/top/place_ports.tcl,place_ports,$(TOP_FLOW)/scan.odb,$(TOP_FLOW)/tmp/place_ports.odb)
 	$(call top_python_step,flow/top/place_channels.py,place_channels,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_channels.odb)
-	$(call top_step,flow/top/place.tcl,place_design,$(TOP_FLOW)/tmp/place_channels.odb,$(TOP_FLOW)/tmp/place_design.odb)
+	$(call top_python_step,flow/top/scan_stitch.py,place_stitch,$(TOP_FLOW)/tmp/place_channels.odb,$(TOP_FLOW)/tmp/place_stitch.odb)
+	$(call top_step,flow/top/place.tcl,place_design,$(TOP_FLOW)/tmp/place_stitch.odb,$(TOP_FLOW)/tmp/place_design.odb)
 	$(call top_step,flow/top/repair.tcl,place_timing,$(TOP_FLOW)/tmp/place_design.odb,$@)
+
+# Picture of the placed top for the run record
+top-picture: $(TOP_FLOW)/place.odb
+	IN_DB=$< OUT_PNG=runs/pictures/$(TOP)_place.png $(OPENROAD) -no_splash -python -exit flow/top/picture.py
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: $(TOP_FLOW)/pdn.odb

@@ -5,12 +5,13 @@ The top ``wgu_top`` places its own cells in the channels between the eight harde
 which are 9.72 um wide: the spine between the two columns, the three channels between partition
 rows and the south channel along the die edge. It is judged after placement at the slow corner
 with ideal clocks and ``constraints/wgu_top.sdc``. The goal was a worst setup slack of -50 ps or
-better, a legal placement and a passing floorplan check. The partition views were written from a
-copy of the placed partition, because that database is rewritten while the partition is being
-closed. You rebuild the top with::
+better, a legal placement and a passing floorplan check. The first run took its partition views
+from a copy of a 197 x 153 um partition. The run below takes them from the current placed
+partition (212.5 x 164.2 um), which makes the unit 434.8 x 696.1 um. You rebuild the top with::
 
-    make top-place PARTITION_DB=build/topflow/snapshot/place.odb
-    make top-check PARTITION_DB=build/topflow/snapshot/place.odb
+    make synth-top
+    make top-views top-floorplan top-pdn top-scan top-place top-check THREADS=8
+    make top-picture
 
 Causes
 ------
@@ -86,12 +87,63 @@ row channels hold 20% (south), 3% (rows 0 and 1), 21% (rows 1 and 2) and 1% (row
 their area. The layout is in ``pictures/wgu_top_place.png``: port logic blue, broadcast and
 routing green, drain merge orange, ring node and registers purple, buffers and other logic grey.
 
+Scan and the current partition
+------------------------------
+
+The top's 6,412 flops are swapped for SDFH flops right after the power grid
+(``flow/top/scan_swap.py``), so the channel placer sizes the channels with the larger flops. Every
+SE pin is on ``scan_en``. The placer leaves ``scan_en`` out of its wire model like a clock and
+gives the flop enables a tree by location, while the eight partition ``scan_en`` pins stay on the
+root net. A tree level more in front of them would cost setup that the partitions' own 460 ps tree
+does not leave.
+
+``flow/top/scan_stitch.py`` stitches the chains after the channel placement and before
+legalisation and repair. Chains 32 and 33 take the clk flops west and east of their median x, and
+chain 34 takes the ring_clk flops. Each chain runs north through the west half of its flops and
+back south through the east half, in serpentine bands of 10 um, so it starts and ends at the
+south edge near its ports. The scan_out buffers are taken off their tie cells. A chain that would
+end on a synchroniser's first stage (``meta``) ends on the last other flop instead. The order is
+written to ``build/topflow/reports/scan_chains.txt``::
+
+    scan: chain 32 has 2962 flops and 4822 um between them
+    scan: chain 33 has 2962 flops and 5766 um between them
+    scan: chain 34 has 488 flops and 321 um between them, ... to u_ring_node/u_handshake/u_sync/q\[1\]_reg
+
+Legalisation placed every cell (no failures, largest move 28.6 um). Repair ended short of zero::
+
+    after repair_design      worst slack max -562.87   tns max -223799.50
+    after repair_timing      worst slack max  -15.13   worst slack min 24.43   tns max -153.03
+
+The worst path runs from ``g_merge[0].u_stage/u_east_buffer/count[0]_reg`` to the upstream
+buffer of the same stage, through two location tree buffers. ``scan_en`` into ``u_part0`` and
+``u_part1`` has 22 ps left. One slew of 330.7 ps (limit 320) remains on ``u_mask_router/_114_/Y``.
+
+=========================  ======================  ======================
+figure                     first run, no scan      current partition, scan
+=========================  ======================  ======================
+partition                  197 x 153 um            212.5 x 164.2 um
+setup WNS                  +2.4 ps                 -15.1 ps
+setup TNS                  0                       -153 ps
+hold WNS (ideal clocks)    +34.2 ps                +24.4 ps
+top cells (without taps)   30,923                  31,327
+buffers                    4,475                   5,589
+channel utilisation        20.4% (spine 43.5%)     21.6%
+spine tracks, row 0        966 of 1,083            1,106 of 1,087 (fails)
+spine tracks, row 1 / 2    775 / 719 of 1,083      929 / 750 of 1,087
+south tracks, west / east  315 / 304 of 339        352 / 332 of 339 (west fails)
+scan items of the check    4 fail                  all pass
+placement runtime          8 min                   8.5 min
+=========================  ======================  ======================
+
+The layout is in ``pictures/wgu_top_place.png``: port logic blue, broadcast and routing green,
+drain merge orange, ring node and registers purple, buffers and other logic grey.
+
 Open items
 ----------
 
-``make top-check`` passes every floorplan and track item but fails the four scan items, because
-the top has no scan stage yet. A trial that swapped the top's 6,552 flops with the partition's
-``scan_swap.py`` and stitched chains 32 to 34 by location failed legalisation on 35 cells and
-took 28 minutes, so it was withdrawn. Timing was checked at the slow corner only, with ideal
-clocks and placement parasitics. The M4 and M5 wire estimate is not yet confirmed by global
-routing. The testbench was not run, because no RTL changed.
+``make top-check`` passes every scan item but fails ``tracks/spine_row0`` by 19 signals and
+``tracks/south_west`` by 13. The stitch itself adds 9 and 4 crossings (counted on the same
+placement before and after it), so most of the rise comes from repair on the larger unit. Setup
+misses by 15 ps and one slew by 11 ps. Timing was checked at the slow corner only, with ideal
+clocks and placement parasitics, and shift mode was not timed separately. The chains were
+checked by tracing them in the layout, not flushed in simulation.

@@ -84,6 +84,11 @@ def is_clock(net):
     return any(iterm.getMTerm().getSigType() == "CLOCK" for iterm in net.getITerms())
 
 
+# Find the scan enable net, which gets its own tree
+def is_scan_enable(net):
+    return any(iterm.getMTerm().getName() == "SE" for iterm in net.getITerms())
+
+
 # Collect each net's movable pins and fixed points
 pin_cell = []
 pin_net = []
@@ -95,7 +100,7 @@ at_partition = np.zeros(count, dtype=bool)
 net_members = []
 net_extent = []
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or is_clock(net):
+    if net.getSigType() in ("POWER", "GROUND") or is_clock(net) or is_scan_enable(net):
         continue
     movable = []
     points = []
@@ -506,6 +511,12 @@ for net in list(block.getNets()):
         continue
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+
+    # Leave the partitions' scan_en pins on the root net
+    # Each partition's own scan_en tree takes 460 ps, so a tree level more
+    # there costs setup that the scan flops' enables do not need.
+    if is_scan_enable(net):
+        loads = [iterm for iterm in loads if not iterm.getInst().getMaster().isBlock()]
     if len(loads) <= 40 or any(driver.getInst().getMaster().getType().startswith("CORE_TIE") for driver in drivers):
         continue
     sinks = [(iterm, *pin_place(iterm)) for iterm in loads]

@@ -1,0 +1,168 @@
+# Top scan chain stitching
+
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["IN_DB"])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# Trace a flop's clock back through buffers, inverters and gates to its port
+def clock_of(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not re.match(r"(ICG|BUF|INV|CKINV)", driver.getInst().getMaster().getName()):
+            return None
+        net = next((iterm.getNet() for iterm in driver.getInst().getITerms()
+                    if iterm.getMTerm().getName() in ("CLK", "A")), None)
+    return None
+
+
+# Sort the scan flops by clock
+flops = {"clk": [], "ring_clk": []}
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    clock = clock_of(inst)
+    if clock not in flops:
+        sys.exit(f"scan: {inst.getName()} is clocked by {clock}")
+    if inst.getPlacementStatus() not in ("PLACED", "LEGAL", "FIRM", "LOCKED"):
+        sys.exit(f"scan: {inst.getName()} is not placed")
+    flops[clock].append(inst)
+print(f"scan: {len(flops['clk'])} flops on clk, {len(flops['ring_clk'])} on ring_clk")
+
+# Split the clk flops at the median x into chains 32 and 33
+core_flops = sorted(flops["clk"], key=lambda inst: centre(inst))
+half = len(core_flops) // 2
+chains = {32: core_flops[:half], 33: core_flops[half:], 34: flops["ring_clk"]}
+
+# Order each chain north along its west half and back south along its east
+# half, in serpentine bands of 10 um, so that it starts and ends at the south
+# edge beside its ports.
+band = int(10.0 * dbu)
+
+
+def serpentine(members, north):
+    def key(inst):
+        x, y = centre(inst)
+        row = y // band
+        return (row if north else -row, x if row % 2 == 0 else -x)
+    return sorted(members, key=key)
+
+
+def synchroniser_first_stage(inst):
+    return re.search(r"(^|/)meta\\?\[\d+\\?\]_reg$", inst.getName()) is not None
+
+
+orders = {}
+for chain, members in chains.items():
+    members = sorted(members, key=lambda inst: centre(inst))
+    middle = len(members) // 2
+    order = serpentine(members[:middle], True) + serpentine(members[middle:], False)
+
+    # End on a flop that is no synchroniser's first stage
+    # The crossing check fails a chain whose scan_out samples a metastable stage.
+    if synchroniser_first_stage(order[-1]):
+        last = max(index for index, inst in enumerate(order) if not synchroniser_first_stage(inst))
+        order.append(order.pop(last))
+    orders[chain] = order
+
+
+def output_net(inst):
+    net = inst.findITerm("QN").getNet()
+    if net is None:
+        net = odb.dbNet.create(block, f"{inst.getName()}_scan_qn")
+        inst.findITerm("QN").connect(net)
+    return net
+
+
+# Find the net behind a scan_in port and its port buffer
+def chain_source(chain):
+    bterm = block.findBTerm(f"scan_in[{chain}]")
+    if bterm is None:
+        sys.exit(f"scan: no scan_in[{chain}] port")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet.create(block, f"scan_in[{chain}]")
+        bterm.connect(net)
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+        return loads[0].getInst().findITerm("Y").getNet() or net
+    return net
+
+
+# Remove the tie cell and buffers left driving nothing
+def drop_unloaded(net):
+    while net is not None and not net.getBTerms():
+        if any(not iterm.isOutputSignal() for iterm in net.getITerms()):
+            return
+        drivers = [iterm.getInst() for iterm in net.getITerms()]
+        odb.dbNet.destroy(net)
+        net = None
+        for driver in drivers:
+            name = driver.getMaster().getName()
+            if name.startswith("BUF"):
+                net = driver.findITerm("A").getNet()
+            if name.startswith(("BUF", "TIE")):
+                odb.dbInst.destroy(driver)
+
+
+# Take a scan_out port or its port buffer off its tie cell
+def connect_sink(chain, source):
+    bterm = block.findBTerm(f"scan_out[{chain}]")
+    if bterm is None or bterm.getNet() is None:
+        sys.exit(f"scan: no scan_out[{chain}] port net")
+    port_net = bterm.getNet()
+    driver = next((iterm for iterm in port_net.getITerms() if iterm.isOutputSignal()), None)
+    if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
+        sink = driver.getInst().findITerm("A")
+        old = sink.getNet()
+        sink.disconnect()
+        sink.connect(source)
+        drop_unloaded(old)
+        return
+    bterm.disconnect()
+    drop_unloaded(port_net)
+    bterm.connect(source)
+
+
+# Stitch scan_in through the flops to scan_out
+report_path = Path(os.environ["OUT_DB"]).parent.parent / "reports" / "scan_chains.txt"
+report_path.parent.mkdir(parents=True, exist_ok=True)
+with open(report_path, "w") as report:
+    for chain, order in orders.items():
+        source = chain_source(chain)
+        for inst in order:
+            si = inst.findITerm("SI")
+            if si.getNet() is not None:
+                si.disconnect()
+            si.connect(source)
+            source = output_net(inst)
+        connect_sink(chain, source)
+
+        length = sum(abs(centre(first)[0] - centre(second)[0]) + abs(centre(first)[1] - centre(second)[1])
+                     for first, second in zip(order, order[1:])) / dbu
+        print(f"scan: chain {chain} has {len(order)} flops and {length:.0f} um between them, "
+              f"from {order[0].getName()} to {order[-1].getName()}")
+        report.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] {len(order)}\n")
+        for inst in order:
+            report.write(f"  {inst.getName()}\n")
+print(f"scan: chains written to {report_path}")
+
+odb.write_db(db, os.environ["OUT_DB"])
