@@ -60,6 +60,26 @@ runs that decided something are beside this file.
      -
      - 3,780 of cells in the channels
      - ``top_place.rst``
+   * - ``wgu_top``
+     - connectivity placement on a 197.4 x 153.4 um partition (commit c9c3e26)
+     - placement
+     - +2.4
+     - 0
+     - +34.2
+     -
+     -
+     - 20.4% of the channels, unit 404.6 x 652.3 um
+     - ``top_place.rst``
+   * - ``wgu_top``
+     - scan added, on the 212.5 x 164.2 um partition (commit 6e2e2bd)
+     - placement
+     - -15.1
+     - -0.153
+     - +24.4
+     -
+     -
+     - 21.6% of the channels, unit 434.8 x 696.1 um
+     - ``top_place.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, and the cell counts of both levels in ``synthesis.rst``.

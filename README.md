@@ -10,26 +10,28 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![placed partition](runs/pictures/wgu_partition_place.png)
 
-The design is **not signed off**. What is met and what is open is listed below and in
-`signoff/pending`.
+The design is **not signed off**. Both levels are placed at 1.0 GHz, and neither is routed yet.
+What is met and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
-| tile at 2:4 outer density | input bound, 264 beats | 264 to 266 cycles | bench `test=mixed` |
-| core clock at SS 0.63 V 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | see `runs/index.rst` | partition and top placement |
-| partition cells | 27,000 estimated (sign-off plan 54,000) | 62,500 synthesised | partition synthesis |
-| top cells | 12,000 estimated (sign-off plan 24,000) | 28,400 synthesised | top synthesis |
-| partition outline | about 1.3:1 at 53% | 1.29, 53% at floorplan | partition floorplan |
-| top channels | at most 10 um | 9.72 um | top floorplan |
-| SLVT share | at most 25% of cells at each level | see `runs/index.rst` | partition placement |
-| stream pins | south edge, ring on the west edge | as specified | floorplan check |
-| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified in the flow | floorplan check |
+| tile at 2:4 outer density | input bound, 264 beats | 264 cycles | bench `test=mixed` |
+| core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +13.2 ps, hold +11.9 ps (ideal clocks) | `make place`, commit 9658f6b |
+| core clock, top, placed | as above, ring 250 MHz | WNS -15.1 ps, hold +24.4 ps (ideal clocks) | `make top-place`, commit 6e2e2bd |
+| partition cells | 27,000 estimated (sign-off plan 54,000) | 59,316 synthesised, 61,327 placed | `make synth-partition`, `runs/synthesis.rst` |
+| top cells | 12,000 estimated (sign-off plan 24,000) | 28,375 synthesised, 31,327 placed | `make synth-top` |
+| partition outline | about 1.3:1 at 53% | 1.29, 52.9% placed (212.5 x 164.2 um) | `make partition-check` |
+| unit outline and channels | channels at most 10 um | 9.72 um, unit 434.8 x 696.1 um | `make top-check` |
+| spine and south channel tracks | signals within the tracks at each cut | spine row 0: 1,106 of 1,087, south west: 352 of 339 (open) | `make top-check` |
+| SLVT share | at most 25% of cells at each level | partition 0.0%, top 1.3% (placed) | `checks/vt_share.py` |
+| stream pins | south edge, ring on the west edge | as specified | `make top-check` |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | set in the flow, not yet routed | floorplan check |
 | clock insertion and skew | at most 600 ps and 100 ps, flat | not yet measured | |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | not yet measured | |
-| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants in `signoff/pending` | `signoff run --only bench,coverage,mutants` |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20, partition 25 and 19 (open) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
 port and register (`interface.rst`), the bank map (`bank_map.rst`) and the review of the plan
