@@ -615,8 +615,10 @@ to the south channel. The top's logic is placed in the channels.
      - 2 x 212.5 + 9.72 (spine)
      - 434.8 um
    * - height
-     - 9.72 (south) + 4 x 164.2 + 3 x 9.72
-     - 695.5 um
+     - 9.72 (south) + 4 x 164.2 + 3 x 9.72 + 0.54
+     - 696.1 um
+
+The extra 0.54 um at the north edge keeps the top row of partitions inside the core rows.
 
 The stream pins are on the south edge and the ring pins on the west edge. The ``clk``, ``rst_n``
 and ``scan_`` pins are also on the west edge, at the channel between rows 1 and 2, where the ring
