@@ -184,6 +184,7 @@ clean-partition:
 # Top level, written alongside
 -include flow/top.mk
 
-# Back end of the partition, and continuous integration
+# Back end of the partition, own checks and continuous integration
 -include flow/backend.mk
+include flow/checks.mk
 include flow/ci.mk

@@ -1,0 +1,97 @@
+# Checks outside sign-off
+
+CHECKS := build/checks
+STA ?= sta
+.PHONY: check-scan check-vt check-flat check-insertion test-checks
+
+# Scan shift settings
+# Clear SCAN_ORDER for the top, whose stitching writes no order report.
+SCAN_DB ?= $(PART)/place.odb
+SCAN_BLOCKS ?=
+SCAN_ORDER ?= $(PART)/reports/place/scan_chains.txt
+SCAN_TIMEOUT ?= 3600
+
+check-scan: | $(KIT)
+	$(PYTHON) checks/scan/scan_shift.py $(SCAN_DB) $(addprefix --block ,$(SCAN_BLOCKS)) \
+	  $(if $(SCAN_ORDER),--order $(SCAN_ORDER)) --timeout $(SCAN_TIMEOUT) \
+	  --out $(CHECKS)/scan/$(notdir $(basename $(SCAN_DB)))
+
+# Threshold voltage share settings
+VT_DBS ?= $(PART)/place.odb
+SLVT_LIMIT_PCT ?= 25
+
+check-vt:
+	mkdir -p $(CHECKS)
+	$(OPENROAD) -no_splash -python -exit checks/vt_share.py $(VT_DBS) --limit $(SLVT_LIMIT_PCT) 2>&1 \
+	  | grep -v "ORD-0039" | tee $(CHECKS)/vt_share.log
+
+# Flat timing settings
+# CORNER in a parasitics path stands for slow or fast. The partition is timed
+# alone until the top is routed, with FLAT_BLOCK_INSTANCES left empty.
+FLAT_DESIGN ?= $(PARTITION)
+FLAT_NETLIST ?= $(PART)/final.v
+FLAT_SPEF ?= $(PART)/views/$(PARTITION)_CORNER.spef
+FLAT_BLOCK_NETLIST ?= $(PART)/final.v
+FLAT_BLOCK_SPEF ?= $(PART)/views/$(PARTITION)_CORNER.spef
+FLAT_BLOCK_INSTANCES ?=
+FLAT_CORNERS ?= slow fast
+FLAT_FUNC_SDC ?= constraints/scan_off.sdc constraints/$(FLAT_DESIGN).sdc
+FLAT_SHIFT_SDC ?= constraints/$(FLAT_DESIGN)_shift.sdc
+INSERTION_LIMIT_PS ?= 600
+SKEW_LIMIT_PS ?= 100
+
+# Name the design at one corner
+flat_env = DESIGN=$(FLAT_DESIGN) NETLIST=$(FLAT_NETLIST) BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+  BLOCK_SPEF=$(subst CORNER,$(1),$(FLAT_BLOCK_SPEF)) BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" CORNER=$(1)
+FLAT_STA = $(STA) -no_init -no_splash -exit
+
+# Run every mode and corner, and fail if any failed
+check-flat: | $(KIT)
+	mkdir -p $(CHECKS)/flat
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in func shift; do \
+	    sdc="$(FLAT_FUNC_SDC)"; \
+	    if [ $$mode = shift ]; then sdc="$(FLAT_SHIFT_SDC)"; fi; \
+	    $(call flat_env,$$corner) SPEF=$(subst CORNER,$$corner,$(FLAT_SPEF)) MODE=$$mode SDC_FILES="$$sdc" \
+	      REPORT_DIR=$(CHECKS)/flat/$(FLAT_DESIGN) $(FLAT_STA) checks/flat_timing.tcl 2>&1 | grep -v "STA-1212" \
+	      | tee $(CHECKS)/flat/$(FLAT_DESIGN)_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-insertion: | $(KIT)
+	mkdir -p $(CHECKS)/insertion
+	$(call flat_env,slow) SPEF=$(subst CORNER,slow,$(FLAT_SPEF)) SDC_FILES="$(FLAT_FUNC_SDC)" \
+	  REPORT_DIR=$(CHECKS)/insertion/$(FLAT_DESIGN) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(FLAT_STA) checks/clock_insertion.tcl 2>&1 | grep -v "STA-1212" \
+	  | tee $(CHECKS)/insertion/$(FLAT_DESIGN).log
+
+# Check that each check fails on its bad input
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+TESTS := $(CHECKS)/tests
+
+test-checks: | $(KIT)
+	mkdir -p $(TESTS)
+	$(PYTHON) checks/scan/scan_shift.py tests/cases/scan_chain/scan_case.v \
+	  --order tests/cases/scan_chain/scan_chains.txt --out $(TESTS)/scan_good
+	for fault in broken swapped; do \
+	  mkdir -p $(TESTS)/scan_$$fault; \
+	  patch -s -o - tests/cases/scan_chain/scan_case.v <tests/faults/scan_chain_$$fault.patch \
+	    >$(TESTS)/scan_$$fault/scan_case.v; \
+	  ! $(PYTHON) checks/scan/scan_shift.py $(TESTS)/scan_$$fault/scan_case.v \
+	    --order tests/cases/scan_chain/scan_chains.txt --out $(TESTS)/scan_$$fault || exit 1; \
+	done
+	! $(OPENROAD) -no_splash -python -exit checks/vt_share.py --def tests/cases/vt_share/slvt_heavy.def \
+	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  >$(TESTS)/vt_share.log 2>&1
+	grep "FAIL vt_case" $(TESTS)/vt_share.log
+	! $(call flat_env,slow) SPEF=$(TESTS)/missing.spef MODE=func SDC_FILES="$(FLAT_FUNC_SDC)" \
+	  REPORT_DIR=$(TESTS)/flat $(FLAT_STA) checks/flat_timing.tcl >$(TESTS)/flat_missing_spef.log 2>&1
+	grep "FAIL no such file $(TESTS)/missing.spef" $(TESTS)/flat_missing_spef.log
+	! $(call flat_env,slow) SPEF=$(subst CORNER,slow,$(FLAT_SPEF)) SDC_FILES="$(FLAT_FUNC_SDC)" \
+	  REPORT_DIR=$(TESTS)/insertion SKEW_LIMIT_PS=1 $(FLAT_STA) checks/clock_insertion.tcl \
+	  >$(TESTS)/insertion_skew.log 2>&1
+	grep "FAIL skew" $(TESTS)/insertion_skew.log
+	@echo "checks: every bad input failed"
