@@ -8,7 +8,11 @@ each kept block), on MXINT8 operands with FP32 accumulation. Eight identical har
 broadcasts the activation stream, routes the gradient and mask streams, merges the eight drains
 and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
-![placed partition](runs/pictures/wgu_partition_place.png)
+![placed unit](runs/pictures/wgu_top_place.png)
+
+The placed unit: eight partitions (grey) and the top's cells in the channels, coloured by unit
+(port logic blue, broadcast and routing green, drain merge orange, ring node and registers
+purple). The placed partition is in `runs/pictures/wgu_partition_place.png`.
 
 The design is **not signed off**. Both levels are placed at 1.0 GHz, and neither is routed yet.
 What is met and what is open is listed below and in `signoff/pending`.
@@ -43,10 +47,15 @@ port and register (`interface.rst`), the bank map (`bank_map.rst`) and the revie
 make ci
 ```
 
-This runs the reference model's self-test, the kit set-up test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement,
-`signoff run --early` at both levels, the floorplan and scan check, and the four-state reset check.
-`.ci/run` calls it with `THREADS=8`.
+This runs the reference model's self-test, the kit set-up test, the floorplan check's bad case,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow
+through placement and the top's synthesis, `signoff run --early` at both levels, and the
+floorplan and scan check on the placed partition. `.ci/run` calls it with `THREADS=8`, and it
+takes about 35 minutes.
+
+The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
+`make check-scan`, `check-vt`, `check-flat` and `check-insertion`, and `make test-checks` shows
+each of them failing on its bad input.
 
 `make` with no target builds the partition through placement. `make top-place` builds the top
 through placement once the partition is placed.
