@@ -1,0 +1,43 @@
+# Partition fill, final database and sign-off timing
+
+source flow/partition/read_views.tcl
+source flow/backend/report.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $kit_set_rc
+
+# Fill every row
+# The DRC deck wants continuous wells and implants, so no gap is left open.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Write the database, DEF and netlist before extraction
+# extract_parasitics drops the router's patches from the block it works on.
+write_db $::env(OUT_DB)
+write_def $::env(BUILD_DIR)/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(BUILD_DIR)/final.v
+
+# Extract with the kit's rules and load the result at each corner
+# The kit has one RC set, so every corner reads the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+
+# Report
+set report_dir $::env(BUILD_DIR)/reports/finish
+report_clock_arrivals $report_dir/final_clock.txt clk
+report_paths final
+report_stage final

@@ -1,0 +1,65 @@
+# Partition global routing
+
+source flow/partition/read_views.tcl
+source flow/backend/report.tcl
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $kit_set_rc
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# Route signals and clocks on M2 to M6 only
+# M1 carries the cells' own pins and the rails, and M7 is the top's.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Derate the layers' capacity
+# The lower layers lose most to pin access and the M5 and M6 straps, so they are derated harder.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and keep the congestion map
+set report_dir $::env(BUILD_DIR)/reports/route
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $report_dir/congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+# Count the congested gcells the router left
+set overflow 0
+if {[file exists $report_dir/congestion.rpt]} {
+  set congestion [open $report_dir/congestion.rpt]
+  set overflow [regexp -all -line {^\s*violation type} [read $congestion]]
+  close $congestion
+}
+
+# Repair what the routed wires break, then setup and hold
+# The routes are left behind afterwards and the detailed step routes globally afresh, because
+# global_route -end_incremental after this many changes stops with GRT-0228.
+estimate_parasitics -global_routing
+report_stage global_before_repair [list congested_gcells $overflow]
+if {$::env(GRT_REPAIR)} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+
+  # Repair hold in a bounded number of iterations
+  # The repair fixes the bulk in a few hundred iterations and then loops on single scan-in
+  # endpoints, adding buffers that change nothing, so its iterations are capped.
+  foreach pattern $::env(HOLD_CELLS) {
+    unset_dont_use [get_lib_cells */$pattern]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -max_iterations $::env(GRT_HOLD_ITERATIONS) -verbose
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
+# Report on the placement estimate, since the repaired nets have no routes yet
+estimate_parasitics -placement
+report_stage global_after_repair
+
+write_db $::env(OUT_DB)
