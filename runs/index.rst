@@ -50,6 +50,16 @@ runs that decided something are beside this file.
      -
      - 18,022 in a 210.4 x 162.0 um core (52.9%)
      - this table
+   * - ``wgu_partition``
+     - clock tree and global route on a copy of the first placement (commit 370b480)
+     - global route, repaired, detailed route not run
+     - -957
+     - -55.1
+     - -75.3
+     - 43 (42 on M5)
+     -
+     - 63.4% of a 198.3 x 153.4 um core
+     - ``partition_route.rst``
    * - ``wgu_top``
      - first placement, nearest-channel seeding, no repair (commit 52e2434)
      - placement
@@ -82,7 +92,11 @@ runs that decided something are beside this file.
      - ``top_place.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
-``function.rst``, and the cell counts of both levels in ``synthesis.rst``.
+``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
+check in ``xcheck.rst``. The scan shift simulation (``make check-scan``) passed on the third
+partition placement: four chains of 2,615, 2,615, 2,615 and 2,614 flops shifted a preload and a
+walking one in 1,179 s of Icarus simulation. ``checks/vt_share.py`` counts 1 SLVT cell of 61,327
+in that placement and 1.3% of 31,327 cells in the second top placement.
 
 The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
 same slack to the tenth of a picosecond.
