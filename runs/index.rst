@@ -96,7 +96,7 @@ The function runs (bench, coverage and mutants at both levels) are recorded in
 check in ``xcheck.rst``. The scan shift simulation (``make check-scan``) passed on the third
 partition placement: four chains of 2,615, 2,615, 2,615 and 2,614 flops shifted a preload and a
 walking one in 1,179 s of Icarus simulation. ``checks/vt_share.py`` counts 1 SLVT cell of 61,327
-in that placement and 1.3% of 31,327 cells in the second top placement.
+in that placement and 1.3% of 31,327 cells in the top placement with scan.
 
 The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
 same slack to the tenth of a picosecond.
