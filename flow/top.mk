@@ -24,7 +24,7 @@ TOP_MAX_WIRE ?= 200
 TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
 export TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT TOP_MAX_WIRE
 
-TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST)
+TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP_FLOW)
 
 .PHONY: top-views top-floorplan top-pdn top-scan top-place top-picture top-bumps top-check partition-check test-floorplan-check
 
@@ -85,10 +85,12 @@ $(TOP_FLOW)/pdn.odb: $(STAMPS)/top.pdn.stamp | $(KIT)
 top-scan: $(TOP_FLOW)/scan.odb
 
 $(STAMPS)/top.scan.stamp: $(TOP_FLOW)/pdn.odb FORCE
-	@$(STAMP) $@ flow/top/scan_swap.py $(TOP_FLOW)/pdn.odb
+	@$(STAMP) $@ flow/partition/scan_swap.py $(TOP_FLOW)/pdn.odb
 
+# The partition's swap serves the top too
 $(TOP_FLOW)/scan.odb: $(STAMPS)/top.scan.stamp | $(KIT)
-	$(call top_python_step,flow/top/scan_swap.py,scan_swap,$(TOP_FLOW)/pdn.odb,$@)
+	mkdir -p $(TOP_FLOW)/reports/scan
+	$(call top_python_step,flow/partition/scan_swap.py,scan_swap,$(TOP_FLOW)/pdn.odb,$@)
 
 # Placement of the channel cells, with the chains stitched once the flops are placed
 
