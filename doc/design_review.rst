@@ -39,7 +39,8 @@ and the error registers with the reference model.
      - Two cache banks that swap at each kept block, write-back and load anywhere in the 32
        cycles, scale pipeline at most 7 cycles.
      - ``test=workload`` and ``test=mixed`` (multi-block, multi-tile jobs, bit exact), and the
-       RTL assertion on cache reads in every run
+       RTL assertions on cache reads, compiled into every run by ``make check-assertions``
+       (sign-off's own bench build leaves assertions out)
    * - R3
      - The outer mask is read from the mask SRAM at tile start, so the next tile's first read
        starts 3 cycles late and a tile takes 515 cycles.

@@ -2,7 +2,7 @@
 
 CHECKS := build/checks
 STA ?= sta
-.PHONY: check-scan check-vt check-flat check-insertion test-checks
+.PHONY: check-scan check-vt check-flat check-insertion check-assertions test-assertions test-checks
 
 # Scan shift settings
 # Clear SCAN_ORDER for the top, whose stitching writes no order report.
@@ -70,6 +70,21 @@ check-insertion: | $(KIT)
 # Check that each check fails on its bad input
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TESTS := $(CHECKS)/tests
+
+# Run every bench run with the RTL's assertions compiled in
+check-assertions:
+	$(PYTHON) checks/assertions/run.py --out build/checks/assertions
+
+# Show that an early hand-off of the scale block fires an assertion
+test-assertions:
+	rm -rf build/checks/assertions_fault
+	mkdir -p build/checks/assertions_fault
+	cp -r rtl build/checks/assertions_fault/rtl
+	patch -s -p1 -d build/checks/assertions_fault <tests/faults/early_handoff.patch
+	! $(PYTHON) checks/assertions/run.py --rtl build/checks/assertions_fault/rtl \
+	  --out build/checks/assertions_fault/run >build/checks/assertions_fault/run.log 2>&1
+	grep -q "Assertion failed" build/checks/assertions_fault/run/test_workload.log
+	@echo "test-assertions: the early hand-off fails as expected"
 
 test-checks: | $(KIT)
 	mkdir -p $(TESTS)

@@ -54,8 +54,9 @@ floorplan and scan check on the placed partition. `.ci/run` calls it with `THREA
 takes about 35 minutes.
 
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
-`make check-scan`, `check-vt`, `check-flat` and `check-insertion`, and `make test-checks` shows
-each of them failing on its bad input.
+`make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
+`check-vt`, `check-flat` and `check-insertion`. `make test-checks` and `make test-assertions`
+show them failing on their bad inputs.
 
 `make` with no target builds the partition through placement. `make top-place` builds the top
 through placement once the partition is placed.
