@@ -75,14 +75,18 @@ $(PART)/route.odb: $(STAMPS)/$(PARTITION).route.stamp | $(KIT)
 	$(call backend_step,route,flow/backend/route_detail.tcl,route_detail,$(PART)/tmp/route_global.odb,$@,$(REPAIR_CORNERS))
 
 # Timing ECO on the routed database
-# ECO = 1 puts the ECO stage between routing and finishing; it is off until it has been run.
-ECO ?= 0
+# ECO = 1 puts the threshold-voltage ECO between the partition's routing and finishing.
+ECO ?= 1
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+ECO_CLOCK_SLEW_PS ?= 62
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)" $(BACKEND_COMMON) flow/backend/eco.tcl $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)" $(BACKEND_COMMON) flow/backend/eco.tcl $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$@,$(REPAIR_CORNERS))
