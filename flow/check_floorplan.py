@@ -407,8 +407,8 @@ else:
     # no supply wire or cut on M7 in the corridors
     corridor = float(os.environ.get("TOP_CORRIDOR", CORRIDOR_MIN))
     item("setting/TOP_CORRIDOR", corridor >= CORRIDOR_MIN, f"{corridor} um")
-    band_low = spine_west - int(round(CORRIDOR_MIN * dbu))
-    band_high = spine_east + int(round(CORRIDOR_MIN * dbu))
+    band_low = spine_west - int(round(corridor * dbu))
+    band_high = spine_east + int(round(corridor * dbu))
     in_corridor = 0
     supply_layers = set()
     for net in block.getNets():
@@ -424,7 +424,7 @@ else:
                     supply_layers |= names
                 if "M7" in names and box.xMax() > band_low and box.xMin() < band_high:
                     in_corridor += 1
-    item("corridors/power", in_corridor == 0, f"{in_corridor} M7 supply shapes within {CORRIDOR_MIN:.0f} um of the spine")
+    item("corridors/power", in_corridor == 0, f"{in_corridor} M7 supply shapes within {corridor:g} um of the spine")
     item("layers/supply", {"M8", "M9"} <= supply_layers, " ".join(sorted(supply_layers)) or "no grid")
 
     # pin sides and layers

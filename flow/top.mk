@@ -12,7 +12,9 @@ TOP_VIEWS ?= $(PART)/views
 # Top floorplan settings
 TOP_SPINE ?= 9.72
 TOP_CHANNEL ?= 9.72
-TOP_CORRIDOR ?= 16.2
+# The M7 corridors are three strap pitches wide: at 16.2 um the global router's overflow lay mostly
+# in them and just beyond, where the M7 power straps stand.
+TOP_CORRIDOR ?= 32.4
 TOP_STREAM_REACH ?= 56
 TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)
 export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH
@@ -143,11 +145,12 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # The spine carries more signals than its tracks (signoff/pending, floorplan-top-tracks), so
 # global routing ends with overflow whatever it does. FastRoute's rip-up rounds took two minutes
 # each and had not converged after twelve; CUGR routes the top in five minutes. Repair at global
-# route is left out and the detailed router's iterations are capped, to keep the run bounded.
+# route is left out and the detailed router runs its first iteration only, which took about 90 minutes
+# at ten threads, to keep the run bounded.
 TOP_GRT_EXTRA_ARGS ?= -use_cugr -resistance_aware -critical_nets_percentage 10
 TOP_GRT_ITERATIONS ?= 15
 TOP_GRT_REPAIR ?= 0
-TOP_DROUTE_END_ITER ?= 3
+TOP_DROUTE_END_ITER ?= 1
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -196,7 +199,10 @@ $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
 	$(call top_backend_step,route,flow/backend/route_detail.tcl,route_detail,$(TOP_FLOW)/tmp/route_global.odb,$@,$(REPAIR_CORNERS))
 
 # Timing ECO on the routed database
-TOP_ROUTED_DB = $(if $(filter 1,$(ECO)),$(TOP_FLOW)/eco.odb,$(TOP_FLOW)/route.odb)
+# TOP_ECO = 1 puts the threshold-voltage ECO between the top's routing and finishing; it has not
+# been run at the top, so it is off.
+TOP_ECO ?= 0
+TOP_ROUTED_DB = $(if $(filter 1,$(TOP_ECO)),$(TOP_FLOW)/eco.odb,$(TOP_FLOW)/route.odb)
 
 top-eco: $(TOP_FLOW)/eco.odb
 

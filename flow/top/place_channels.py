@@ -1,6 +1,7 @@
 # Channel placement
 
 import os
+import re
 import time
 
 import numpy as np
@@ -23,15 +24,16 @@ partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() ==
 spine_west = max(inst.getBBox().xMax() for inst in partitions if inst.getOrient() == "MY")
 spine_east = min(inst.getBBox().xMin() for inst in partitions if inst.getOrient() != "MY")
 rows = sorted({(inst.getBBox().yMin(), inst.getBBox().yMax()) for inst in partitions})
+# The row channels are split at the spine edges too, so that a side can be
+# given to a group of cells (see the drain buffers below).
 channels = []
 floor = core.yMin()
-for bottom, top in rows + [(core.yMax(), core.yMax())]:
-    if bottom > floor and floor == core.yMin():
-        channels.append({"name": "south_west", "box": (core.xMin(), floor, spine_west, bottom), "vertical": False})
-        channels.append({"name": "south_middle", "box": (spine_west, floor, spine_east, bottom), "vertical": False})
-        channels.append({"name": "south_east", "box": (spine_east, floor, core.xMax(), bottom), "vertical": False})
-    elif bottom > floor:
-        channels.append({"name": f"across{len(channels)}", "box": (core.xMin(), floor, core.xMax(), bottom), "vertical": False})
+for row_number, (bottom, top) in enumerate(rows + [(core.yMax(), core.yMax())]):
+    name = "south" if floor == core.yMin() else f"between{row_number}"
+    if bottom > floor:
+        channels.append({"name": f"{name}_west", "box": (core.xMin(), floor, spine_west, bottom), "vertical": False})
+        channels.append({"name": f"{name}_middle", "box": (spine_west, floor, spine_east, bottom), "vertical": False})
+        channels.append({"name": f"{name}_east", "box": (spine_east, floor, core.xMax(), bottom), "vertical": False})
     if top > bottom:
         channels.append({"name": f"spine{len(channels)}", "box": (spine_west, bottom, spine_east, top), "vertical": True})
     floor = top
@@ -249,6 +251,29 @@ def spread(channel, members, along):
     return placed
 
 
+# Keep each row's drain buffers in a row channel
+# A merge stage buffers DRAIN_CREDITS beats of 65 bits from each partition of
+# its row, about 500 flops and their read multiplexers. In the 10 um spine they
+# stretched over most of the row, and their own nets crossed every cut of the
+# spine there beside the broadcast: 1,181 nets across the middle of row 0
+# against 1,083 tracks. In a row channel, on their partition's side, their
+# nets run along the channel, and only the partition's drain bus and the
+# buffer's head use the spine. Rows 0 and 1 share the channel between them,
+# as do rows 2 and 3, because the channel between rows 1 and 2 already holds
+# the ring node and the register block.
+channel_number = {channel["name"]: number for number, channel in enumerate(channels)}
+home = np.full(count, -1)
+buffer_name = re.compile(r"^g_merge\[(\d+)\]\.u_stage/u_(west|east)_buffer/")
+for inst in cells:
+    match = buffer_name.match(inst.getName().replace("\\", ""))
+    if match:
+        row_channel = 1 if int(match.group(1)) < 2 else 3
+        home[index[inst.getName()]] = channel_number[f"between{row_channel}_{match.group(2)}"]
+homed = home >= 0
+homed_cells = np.flatnonzero(homed)
+print(f"place: {len(homed_cells)} drain buffer cells kept in the row channels")
+
+
 # Put every cell in a channel with room
 # Cells that drive or read a partition pin stay out of the south channel, so
 # their nets run up the spine without a crossing in the south channel.
@@ -257,6 +282,8 @@ def spread(channel, members, along):
 def legalise(x, y):
     gap = distances(x, y)
     gap[np.ix_(at_partition, south_channels)] = np.inf
+    gap[homed] = np.inf
+    gap[homed_cells, home[homed_cells]] = 0.0
     choice = np.argmin(gap, axis=1)
     capacity = np.array([channel["length"] * channel["width"] * channel["density"] for channel in channels])
     for _ in range(len(channels) * 2):
@@ -265,7 +292,7 @@ def legalise(x, y):
         if not len(over):
             break
         for number in over:
-            members = np.flatnonzero(choice == number)
+            members = np.flatnonzero((choice == number) & ~homed)
             others = gap[members].copy()
             others[:, number] = np.inf
             others[:, load >= capacity] = np.inf

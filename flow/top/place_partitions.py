@@ -81,10 +81,14 @@ def on_tracks(y):
     return all(y + centre in track_ys[name] for name, centres in pin_centres.items() for centre in centres)
 
 
+# A row stays inside the core: the last row has under a track of room above it.
+core = block.getCoreArea()
+
+
 def snap_to_tracks(y):
     for step in range(0, 400):
         for candidate in (y + step, y - step):
-            if on_tracks(candidate):
+            if core.yMin() <= candidate and candidate + height <= core.yMax() and on_tracks(candidate):
                 return candidate
     sys.exit(f"partitions: no row position near {y / dbu:.3f} um puts the pins on tracks")
 
