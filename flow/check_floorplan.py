@@ -183,8 +183,10 @@ def next_on_chain(net, depth=0):
     for iterm in net.getITerms():
         if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
             return iterm
+    # A chain leaves through a partition's scan input, never through an SRAM's data pin
     for iterm in net.getITerms():
-        if iterm.isInputSignal() and iterm.getInst().getMaster().isBlock():
+        if (iterm.isInputSignal() and iterm.getInst().getMaster().isBlock()
+                and iterm.getMTerm().getName().startswith("scan_in")):
             return iterm
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
