@@ -86,10 +86,11 @@ ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)" $(BACKEND_COMMON) flow/backend/eco.tcl $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
-	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$@,$(REPAIR_CORNERS))
+	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))
+	$(call python_step,eco,flow/backend/eco_apply.py,eco_apply,$(PART)/route.odb,$@)
 
 # Fill, final database and GDS
 FILL_CELLS ?= FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL

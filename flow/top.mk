@@ -208,10 +208,11 @@ top-eco: $(TOP_FLOW)/eco.odb
 
 $(TOP_STAMPS)/top.eco.stamp: $(TOP_FLOW)/route.odb FORCE
 	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(RCX_RULES)" $(TOP_BACKEND_COMMON) \
-	  flow/backend/eco.tcl $(TOP_FLOW)/route.odb
+	  flow/backend/eco.tcl flow/backend/eco_apply.py $(TOP_FLOW)/route.odb
 
 $(TOP_FLOW)/eco.odb: $(TOP_STAMPS)/top.eco.stamp | $(KIT)
-	$(call top_backend_step,eco,flow/backend/eco.tcl,eco,$(TOP_FLOW)/route.odb,$@,$(REPAIR_CORNERS))
+	$(call top_backend_step,eco,flow/backend/eco.tcl,eco,$(TOP_FLOW)/route.odb,$(TOP_FLOW)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))
+	$(call top_python_step,flow/backend/eco_apply.py,eco_apply,$(TOP_FLOW)/route.odb,$@)
 
 # Fill, final database and GDS with the partition's layout merged in
 

@@ -1,23 +1,22 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: choice of swaps
 #
-# Only threshold voltages are swapped. Cells of one function share their layout across the
-# three flavours, so a swap moves no pin and changes no wire. Rerouting the nets of new cells on
-# the routed database failed: detailed_route kept the old wires of every net that the incremental
-# global route had guided, and its first iteration reported 2.3 million violations by 80%.
+# Only threshold voltages are swapped, since the three flavours of a cell share one layout. This
+# session chooses the swaps and writes them as a list, and eco_apply.py makes them on the routed
+# database. The swaps cannot be written from here: a swap outside an incremental global route
+# crashes in the router's callback, and inside one the router drops the wires of every net on the
+# swapped cell. Rerouting new cells failed too: detailed_route kept the old wires of every net
+# that the incremental global route had guided, with 2.3 million violations by 80%.
 
 source flow/backend/open.tcl
 
 # Extract and load the parasitics at each corner
-proc load_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(BUILD_DIR)/tmp/$name.spef
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
 define_process_corner -ext_model_index 0 X
-load_parasitics eco_before
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(BUILD_DIR)/tmp/eco_before.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 report_stage eco_before
 
 # Flavour of a master, and its faster or slower twin
@@ -37,14 +36,12 @@ proc twin {master step} {
   return $name
 }
 
-set swaps 0
 proc swap {inst step} {
   set name [twin [$inst getMaster] $step]
   if {$name eq "" || [$inst isFixed]} {
     return 0
   }
   replace_cell [$inst getName] $name
-  incr ::swaps
   return 1
 }
 
@@ -58,13 +55,34 @@ proc driver_of {pin_name} {
   return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
 }
 
+# Note every cell's master, so that the swaps can be listed at the end
+set block [ord::get_db_block]
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+
 # Open an incremental global route
 # A swap outside one crashes in the router's callback (signal 11 in addDirtyNet). It is never
-# closed, since no net is rerouted.
+# closed, and this session's database is not kept.
 global_route -start_incremental
 
 # Speed up setup paths by threshold voltage alone
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# Undo the repair's swaps to other cells
+# Its vt_swap move also changes a cell for another of equal footprint (HB4xp67 for BUFx4), whose
+# pins lie elsewhere.
+set reverted 0
+foreach inst [$block getInsts] {
+  set before [dict get $original [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$after ne $before && [regsub {_(R|L|SL)$} $after ""] ne [regsub {_(R|L|SL)$} $before ""]} {
+    replace_cell [$inst getName] $before
+    incr reverted
+  }
+}
+puts "eco: $reverted swaps to other cells undone"
 
 # Speed up the drivers of slow data transitions
 set report $::env(BUILD_DIR)/tmp/eco_slew.rpt
@@ -148,10 +166,22 @@ foreach round {1 2 3} {
     break
   }
 }
-puts "eco: $swaps threshold voltage swaps"
+# Write the swaps where eco_apply.py reads them
+set list_file $::env(OUT_DB)
+set file [open $list_file w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $original [$inst getName]]} {
+    puts $file "[$inst getName] $master"
+    incr count
+  }
+}
+close $file
+puts "eco: $count threshold voltage swaps written to $list_file"
 
-# Report on fresh parasitics
-load_parasitics eco_after
-report_stage eco_after [list vt_swaps $swaps]
-
-write_db $::env(OUT_DB)
+# Report on the placement estimate
+# The swapped cells' nets have lost their wires in this session, so the extracted figures come
+# from the finishing stage.
+estimate_parasitics -placement
+report_stage eco_choice [list vt_swaps $count]
