@@ -26,6 +26,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Map arrays to flops one element at a time
+# Widened or merged memory ports rename the flops, which then no longer pair with the RTL's
+# registers in sign-off's comparison with the RTL.
+yosys proc
+memory -nowiden -nordff
+
 # Keep the main units
 # Booth maps the PE multipliers to a radix-4 array with a carry-save tree.
 synth -top $design -booth -run :fine
