@@ -145,8 +145,8 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # The spine carries more signals than its tracks (signoff/pending, floorplan-top-tracks), so
 # global routing ends with overflow whatever it does. FastRoute's rip-up rounds took two minutes
 # each and had not converged after twelve; CUGR routes the top in five minutes. Repair at global
-# route is left out and the detailed router runs its first iteration only, which took about 90 minutes
-# at ten threads, to keep the run bounded.
+# route is left out and the detailed router's iterations are capped. With -droute_end_iter 1 it
+# runs two; the first took 2 hours 3 minutes at ten threads and left 435,095 violations.
 TOP_GRT_EXTRA_ARGS ?= -use_cugr -resistance_aware -critical_nets_percentage 10
 TOP_GRT_ITERATIONS ?= 15
 TOP_GRT_REPAIR ?= 0

@@ -132,6 +132,27 @@ runs that decided something are beside this file.
      - 32,626 cells
      - ``top_route.rst``
 
+   * - ``wgu_partition``
+     - threshold-voltage ECO on the routed database, 92 swaps (commit 450f475); figures from sign-off
+     - finished (fill, extraction, GDS)
+     - -8.5
+     - -0.008
+     - -0.85
+     - 0 (global route)
+     - 0 router markers
+     - 66,287 cells, 54.7% before fill
+     - ``partition_route.rst``
+   * - ``wgu_top``
+     - drain buffers in the row channels, 32.4 um corridors (commit 92d4c88)
+     - detailed route's first iteration ended, stopped in the second
+     - -2,718 (global route, no repair); -19.5 after post-tree repair
+     - -1,121.7
+     - -127.6
+     - wire overflow 131,754 (CUGR)
+     - 435,095 router violations
+     - 31,970 cells
+     - ``top_route.rst``
+
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
 check in ``xcheck.rst``. The scan shift simulation (``make check-scan``) passed on the third

@@ -210,9 +210,137 @@ path is ``u_compute/u_store/port_address[2]_reg`` into the store SRAM at FF (-3.
 pins exceed the 320 ps slew limit by at most 11.4 ps. The ECO stage, which would take these, has
 not been run.
 
+Sign-off before the ECO
+=======================
+
+The first full ``signoff run`` on the routed partition (``make signoff-partition``, 45 minutes at
+``-j 8``) passed 22 checks and failed four:
+
+.. code-block:: text
+
+   FAIL  electrical   slew SS: 11 pins over; worst u_act_scales/_16388_/B 0.3289 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.072165 ns, u_metadata_decoder/tile_half_reg/QN to
+                      u_act_buffer/g_half[1].g_channel[3].u_sram/u_macro/addr_in[3]; 46 of 21910 miss
+                      hold/func/FF: -0.003099 ns, u_compute/u_store/port_address[2]_reg/QN to
+                      u_compute/u_store/u_sram/u_macro/addr_in[2]
+   FAIL  clocks       slew/func/TT: 69.56 ps (at most 60), u_grad_buffer/grad_exponent[1]_reg/CLK;
+                      39 of 10459 pins over
+   FAIL  rtl          578 of 9850 registers' next states differ from the RTL
+
+Its setup and hold figures equal the flow's own extraction to the picosecond. The 39 clock pins
+over 60 ps at TT sit on leaf nets of gated branches, most of them in the activation scale rows;
+the worst, a gradient-exponent leaf of 24 sinks, is driven by a BUFx16f at LVT. The DRC, LVS, IR, power, equivalence with
+the synthesised netlist and the gate-level bench passed.
+
+The ``rtl`` failure is a pairing problem, not a functional difference: the final netlist equals
+the synthesised one (``equiv`` passed), and the synthesised one was rebuilt byte for byte from the
+current RTL. Yosys widens the PE rows' ``product`` and ``operand`` arrays into two wide memory
+words (``memory_share``), so a flop named ``operand_act[1][0]_reg`` holds the RTL's
+``operand_act[4][0]``, and it folds each queue's read pointer into its read port
+(``memory_dff``), which leaves a clone register without a name. Every register that pairs with no
+RTL register leaves what it feeds unproved, and through the tile sequencer's loop with the mask
+store that reached the outputs ``error_event[1]`` and ``[2]``. A bounded sequential comparison
+(Yosys ``sat -seq 20`` from reset) of the tile sequencer's RTL against its synthesised module found
+no difference. Synthesis with ``memory -nowiden -nordff`` ahead of ``synth`` keeps one flop per
+array element: on an unplaced database of that netlist the ``rtl`` check passed (7 of 7 items, 388
+points resting on random runs, all PE products), for 1.9% more top-level area. The routed
+partition predates that change.
+
+ECO
+===
+
+The first ECO script inserted cells (238 hold buffers, 13 clones) and rerouted their nets on the
+routed database. ``detailed_route`` kept the old wires of every net that the incremental global
+route had guided, and its first iteration reported 2,293,593 violations at 80% (against 11,802 in
+the partition's own first route at that point), at 32 GB; it was stopped. The ECO now swaps
+threshold voltages only, since the three flavours of a cell share one layout.
+
+Swapping inside OpenROAD needed care. A swap with no incremental global route open crashes in the
+router's callback (signal 11 in ``GlobalRouter::addDirtyNet``). With one open, the router drops
+the wires of every net on a swapped cell: the first database written that way failed sign-off's
+LVS with 166 open nets, all on swapped cells. Reading a path's points after a swap crashed OpenSTA
+(an assertion in ``Path::prevArc``). And ``repair_timing``'s ``vt_swap`` move also changed one
+HB4xp67 for a BUFx4, another cell. The stage is therefore split in two:
+
+- ``eco.tcl`` extracts the routed wires, makes the swaps in a session whose database is thrown
+  away, undoes any change to another cell, reads hold paths from a ``report_checks`` report, and
+  writes the list of swaps;
+- ``eco_apply.py`` makes the listed swaps on the routed database with OpenDB alone, refusing any
+  that is not between flavours of one cell, so no wire changes.
+
+.. code-block:: text
+
+   repair_timing -sequence vt_swap   66 cells (one change to another cell undone)
+   slew drivers one flavour faster   11 pins
+   clock drivers one flavour faster  14 leaf nets over 62 ps at SS (60 ps at TT is 63.8 at SS)
+   hold cells one flavour slower     9 cells, round 2 found no further candidate
+   eco: 92 cells swapped on the routed database, no wire changed
+
+The finishing stage extracted the swapped database at SS and FF together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - after the ECO
+   * - setup WNS at SS (ps)
+     - -72.2 (TNS -1.5 ns)
+     - +5.8
+   * - hold WNS at FF (ps)
+     - -3.1
+     - -0.9
+   * - register clock arrivals at SS (ps)
+     - 269.4 to 345.6
+     - 269.4 to 345.6
+   * - cells at LVT and SLVT (``checks/vt_share.py``)
+     - 9,343 and 168
+     - 9,287 and 251
+
+The session that chose the swaps had read +10.1 ps after the setup repair; the extracted figure is
+lower because the clock and hold swaps that followed took some of it back. The hold miss left is
+the store SRAM's address path, whose two data cells, a buffer and an inverter, are both at RVT
+now, the slowest flavour the flow uses.
+
+Sign-off after the ECO
+======================
+
+The second full run (``signoff run signoff/wgu_partition.toml -j 6 --record``, 58 minutes, of
+which the DRC's 75 windows took most) recorded its figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.008451 ns, grad_in_tag[3] to grad_tag[3]_reg/D; 1 of 21910
+                      hold/func/FF: -0.000853 ns, u_act_scales/g_half[0].g_row[4].row_data[101]_reg/QN
+                      to ...g_row[5].row_data[118]_reg/SI; 3 of 21910
+   FAIL  electrical   slew SS: 4 pins over; worst u_act_scales/_16388_/B 0.3251 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 68.604 ps (at most 60), u_grad_buffer/grad_exponent[1]_reg/CLK;
+                      27 of 10459 pins over
+   OPEN  rtl          578 of 9850 registers' next states differ from the RTL
+   PASS  lvs, drc, ir, power, equiv, gatesim and 16 more
+   SIGNOFF FAIL wgu_partition (not signed off): 22 passed; failed: clocks, electrical;
+   open: mutants, rtl, slack
+
+Sign-off's setup figure differs from the flow's (+5.8 ps). Its worst path is an input port under
+the specification's 650 ps budget, through the hold buffer that the ECO's setup repair had
+changed for a BUFx4 and the stage then put back. The clock and data slew misses shrank (69.6 to
+68.6 ps, 39 to 27 pins; 11 to 4 pins) but remain, since the leaf wires set the edges. The pending
+rows for ``clocks`` and ``electrical`` were written after the run had read the list, so it reports
+them as failed. Each of the remaining misses needs a delay cell, a larger driver or a split net,
+that is, a routed ECO.
+
+The scan shift simulation (``make check-scan SCAN_DB=build/wgu_partition/final.odb``) passed on
+the final netlist: four chains of 2,615, 2,615, 2,615 and 2,614 flops in 1,799 s of Icarus. The
+SLVT share is 0.4%. The four-state reset check on the final partition netlist (with the top's
+synthesised netlist, ``checks/xcheck/run.py --netlist-only``) fails on ``scan_out``: each chain now
+ends on a data flop without a reset, so the port is unknown after reset in the functional mode,
+where the RTL ties it low. The other control outputs were known at the first checked cycle; the
+check stops at its first failure, so later cycles were not checked.
+
 What failed or went unchecked
 =============================
 
-``signoff run`` has not been made on the routed partition; the views were being written when the
-session's runs stopped. The flat timing, clock insertion and scan checks have not run on the
-routed database.
+The flat timing and clock insertion of the unit need the routed top. The partition's hold and slew
+misses need a routed ECO (new cells and their wires), which the flow cannot yet make on a routed
+database. The synthesis change that makes the ``rtl`` check pass has not been carried through the
+back end.

@@ -1,6 +1,6 @@
-=======================
+=========================
 wgu_top clock and routing
-=======================
+=========================
 
 This record covers the top's clock trunk and trees, post-tree repair, routing on M2 to M7, fill,
 GDS with the partition merged in, and the top's hand-off views. You run it with::
@@ -184,3 +184,85 @@ Global routing with CUGR left a wire overflow of 162,181, with 30,665 of 33,854 
 capacity somewhere, and setup at -2,308 ps on the global routes. The detailed router's first
 iteration stood at 3,477 violations a tenth of the way through; it had not finished when the
 session's runs were stopped, so the top has no routed database, GDS or views from this pass.
+
+Run with the drain buffers in the row channels
+==============================================
+
+The run above left the global router's overflow where the guides show it. Its guides, counted in
+2 um bins across the middle of partition row 0, put 458 M3, 271 M5 and 181 M7 wires in the
+9.72 um spine, which has 270, 202 and 152 tracks on those layers. Those nets were not only the
+broadcast: the drain merge stage of each row holds two drain buffers (about 3,400 cells, 500 um²),
+and in the spine they stretched over most of the row, so their own nets crossed every cut there.
+Of the 1,181 nets whose pins spanned the middle of row 0, about 480 belonged to that row's merge stage.
+
+Three changes went into the next run, all in the top's floorplan and placement:
+
+- ``place_channels.py`` splits the row channels at the spine edges, as it did the south channel,
+  and keeps each merge stage's west and east drain buffers in the row channel on their
+  partition's side. Rows 0 and 1 share the channel between them, as do rows 2 and 3, because the
+  channel between rows 1 and 2 holds the ring node and the register block.
+- The M7 corridors are 32.4 um (three strap pitches) on either side of the spine, against 16.2 um
+  before; the floorplan check counts tracks over the corridors as set.
+- Row 3 had been snapped 0.1 um above the core when the rows were put on the pin tracks. Rows now
+  snap only to positions inside the core, so row 3 stands at 531.264 um and the channel below it
+  is 9.6 um.
+
+The run used the partition's views from its routed database before the ECO (``make THREADS=10
+ECO=0 top-route``; the detailed step ran at ten threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corridors 16.2 um, buffers in the spine
+     - corridors 32.4 um, buffers in the row channels
+   * - floorplan check, signals across the middle of row 0
+     - 933 (15 um bands)
+     - 753 of 1,633 tracks
+   * - south channel, west and east
+     - 315 and 304 of 339
+     - 315 and 334 of 341
+   * - setup and hold after the tree and repair (ps)
+     - -68.6, -20.2
+     - -19.5, +2.3
+   * - top registers at SS after repair (ps)
+     - 524.5 to 611.0
+     - 530.2 to 580.4
+   * - partition clock pins at SS (ps)
+     - 286.8 to 288.5
+     - 284.6 to 288.5
+   * - CUGR wire overflow
+     - 162,181
+     - 131,754
+   * - global-route wire length (um)
+     - 1,476,145
+     - 1,367,525
+   * - setup and hold on the global routes (ps)
+     - -2,308, -147
+     - -2,718, -128
+
+The floorplan check now passes at every cut, but its count (nets whose pins straddle a cut,
+against the tracks of M3, M5 and M7 there) is optimistic: the router still overflows in the spine
+and in the channel between rows 1 and 2, where the bottleneck lies (west of the spine, on M4,
+among the ring node's and register block's cells). Overflow fell by a fifth, and the clock spread
+by a third, but the routes still detour by up to 2.7 ns at SS.
+
+Detailed routing started on these guides at ten threads. Pin access took 18 minutes, and the
+first iteration ended after 2 hours 3 minutes with 435,095 violations, most of them shorts and
+end-of-line spacing on M4 to M7 in and beside the spine:
+
+.. code-block:: text
+
+   Viol/Layer      M2     M3     M4     M5     M6     M7
+   Short         4456   6832  17436  18089  51091  36990
+   eolKeepOut    8145   6526  16881  26287  79200  48690
+   Metal Spacing 1687   3007   1683   1476   4104    631
+   [INFO DRT-0199]   Number of violations = 435095.
+
+With ``-droute_end_iter 1`` the router then began a second iteration, which would have taken as
+long again, and the run was stopped; the router writes no database until it ends, so the top has
+no routed database, GDS or views from this pass. The count shows what the guides already said:
+the spine and its corridors cannot carry the top's nets on M2 to M7 as the floorplan stands. The
+next steps are in the top's floorplan, not in the router's settings: fewer cells and nets in the
+spine (the top's broadcast registers and their repair buffers, about 3,200 cells beside each of
+rows 0 and 1), and pins that the corridors can reach.

@@ -15,10 +15,15 @@ The placed unit: eight partitions (grey) and the top's cells in the channels, co
 purple). The placed partition is in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
-The design is **not signed off**. The partition is routed with no router marker and streamed to GDS; with extracted wires it misses setup by 72.2 ps and hold by 3.1 ps. The top has its clock trunk and trees and
-is globally routed, but its spine carries more signals than its tracks, and its detailed route
-has not finished. No full `signoff run` has been made on either level. What is met and what is
-open is listed below and in `signoff/pending`.
+The design is **not signed off**. The partition is routed and streamed to GDS, and after a
+threshold-voltage ECO it meets setup with extracted wires and misses hold by 0.9 ps. Sign-off
+still fails its comparison with the RTL, which is a register-pairing problem of the synthesis
+(see `runs/partition_route.rst`); the synthesis script now keeps one flop for each array element,
+but the routed partition predates that change. The top has its clock trunk and trees and is globally routed,
+but its spine and corridors cannot yet carry its nets: the detailed router's first iteration left
+435,095 violations, and the top has no routed database, GDS or views. The partition has had two
+full `signoff run`s, the top none. What is met and what is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -27,19 +32,19 @@ open is listed below and in `signoff/pending`.
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
 | tile at 2:4 outer density | input bound, 264 beats | 264 cycles | bench `test=mixed` |
 | core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +21.9 ps, hold +11.8 ps (ideal clocks) | `make place`, commit d074bf9 |
-| core clock, partition, routed | as above, SS and FF | setup WNS -72.2 ps (TNS -1.5 ns, SS), hold -3.1 ps (FF), 11 slew misses of at most 11 ps; 0 router markers (open) | `make finish`, commit ab1a187, `runs/partition_route.rst` |
-| core clock, top, placed | as above, ring 250 MHz | WNS -21.8 ps, hold +23.9 ps (ideal clocks) | `make top-place`, commit ab1a187, partition views from its global route |
-| core clock, top, after the tree | as above | WNS -68.6 ps, hold -20.2 ps after repair (estimated wires); -2,308 ps on the global routes, detailed route not finished (open) | `make top-route`, `runs/top_route.rst` |
+| core clock, partition, routed | as above, SS and FF | sign-off after the ECO: setup -8.5 ps on one port path (SS), hold -0.85 ps (FF), 4 to 5 data slew misses of at most 9.9 ps, clock slew 68.6 ps against 60 at TT (open); 0 router markers | `make finish` (ECO on), commit 450f475, `runs/partition_route.rst` |
+| core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
+| core clock, top, after the tree | as above | WNS -19.5 ps, hold +2.3 ps after repair (estimated wires); -2,718 ps on the global routes, detailed route stopped with 435,095 violations (open) | `make top-route`, commit 92d4c88, `runs/top_route.rst` |
 | partition cells | 27,000 estimated (sign-off plan 54,000) | 59,316 synthesised, 61,327 placed | `make synth-partition`, `runs/synthesis.rst` |
 | top cells | 12,000 estimated (sign-off plan 24,000) | 28,375 synthesised, 31,327 placed | `make synth-top` |
 | partition outline | about 1.3:1 at 53% | 1.29, 52.8% placed (212.5 x 164.2 um) | `make partition-check` |
-| unit outline and channels | channels at most 10 um | spine 9.72 um, south and row channels 9.792, 9.6, 9.792 and 9.792 um (rows on the pin tracks), unit 434.8 x 696.1 um | `flow/top/place_partitions.py` |
-| spine and south channel tracks | signals within the tracks at each cut | spine row 0: 1,106 of 1,087, south west: 352 of 339 (open) | `make top-check` |
-| SLVT share | at most 25% of cells at each level | partition 0.0%, top 1.3% (placed) | `checks/vt_share.py` |
+| unit outline and channels | channels at most 10 um | spine 9.72 um, south and row channels 9.792, 9.6, 9.792 and 9.6 um (rows on the pin tracks), unit 434.8 x 696.1 um | `flow/top/place_partitions.py` |
+| spine and south channel tracks | signals within the tracks at each cut | spine row 0: 753 of 1,633 with 32.4 um corridors, south east: 334 of 341; the global route still overflows (open) | `make top-check`, commit 92d4c88 |
+| SLVT share | at most 25% of cells at each level | partition 0.4% (routed, after the ECO), top 0.5% (after the tree) | `checks/vt_share.py` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
-| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M2 to M6; top not routed | floorplan check |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | estimated after the top's tree: about 521 to 611 ps, 90 ps of skew (open); not measured flat | `runs/top_route.rst` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | not yet measured | |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top not routed | floorplan check |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | estimated from the top's tree and the routed partition's views: about 517 to 598 ps, 81 ps of skew; not measured flat (open) | `runs/top_route.rst` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.58% (VDD), 0.75% (VSS); top not measured | `signoff run`, partition |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20, partition 25 and 19 (open) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
@@ -74,8 +79,9 @@ runs every step even when one fails, and fails if any did. A clean run takes sev
 
 The back end runs by level: `make route finish views` for the partition (clock tree and repair,
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
-top-handoff` for the top, which reads those views. `ECO=1` adds the scripted timing ECO on the
-routed database (`flow/backend/eco.tcl`); it has not been run yet, so it is off by default.
+top-handoff` for the top, which reads those views. `ECO=1` (the default) adds the partition's threshold-voltage ECO on the routed database
+(`flow/backend/eco.tcl` chooses the swaps, `flow/backend/eco_apply.py` makes them); `TOP_ECO=1`
+does the same at the top, where it has not been run.
 
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
 `make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
