@@ -266,3 +266,11 @@ the spine and its corridors cannot carry the top's nets on M2 to M7 as the floor
 next steps are in the top's floorplan, not in the router's settings: fewer cells and nets in the
 spine (the top's broadcast registers and their repair buffers, about 3,200 cells beside each of
 rows 0 and 1), and pins that the corridors can reach.
+
+A trial with the spine's placement density at 0.15 in place of 0.35 (``TOP_SPINE_DENSITY=0.15``,
+in ``build/topstudy2``, global route only) tested whether the spine's own cells were the cause.
+It moved about 2,800 cells from the spine beside rows 0 and 1 into the channels, and made matters
+worse: after repair setup was -149.8 ps and the top's registers spread over 101 ps, and CUGR left
+a wire overflow of 230,668 on 1,717,946 um of wire (against 131,754 on 1,367,525 um). The cells
+moved out pull their nets back to the spine. What the spine must carry is the nets themselves,
+so the fix lies in where they run, not in where the cells sit.
