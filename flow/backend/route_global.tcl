@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 report_level_clocks $report_dir global_before_repair
 report_stage global_before_repair [list congested_gcells $overflow]
 if {$::env(GRT_REPAIR)} {
-  repair_design
+  # The slew margin covers the detailed route's longer wires: without it, pins on one wide
+  # fanout ended up to 10 ps over the limit after routing.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 
   # Repair hold in a bounded number of iterations

@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # Buffer the ports and repair slew, capacitance and fanout
 # Gain-based buffering builds trees for the high-fanout nets (scan_en, resets, selects).
 buffer_ports
-repair_design -buffer_gain 4.0
+repair_design -buffer_gain 4.0 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 
 # Repair setup in LVT and RVT first
 # The margin covers the clock skew and detours that placement does not see yet.
