@@ -42,9 +42,9 @@ module wgu_top
 
   localparam int BEAT_W = DRAIN_W + 4;
   localparam int ACT_CONTROL_W = 3 + ACT_USER_W;
-  localparam int SOUTH_PARTITIONS = PARTITIONS / 2;
-  localparam int GRAD_CONTROL_W = 3 * SOUTH_PARTITIONS + TAG_W;
-  localparam int MASK_CONTROL_W = 3 * SOUTH_PARTITIONS + SLOT_W;
+  localparam int PARTITION_ROWS = PARTITIONS / 2;
+  localparam int GRAD_CONTROL_W = 3 * 2 + TAG_W;
+  localparam int MASK_CONTROL_W = 3 * 2 + SLOT_W;
 
   // Core reset pipeline
   logic reset_stage1;
@@ -73,10 +73,10 @@ module wgu_top
   logic                  act_discard;
   logic [ACT_USER_W-1:0] act_user;
   logic [ACT_W-1:0]      act_data;
-  logic [ACT_CONTROL_W-1:0] act_south_control;
-  logic [ACT_W-1:0]         act_south_data;
-  logic [ACT_CONTROL_W-1:0] act_middle_control;
-  logic [ACT_W-1:0]         act_middle_data;
+  logic [ACT_CONTROL_W-1:0] act_relay_control;
+  logic [ACT_W-1:0]         act_relay_data;
+  logic [PARTITION_ROWS-1:0][ACT_CONTROL_W-1:0] act_row_control;
+  logic [PARTITION_ROWS-1:0][ACT_W-1:0]         act_row_data;
 
   // Gradient path
   logic                  grad_head_valid;
@@ -95,16 +95,19 @@ module wgu_top
   logic [TAG_W-1:0]      grad_tag;
   logic [2:0]            grad_dest;
   logic [GRAD_W-1:0]     grad_data;
-  logic [PARTITIONS-1:0] grad_route_valid;
-  logic [PARTITIONS-1:0] grad_route_end;
-  logic [PARTITIONS-1:0] grad_route_discard;
-  logic [TAG_W-1:0]      grad_route_tag;
-  logic [GRAD_W-1:0]     grad_route_data;
-  logic [SOUTH_PARTITIONS-1:0] grad_middle_valid;
-  logic [SOUTH_PARTITIONS-1:0] grad_middle_end;
-  logic [SOUTH_PARTITIONS-1:0] grad_middle_discard;
-  logic [TAG_W-1:0]            grad_middle_tag;
-  logic [GRAD_W-1:0]           grad_middle_data;
+  // Each router copy serves one row, so the other rows' selects stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][PARTITIONS-1:0] grad_route_valid;
+  logic [1:0][PARTITIONS-1:0] grad_route_end;
+  logic [1:0][PARTITIONS-1:0] grad_route_discard;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][TAG_W-1:0]      grad_route_tag;
+  logic [1:0][GRAD_W-1:0]     grad_route_data;
+  logic [PARTITION_ROWS-1:0][1:0]        grad_row_valid;
+  logic [PARTITION_ROWS-1:0][1:0]        grad_row_end;
+  logic [PARTITION_ROWS-1:0][1:0]        grad_row_discard;
+  logic [PARTITION_ROWS-1:0][TAG_W-1:0]  grad_row_tag;
+  logic [PARTITION_ROWS-1:0][GRAD_W-1:0] grad_row_data;
 
   // Mask path
   logic                  mask_head_valid;
@@ -123,16 +126,18 @@ module wgu_top
   logic [SLOT_W-1:0]     mask_slot;
   logic [2:0]            mask_dest;
   logic [MASK_W-1:0]     mask_data;
-  logic [PARTITIONS-1:0] mask_route_valid;
-  logic [PARTITIONS-1:0] mask_route_end;
-  logic [PARTITIONS-1:0] mask_route_discard;
-  logic [SLOT_W-1:0]     mask_route_slot;
-  logic [MASK_W-1:0]     mask_route_data;
-  logic [SOUTH_PARTITIONS-1:0] mask_middle_valid;
-  logic [SOUTH_PARTITIONS-1:0] mask_middle_end;
-  logic [SOUTH_PARTITIONS-1:0] mask_middle_discard;
-  logic [SLOT_W-1:0]           mask_middle_slot;
-  logic [MASK_W-1:0]           mask_middle_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][PARTITIONS-1:0] mask_route_valid;
+  logic [1:0][PARTITIONS-1:0] mask_route_end;
+  logic [1:0][PARTITIONS-1:0] mask_route_discard;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][SLOT_W-1:0]     mask_route_slot;
+  logic [1:0][MASK_W-1:0]     mask_route_data;
+  logic [PARTITION_ROWS-1:0][1:0]        mask_row_valid;
+  logic [PARTITION_ROWS-1:0][1:0]        mask_row_end;
+  logic [PARTITION_ROWS-1:0][1:0]        mask_row_discard;
+  logic [PARTITION_ROWS-1:0][SLOT_W-1:0] mask_row_slot;
+  logic [PARTITION_ROWS-1:0][MASK_W-1:0] mask_row_data;
 
   // Partition inputs
   logic [PARTITIONS-1:0]                 part_act_valid;
@@ -248,30 +253,36 @@ module wgu_top
     .out_head(act_user)
   );
 
-  // Broadcast to rows 0 and 1, then on to rows 2 and 3
+  // Broadcast with one register copy a partition row
+  // Each row's copy stands in the channels beside its row, so its taps to the partition pins
+  // run in the spine only along that row, while the feeds to the copies run over the
+  // partitions in the M7 corridors. Rows 0 and 1 take the framer's beat one cycle later and
+  // rows 2 and 3 two cycles later, through a relay.
   wgu_broadcast_stage #(
     .CONTROL_W(ACT_CONTROL_W),
     .DATA_W(ACT_W)
-  ) u_act_south (
+  ) u_act_relay (
     .clk(clk),
     .rst_n(core_rst_n),
     .in_control({act_valid, act_end, act_discard, act_user}),
     .in_data(act_data),
-    .out_control(act_south_control),
-    .out_data(act_south_data)
+    .out_control(act_relay_control),
+    .out_data(act_relay_data)
   );
 
-  wgu_broadcast_stage #(
-    .CONTROL_W(ACT_CONTROL_W),
-    .DATA_W(ACT_W)
-  ) u_act_middle (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .in_control(act_south_control),
-    .in_data(act_south_data),
-    .out_control(act_middle_control),
-    .out_data(act_middle_data)
-  );
+  for (genvar r = 0; r < PARTITION_ROWS; r++) begin : g_act_row
+    wgu_broadcast_stage #(
+      .CONTROL_W(ACT_CONTROL_W),
+      .DATA_W(ACT_W)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_control(r < 2 ? {act_valid, act_end, act_discard, act_user} : act_relay_control),
+      .in_data(r < 2 ? act_data : act_relay_data),
+      .out_control(act_row_control[r]),
+      .out_data(act_row_data[r])
+    );
+  end
 
   // Take the gradient port
   wgu_skid_buffer #(
@@ -311,37 +322,49 @@ module wgu_top
     .out_head({grad_tag, grad_dest})
   );
 
-  wgu_packet_router #(
-    .DATA_W(GRAD_W),
-    .FIELD_W(TAG_W)
-  ) u_grad_router (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .in_valid(grad_valid),
-    .in_end(grad_end),
-    .in_discard(grad_discard),
-    .in_dest(grad_dest),
-    .in_tag(grad_tag),
-    .in_data(grad_data),
-    .out_valid(grad_route_valid),
-    .out_end(grad_route_end),
-    .out_discard(grad_route_discard),
-    .out_tag(grad_route_tag),
-    .out_data(grad_route_data)
-  );
+  // Route with one copy a row for rows 0 and 1, and a register copy a row for rows 2
+  // and 3 behind the second router, as for the activation
+  for (genvar r = 0; r < 2; r++) begin : g_grad_router
+    wgu_packet_router #(
+      .DATA_W(GRAD_W),
+      .FIELD_W(TAG_W)
+    ) u_router (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(grad_valid),
+      .in_end(grad_end),
+      .in_discard(grad_discard),
+      .in_dest(grad_dest),
+      .in_tag(grad_tag),
+      .in_data(grad_data),
+      .out_valid(grad_route_valid[r]),
+      .out_end(grad_route_end[r]),
+      .out_discard(grad_route_discard[r]),
+      .out_tag(grad_route_tag[r]),
+      .out_data(grad_route_data[r])
+    );
 
-  wgu_broadcast_stage #(
-    .CONTROL_W(GRAD_CONTROL_W),
-    .DATA_W(GRAD_W)
-  ) u_grad_middle (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .in_control({grad_route_valid[PARTITIONS-1:SOUTH_PARTITIONS], grad_route_end[PARTITIONS-1:SOUTH_PARTITIONS],
-                 grad_route_discard[PARTITIONS-1:SOUTH_PARTITIONS], grad_route_tag}),
-    .in_data(grad_route_data),
-    .out_control({grad_middle_valid, grad_middle_end, grad_middle_discard, grad_middle_tag}),
-    .out_data(grad_middle_data)
-  );
+    assign grad_row_valid[r] = grad_route_valid[r][2*r+:2];
+    assign grad_row_end[r] = grad_route_end[r][2*r+:2];
+    assign grad_row_discard[r] = grad_route_discard[r][2*r+:2];
+    assign grad_row_tag[r] = grad_route_tag[r];
+    assign grad_row_data[r] = grad_route_data[r];
+  end
+
+  for (genvar r = 2; r < PARTITION_ROWS; r++) begin : g_grad_row
+    wgu_broadcast_stage #(
+      .CONTROL_W(GRAD_CONTROL_W),
+      .DATA_W(GRAD_W)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_control({grad_route_valid[1][2*r+:2], grad_route_end[1][2*r+:2], grad_route_discard[1][2*r+:2],
+                   grad_route_tag[1]}),
+      .in_data(grad_route_data[1]),
+      .out_control({grad_row_valid[r], grad_row_end[r], grad_row_discard[r], grad_row_tag[r]}),
+      .out_data(grad_row_data[r])
+    );
+  end
 
   // Take the mask port
   wgu_skid_buffer #(
@@ -392,67 +415,62 @@ module wgu_top
     .out_head({mask_slot, mask_dest})
   );
 
-  wgu_packet_router #(
-    .DATA_W(MASK_W),
-    .FIELD_W(SLOT_W)
-  ) u_mask_router (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .in_valid(mask_valid),
-    .in_end(mask_end),
-    .in_discard(mask_discard),
-    .in_dest(mask_dest),
-    .in_tag(mask_slot),
-    .in_data(mask_data),
-    .out_valid(mask_route_valid),
-    .out_end(mask_route_end),
-    .out_discard(mask_route_discard),
-    .out_tag(mask_route_slot),
-    .out_data(mask_route_data)
-  );
+  for (genvar r = 0; r < 2; r++) begin : g_mask_router
+    wgu_packet_router #(
+      .DATA_W(MASK_W),
+      .FIELD_W(SLOT_W)
+    ) u_router (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(mask_valid),
+      .in_end(mask_end),
+      .in_discard(mask_discard),
+      .in_dest(mask_dest),
+      .in_tag(mask_slot),
+      .in_data(mask_data),
+      .out_valid(mask_route_valid[r]),
+      .out_end(mask_route_end[r]),
+      .out_discard(mask_route_discard[r]),
+      .out_tag(mask_route_slot[r]),
+      .out_data(mask_route_data[r])
+    );
 
-  wgu_broadcast_stage #(
-    .CONTROL_W(MASK_CONTROL_W),
-    .DATA_W(MASK_W)
-  ) u_mask_middle (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .in_control({mask_route_valid[PARTITIONS-1:SOUTH_PARTITIONS], mask_route_end[PARTITIONS-1:SOUTH_PARTITIONS],
-                 mask_route_discard[PARTITIONS-1:SOUTH_PARTITIONS], mask_route_slot}),
-    .in_data(mask_route_data),
-    .out_control({mask_middle_valid, mask_middle_end, mask_middle_discard, mask_middle_slot}),
-    .out_data(mask_middle_data)
-  );
+    assign mask_row_valid[r] = mask_route_valid[r][2*r+:2];
+    assign mask_row_end[r] = mask_route_end[r][2*r+:2];
+    assign mask_row_discard[r] = mask_route_discard[r][2*r+:2];
+    assign mask_row_slot[r] = mask_route_slot[r];
+    assign mask_row_data[r] = mask_route_data[r];
+  end
 
-  // Fan the streams out to the partitions
+  for (genvar r = 2; r < PARTITION_ROWS; r++) begin : g_mask_row
+    wgu_broadcast_stage #(
+      .CONTROL_W(MASK_CONTROL_W),
+      .DATA_W(MASK_W)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_control({mask_route_valid[1][2*r+:2], mask_route_end[1][2*r+:2], mask_route_discard[1][2*r+:2],
+                   mask_route_slot[1]}),
+      .in_data(mask_route_data[1]),
+      .out_control({mask_row_valid[r], mask_row_end[r], mask_row_discard[r], mask_row_slot[r]}),
+      .out_data(mask_row_data[r])
+    );
+  end
+
+  // Fan the streams out to the partitions, each from its row's copy
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_fan_out
-    if (p < SOUTH_PARTITIONS) begin : g_south
-      assign {part_act_valid[p], part_act_end[p], part_act_discard[p], part_act_user[p]} = act_south_control;
-      assign part_act_data[p] = act_south_data;
-      assign part_grad_valid[p] = grad_route_valid[p];
-      assign part_grad_end[p] = grad_route_end[p];
-      assign part_grad_discard[p] = grad_route_discard[p];
-      assign part_grad_tag[p] = grad_route_tag;
-      assign part_grad_data[p] = grad_route_data;
-      assign part_mask_valid[p] = mask_route_valid[p];
-      assign part_mask_end[p] = mask_route_end[p];
-      assign part_mask_discard[p] = mask_route_discard[p];
-      assign part_mask_slot[p] = mask_route_slot;
-      assign part_mask_data[p] = mask_route_data;
-    end else begin : g_north
-      assign {part_act_valid[p], part_act_end[p], part_act_discard[p], part_act_user[p]} = act_middle_control;
-      assign part_act_data[p] = act_middle_data;
-      assign part_grad_valid[p] = grad_middle_valid[p - SOUTH_PARTITIONS];
-      assign part_grad_end[p] = grad_middle_end[p - SOUTH_PARTITIONS];
-      assign part_grad_discard[p] = grad_middle_discard[p - SOUTH_PARTITIONS];
-      assign part_grad_tag[p] = grad_middle_tag;
-      assign part_grad_data[p] = grad_middle_data;
-      assign part_mask_valid[p] = mask_middle_valid[p - SOUTH_PARTITIONS];
-      assign part_mask_end[p] = mask_middle_end[p - SOUTH_PARTITIONS];
-      assign part_mask_discard[p] = mask_middle_discard[p - SOUTH_PARTITIONS];
-      assign part_mask_slot[p] = mask_middle_slot;
-      assign part_mask_data[p] = mask_middle_data;
-    end
+    assign {part_act_valid[p], part_act_end[p], part_act_discard[p], part_act_user[p]} = act_row_control[p/2];
+    assign part_act_data[p] = act_row_data[p/2];
+    assign part_grad_valid[p] = grad_row_valid[p/2][p%2];
+    assign part_grad_end[p] = grad_row_end[p/2][p%2];
+    assign part_grad_discard[p] = grad_row_discard[p/2][p%2];
+    assign part_grad_tag[p] = grad_row_tag[p/2];
+    assign part_grad_data[p] = grad_row_data[p/2];
+    assign part_mask_valid[p] = mask_row_valid[p/2][p%2];
+    assign part_mask_end[p] = mask_row_end[p/2][p%2];
+    assign part_mask_discard[p] = mask_row_discard[p/2][p%2];
+    assign part_mask_slot[p] = mask_row_slot[p/2];
+    assign part_mask_data[p] = mask_row_data[p/2];
   end
 
   // Register the partition returns
