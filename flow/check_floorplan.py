@@ -388,7 +388,9 @@ else:
     for index in range(3):
         gap = um(min(inst.getBBox().yMin() for inst in rows[index + 1]) - max(inst.getBBox().yMax() for inst in rows[index]))
         item(f"channels/row{index}_row{index + 1}", 0 < gap <= CHANNEL_MAX, f"{gap:.2f} um")
-    for name in ("TOP_SPINE", "TOP_CHANNEL"):
+    north = um(die.yMax() - max(inst.getBBox().yMax() for inst in partitions))
+    item("channels/north", north <= CHANNEL_MAX, f"{north:.2f} um")
+    for name in ("TOP_SPINE", "TOP_CHANNEL", "TOP_NORTH_CHANNEL"):
         value = setting(name)
         if value is not None:
             item(f"setting/{name}", float(value) <= CHANNEL_MAX, f"{value} um")

@@ -16,18 +16,25 @@ TOP_CHANNEL ?= 9.72
 # in them and just beyond, where the M7 power straps stand.
 TOP_CORRIDOR ?= 32.4
 TOP_STREAM_REACH ?= 56
-TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)
-export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH
+# The north channel holds the row copies that feed the upper half of row 3's pins; with the two
+# edge rows above it and row 3 snapped to the pin tracks it measures 9.77 um
+TOP_NORTH_CHANNEL ?= 9.18
+TOP_SETTINGS = $(TOP_SPINE)|$(TOP_CHANNEL)|$(TOP_CORRIDOR)|$(TOP_STREAM_REACH)|$(TOP_NORTH_CHANNEL)
+export TOP_SPINE TOP_CHANNEL TOP_CORRIDOR TOP_STREAM_REACH TOP_NORTH_CHANNEL
 
 # Top placement settings
 # The spine is filled more thinly than the row channels, because its M3 and
 # M5 tracks also carry the broadcast and the drain bus past the rows.
 TOP_PLACE_DENSITY ?= 0.5
 TOP_SPINE_DENSITY ?= 0.35
+# The channels between the rows are filled to 0.4, and to 0.2 over the corridors, where the
+# feeds' repeaters land
+TOP_ROW_DENSITY ?= 0.4
+TOP_CORRIDOR_DENSITY ?= 0.2
 TOP_DISPLACEMENT ?= 60 60
 TOP_MAX_WIRE ?= 200
-TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
-export TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_DISPLACEMENT TOP_MAX_WIRE
+TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_SPINE_DENSITY)|$(TOP_ROW_DENSITY)|$(TOP_CORRIDOR_DENSITY)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
+export TOP_PLACE_DENSITY TOP_SPINE_DENSITY TOP_ROW_DENSITY TOP_CORRIDOR_DENSITY TOP_DISPLACEMENT TOP_MAX_WIRE
 
 TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP_FLOW)
 

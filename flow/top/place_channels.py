@@ -37,18 +37,50 @@ for row_number, (bottom, top) in enumerate(rows + [(core.yMax(), core.yMax())]):
     if top > bottom:
         channels.append({"name": f"spine{len(channels)}", "box": (spine_west, bottom, spine_east, top), "vertical": True})
     floor = top
+# The channels between the rows are filled less densely than the south one, since the feeds'
+# repeaters come down into them after repair: at 0.5 the detailed placer could not place 848
+# cells of the channels between rows 0 and 1 and rows 1 and 2 within 20 um, where the
+# stretch beside the corridors stood at 84 to 117% after the repeaters came in.
 density = {True: float(os.environ["TOP_SPINE_DENSITY"]), False: float(os.environ["TOP_PLACE_DENSITY"])}
+row_density = float(os.environ["TOP_ROW_DENSITY"])
 for channel in channels:
     x_low, y_low, x_high, y_high = channel["box"]
     channel["length"] = (y_high - y_low) if channel["vertical"] else (x_high - x_low)
     channel["width"] = (x_high - x_low) if channel["vertical"] else (y_high - y_low)
     channel["density"] = density[channel["vertical"]]
+    if not channel["vertical"] and not channel["name"].startswith("south_"):
+        channel["density"] = row_density
 
 # Fill the square below the spine to 80%
 # It holds the logic that reaches both halves of the south channel, which
 # would otherwise cross a spine edge twice.
 next(channel for channel in channels if channel["name"] == "south_middle")["density"] = 0.8
-print(f"place: {len(channels)} channels, spine density {density[True]}, row channel density {density[False]}")
+
+# Leave room for repeaters where the corridors cross the row channels
+# The feeds to the row copies run over the partitions in the M7 corridors beside the spine, and
+# repair puts a repeater on them every 200 um or so, which then moves into the row channel at
+# the corridor. With the channels filled to one density throughout, the stretch within 45 um
+# of the spine held 104% of its area after repair and the second legalisation ran for over 25
+# minutes. Each row channel above the south one is therefore filled less densely over the
+# corridors and the spine crossing. Each channel carries its density as segments along its axis.
+corridor = float(os.environ["TOP_CORRIDOR"]) * dbu
+corridor_density = float(os.environ["TOP_CORRIDOR_DENSITY"])
+for channel in channels:
+    x_low, y_low, x_high, y_high = channel["box"]
+    low, high = (y_low, y_high) if channel["vertical"] else (x_low, x_high)
+    channel["profile"] = [(low, high, channel["density"])]
+    if channel["vertical"] or channel["name"].startswith("south_"):
+        continue
+    if channel["name"].endswith("_west"):
+        channel["profile"] = [(low, high - corridor, channel["density"]), (high - corridor, high, corridor_density)]
+    elif channel["name"].endswith("_east"):
+        channel["profile"] = [(low, low + corridor, corridor_density), (low + corridor, high, channel["density"])]
+    else:
+        channel["profile"] = [(low, high, corridor_density)]
+for channel in channels:
+    channel["capacity"] = sum((end - start) * channel["width"] * share for start, end, share in channel["profile"])
+print(f"place: {len(channels)} channels, spine density {density[True]}, south channel density {density[False]}, "
+      f"row channel density {row_density}, {corridor_density} at the corridors")
 
 # Strip the synthesis buffers, but not the port buffers
 # Their trees mix bits from both sides of the spine and from several rows,
@@ -220,15 +252,18 @@ def distances(x, y):
 
 
 # Spread one channel's cells along it, in order, without overlap
-# Each cell takes a length of its area over the width at the target density.
-# Clusters of touching cells move to the mean of their members' wishes
+# Each cell takes a length of its area over the width at the target density. The cells are
+# spread on the channel's capacity axis, which runs slower where a segment's density is lower,
+# and mapped back. Clusters of touching cells move to the mean of their members' wishes
 # (the single-row step of Abacus).
 def spread(channel, members, along):
-    low = channel["box"][1] if channel["vertical"] else channel["box"][0]
-    high = low + channel["length"]
-    lengths = area[members] / (channel["width"] * channel["density"])
+    starts = np.array([start for start, _, _ in channel["profile"]] + [channel["profile"][-1][1]], dtype=float)
+    shares = np.array([share for _, _, share in channel["profile"]])
+    room = np.concatenate(([0.0], np.cumsum(np.diff(starts) * shares)))
+    low, high = 0.0, room[-1]
+    lengths = area[members] / channel["width"]
     order = np.argsort(along)
-    wishes = along[order] - lengths[order] / 2
+    wishes = np.interp(along[order], starts, room) - lengths[order] / 2
     clusters = []
     for position, (wish, length) in enumerate(zip(wishes, lengths[order])):
         cluster = [position, position + 1, wish, length, 1.0]
@@ -248,30 +283,171 @@ def spread(channel, members, along):
         start = min(max(total / weight, low), high - length)
         offsets = np.concatenate(([0.0], np.cumsum(lengths[order[first:end]])[:-1]))
         placed[order[first:end]] = start + offsets + lengths[order[first:end]] / 2
-    return placed
+    return np.interp(placed, room, starts)
 
 
-# Keep each row's drain buffers in a row channel
-# A merge stage buffers DRAIN_CREDITS beats of 65 bits from each partition of
-# its row, about 500 flops and their read multiplexers. In the 10 um spine they
-# stretched over most of the row, and their own nets crossed every cut of the
-# spine there beside the broadcast: 1,181 nets across the middle of row 0
-# against 1,083 tracks. In a row channel, on their partition's side, their
-# nets run along the channel, and only the partition's drain bus and the
-# buffer's head use the spine. Rows 0 and 1 share the channel between them,
-# as do rows 2 and 3, because the channel between rows 1 and 2 already holds
-# the ring node and the register block.
+# Keep the stream copies and the drain stages in the channels beside their rows
+# Each partition row has its own register copy of the three streams, and its partitions' pins
+# are reached only from the spine beside that row. A copy's flops that drive pins in the lower
+# half of the row's pin edge stand in the channel below the row and the rest in the channel
+# above, so that the spine carries about half of a row's taps at any cut and not all of them.
+# The feeds to the copies then run from channel to channel over the partitions, in the M7
+# corridors. A drain merge stage buffers four beats of 65 bits from each partition of its row,
+# about 500 flops and their read multiplexers; in the spine its own nets crossed every cut of
+# the row. The west buffer stands above the row and the east buffer and the merge logic below
+# it, so that each half of the drain taps uses one end of the row; row 1's west buffer takes
+# the east part of its channel, whose west part holds the ring node. With row 0's whole stage
+# above it, the east part of that channel filled up and legalisation failed there.
 channel_number = {channel["name"]: number for number, channel in enumerate(channels)}
-home = np.full(count, -1)
-buffer_name = re.compile(r"^g_merge\[(\d+)\]\.u_stage/u_(west|east)_buffer/")
+west_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_west")]
+east_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_east")]
+middle_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_middle")]
+row_bottoms = [bottom for bottom, _ in rows]
+
+
+def channel_below(row):
+    return "south" if row == 0 else f"between{row}"
+
+
+def channel_above(row):
+    return f"between{row + 1}"
+
+
+def parts(name, sides=("west", "middle", "east")):
+    numbers = [channel_number[f"{name}_{side}"] for side in sides if f"{name}_{side}" in channel_number]
+    if not numbers:
+        raise SystemExit(f"place: no channel {name}")
+    return numbers
+
+
+# The partition pins each cell reaches through at most two cells
+pin_ys = {}
+for net in block.getNets():
+    ys = [iterm.getAvgXY()[2] for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
+    if ys:
+        pin_ys[net.getName()] = ys
+
+
+def reached_pins(inst, depth=2):
+    found = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        found += pin_ys.get(net.getName(), [])
+        if depth > 1:
+            for load in net.getITerms():
+                if load.isInputSignal() and not load.getInst().getMaster().isBlock():
+                    found += reached_pins(load.getInst(), depth - 1)
+    return found
+
+
+copy_name = re.compile(r"^g_(act_row|grad_router|grad_row|mask_router|mask_row)\[(\d+)\]\.")
+stage_name = re.compile(r"^g_merge\[(\d+)\]\.u_stage/(u_(west|east)_buffer/)?")
+# The port logic stays in the south channel, beside its pins, and the register block with the
+# ring node between rows 1 and 2; placed freely, the skid buffers and the register block took
+# 630 um2 of the spine beside rows 0 and 1.
+fixed_homes = {"u_act_relay/": parts("between2"), "u_registers/": parts("between2")}
+for unit in ("u_act_skid", "u_grad_skid", "u_mask_skid", "u_mask_slots", "u_act_framer", "u_grad_framer",
+             "u_mask_framer", "u_drain_port"):
+    fixed_homes[f"{unit}/"] = parts("south")
+permitted = np.ones((count, len(channels)), dtype=bool)
+homed = np.zeros(count, dtype=bool)
+homed_groups = {}
+
+
+def home_cell(number, numbers, group):
+    permitted[number] = False
+    permitted[number, numbers] = True
+    homed[number] = True
+    homed_groups[group] = homed_groups.get(group, 0) + 1
+
+
 for inst in cells:
-    match = buffer_name.match(inst.getName().replace("\\", ""))
+    name = inst.getName().replace("\\", "")
+    number = index[inst.getName()]
+    match = copy_name.match(name)
     if match:
-        row_channel = 1 if int(match.group(1)) < 2 else 3
-        home[index[inst.getName()]] = channel_number[f"between{row_channel}_{match.group(2)}"]
-homed = home >= 0
-homed_cells = np.flatnonzero(homed)
-print(f"place: {len(homed_cells)} drain buffer cells kept in the row channels")
+        row = int(match.group(2))
+        ys = reached_pins(inst)
+        middle_y = (row_bottoms[row] + rows[row][1]) / 2
+        if not ys:
+            home_cell(number, parts(channel_below(row)) + parts(channel_above(row)), "stream copies, either end")
+        elif np.mean(ys) < middle_y:
+            home_cell(number, parts(channel_below(row)), "stream copies, below the row")
+        else:
+            home_cell(number, parts(channel_above(row)), "stream copies, above the row")
+        continue
+    match = stage_name.match(name)
+    if match:
+        row, side = int(match.group(1)), match.group(3)
+        if side == "west":
+            # Above row 1, the ring node and register block fill the west part
+            home_cell(number, parts(channel_above(row), ("east",) if row == 1 else ("west",)), "drain stages")
+        elif side == "east":
+            home_cell(number, parts(channel_below(row), ("east",)), "drain stages")
+        else:
+            home_cell(number, parts(channel_below(row)), "drain stages")
+        continue
+    for prefix, numbers in fixed_homes.items():
+        if name.startswith(prefix):
+            home_cell(number, numbers, prefix.strip("/"))
+for group, members in sorted(homed_groups.items()):
+    print(f"place: {members} cells homed as {group}")
+
+
+# Keep each stream bit on the side of its port pin
+# The stream pins are split evenly on both sides of the spine, and a bit's skid, framer and
+# row copies follow its pin through small nets. Left to the wire-length solve, nearly all of
+# them went west: the copies' pull on the framers, and theirs on the skids, made the west side
+# win every round, and the west part of the channel between rows 1 and 2 overflowed.
+def port_sides():
+    side_of = {}
+    frontier = []
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = bterm.getBBox()
+        centre = (box.xMin() + box.xMax()) / 2
+        if centre < spine_west or centre > spine_east:
+            frontier.append((net, "west" if centre < spine_west else "east"))
+    seen = set()
+    for _ in range(10):
+        following = []
+        for net, side in frontier:
+            if net.getName() in seen or len(net.getITerms()) > 8:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                number = index.get(inst.getName())
+                if number is None:
+                    continue
+                if side_of.get(number, side) != side:
+                    side_of[number] = "both"
+                    continue
+                if number in side_of:
+                    continue
+                side_of[number] = side
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        following.append((output.getNet(), side))
+        frontier = following
+    return side_of
+
+
+sided = {"west": 0, "east": 0}
+side_fixed = np.zeros(count, dtype=bool)
+for number, side in port_sides().items():
+    if side == "both" or not homed[number]:
+        continue
+    other = (west_parts if side == "east" else east_parts) + middle_parts
+    if permitted[number, [part for part in (west_parts if side == "west" else east_parts)]].any():
+        permitted[number, other] = False
+        side_fixed[number] = True
+        sided[side] += 1
+print(f"place: {sided['west']} homed cells kept west and {sided['east']} east, with their port pins")
 
 
 # Put every cell in a channel with room
@@ -279,25 +455,41 @@ print(f"place: {len(homed_cells)} drain buffer cells kept in the row channels")
 # their nets run up the spine without a crossing in the south channel.
 # A channel over its capacity sheds the cells that lose least by moving to
 # their next channel.
+# Share the cells that the spine's two sides pull equally between them
+# A cell whose solved place lies in the spine is as near the west part of a channel as the
+# east part, and the first listed won every tie: the west part of the channel between rows 1
+# and 2 filled to its density and legalisation failed there. Such cells now alternate.
+alternate = np.arange(count) % 2 == 1
+
+
+def side_bias(x):
+    bias = np.zeros((count, len(channels)))
+    inside = (x > spine_west) & (x < spine_east)
+    bias[np.ix_(inside & alternate, west_parts)] = spine_east - spine_west
+    bias[np.ix_(inside & ~alternate, east_parts)] = spine_east - spine_west
+    return bias
+
+
 def legalise(x, y):
-    gap = distances(x, y)
-    gap[np.ix_(at_partition, south_channels)] = np.inf
-    gap[homed] = np.inf
-    gap[homed_cells, home[homed_cells]] = 0.0
+    gap = distances(x, y) + side_bias(x)
+    gap[np.ix_(at_partition & ~homed, south_channels)] = np.inf
+    gap[~permitted] = np.inf
     choice = np.argmin(gap, axis=1)
-    capacity = np.array([channel["length"] * channel["width"] * channel["density"] for channel in channels])
+    capacity = np.array([channel["capacity"] for channel in channels])
     for _ in range(len(channels) * 2):
         load = np.bincount(choice, weights=area, minlength=len(channels))
         over = np.flatnonzero(load > capacity)
         if not len(over):
             break
         for number in over:
-            members = np.flatnonzero((choice == number) & ~homed)
+            members = np.flatnonzero(choice == number)
             others = gap[members].copy()
             others[:, number] = np.inf
             others[:, load >= capacity] = np.inf
             alternative = np.argmin(others, axis=1)
             cost = others[np.arange(len(members)), alternative] - gap[members, number]
+            movable = np.isfinite(cost)
+            members, alternative, cost = members[movable], alternative[movable], cost[movable]
             excess = load[number] - capacity[number]
             moved = np.cumsum(area[members[np.argsort(cost)]]) - area[members[np.argsort(cost)]] < excess
             leaving = members[np.argsort(cost)][moved]
@@ -370,7 +562,7 @@ x, y, choice = legalise(x, y)
 # until those cells fit the square below the spine.
 south_top = min(inst.getBBox().yMin() for inst in partitions)
 sides = {channel["name"]: number for number, channel in enumerate(channels) if channel["name"].startswith("south_")}
-free = np.isin(choice, list(sides.values()))
+free = np.isin(choice, list(sides.values())) & ~side_fixed
 free_cells = np.flatnonzero(free)
 node_of = {int(cell): number for number, cell in enumerate(free_cells)}
 
@@ -467,7 +659,7 @@ def cut(penalty):
     return west, not_east
 
 
-middle_room = channels[sides["south_middle"]]["length"] * channels[sides["south_middle"]]["width"] * channels[sides["south_middle"]]["density"]
+middle_room = channels[sides["south_middle"]]["capacity"]
 for penalty in (0, 1, 2, 4, 8, 16, 32, 64):
     west, not_east = cut(penalty)
     middle_load = sum(area[free_cells[node]] for node in not_east - west)
