@@ -3,9 +3,9 @@
 # clk reaches the partitions by a buffered trunk: from the clk pin on the west edge along the
 # middle channel to the spine, then north and south to a junction between each pair of rows,
 # and from there to a tap beside each row's two partition clock pins. The partitions' own trees
-# follow their pins. The top's registers hang on the tap of the nearest row through a chain of
-# delay buffers and a tree of their own, and the chain is sized so that they arrive in the middle
-# of the partitions' register arrivals. ring_clk gets a tree of its own.
+# follow their pins. The top's registers in each channel hang on a tap through a chain of delay
+# buffers and a tree of their own, and the chain is sized so that they arrive in the middle of
+# the partitions' register arrivals. ring_clk gets a tree of its own.
 
 source flow/top/read_views.tcl
 source flow/backend/report.tcl
@@ -121,11 +121,9 @@ set junction_nets [list [clock_net clk_trunk_3s] [clock_net clk_trunk_3n]]
 [$south findITerm Y] connect [lindex $junction_nets 0]
 [$north findITerm Y] connect [lindex $junction_nets 1]
 
-# A tap beside each row's partition pins, which also feeds that row's registers
+# A tap beside each row's partition pins
 set taps {}
 set tap_nets {}
-set register_roots {}
-set register_nets {}
 for {set row 0} {$row < 4} {incr row} {
   set y [lindex $pin_y $row]
   set tap [place_buffer clk_tap_$row $trunk_master $spine_x $y]
@@ -135,12 +133,43 @@ for {set row 0} {$row < 4} {incr row} {
   foreach iterm [dict get $rows [lindex $row_ys $row]] {
     $iterm connect $net
   }
-  set register_root [place_buffer clk_regs_root_$row $trunk_master $spine_x [expr {$y + 2.0}]]
-  [$register_root findITerm A] connect $net
-  set register_net [clock_net clk_regs_$row]
-  [$register_root findITerm Y] connect $register_net
   lappend taps $tap
   lappend tap_nets $net
+}
+
+# A register root in each channel, at the spine, fed by a row's tap
+# The top's registers lie in five channels: the south one, the three between the rows and the
+# north one. Hung on the nearest row's tap, one tree took the channels below and above a row,
+# and the builder's inner buffers stood over the partition between them. Legalised into one
+# channel or the other, they sent the paths across the row and back: row 0's registers arrived
+# at 680.2 ps on average after legalisation against 588.9 ps before, and up to 883.6 ps after
+# repair. Each channel now has its own tree, whose buffers stay inside it. The channel below a
+# row and the one between rows 0 and 1 take row 0's tap, and each other channel the tap of the
+# row below it.
+set row_boxes [dict create]
+foreach iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  dict lappend row_boxes $y [list [$box yMin] [$box yMax]]
+}
+set channel_low [list [[$block getCoreArea] yMin]]
+set channel_high {}
+foreach y $row_ys {
+  set bottom [tcl::mathfunc::min {*}[lmap box [dict get $row_boxes $y] {lindex $box 0}]]
+  set top [tcl::mathfunc::max {*}[lmap box [dict get $row_boxes $y] {lindex $box 1}]]
+  lappend channel_high $bottom
+  lappend channel_low $top
+}
+lappend channel_high [[$block getCoreArea] yMax]
+set channel_rows {0 0 1 2 3}
+set register_roots {}
+set register_nets {}
+for {set channel 0} {$channel < 5} {incr channel} {
+  set y [expr {([lindex $channel_low $channel] + [lindex $channel_high $channel]) / 2.0 / $dbu}]
+  set register_root [place_buffer clk_regs_root_$channel $trunk_master $spine_x $y]
+  [$register_root findITerm A] connect [lindex $tap_nets [lindex $channel_rows $channel]]
+  set register_net [clock_net clk_regs_$channel]
+  [$register_root findITerm Y] connect $register_net
   lappend register_roots $register_root
   lappend register_nets $register_net
 }
@@ -163,23 +192,26 @@ proc hold_cells {patterns with_nets} {
 }
 hold_cells {clk_trunk_*} 1
 
-# Hang each register on the register net of the nearest tap
-set counts {0 0 0 0}
+# Hang each register on the tree of its channel
+# A register in the spine beside a row takes the nearer channel.
+set counts {0 0 0 0 0}
 foreach iterm $register_pins {
   lassign [$iterm getAvgXY] found x y
   set best 0
   set best_distance inf
-  for {set row 0} {$row < 4} {incr row} {
-    set distance [expr {abs($x / double($dbu) - $spine_x) + abs($y / double($dbu) - [lindex $pin_y $row])}]
+  for {set channel 0} {$channel < 5} {incr channel} {
+    set low [lindex $channel_low $channel]
+    set high [lindex $channel_high $channel]
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
     if {$distance < $best_distance} {
-      set best $row
+      set best $channel
       set best_distance $distance
     }
   }
   $iterm connect [lindex $register_nets $best]
   lset counts $best [expr {[lindex $counts $best] + 1}]
 }
-puts "cts: registers by row $counts"
+puts "cts: registers by channel, south to north: $counts"
 
 # Build the register trees below the register roots, and the ring_clk tree
 # Without -repair_clock_nets: its long-wire repair walks the held trunk too and stops there.
@@ -228,27 +260,32 @@ proc tree_registers {net} {
   return $pins
 }
 
-# Delay each row's registers to the middle of the partitions' register arrivals
-# A buffer at a time goes in ahead of the register root, until the row's mean arrival reaches
-# the target or the next buffer would overshoot it by more than it undershoots.
+# Delay each channel's registers to the middle of the partitions' register arrivals
+# A buffer at a time goes in ahead of the register root, until the channel's mean arrival
+# reaches the target or the next buffer would overshoot it by more than it undershoots.
 estimate_parasitics -placement
-for {set row 0} {$row < 4} {incr row} {
-  set registers [tree_registers [lindex $register_nets $row]]
+for {set channel 0} {$channel < 5} {incr channel} {
+  set row [lindex $channel_rows $channel]
+  set registers [tree_registers [lindex $register_nets $channel]]
+  if {![llength $registers]} {
+    puts "cts: channel $channel has no registers"
+    continue
+  }
   set partition_arrival [mean_arrival [dict get $rows [lindex $row_ys $row]]]
   set target [expr {$partition_arrival + $partition_mid}]
   set arrival [mean_arrival $registers]
-  set root [lindex $register_roots $row]
+  set root [lindex $register_roots $channel]
   set added 0
   while {$arrival < $target && $added < $::env(MAX_DELAY_BUFFERS)} {
     set input [$root findITerm A]
     set feed [$input getNet]
     $input disconnect
     lassign [$root getLocation] x y
-    set buffer [odb::dbInst_create $block $delay_master clk_delay_${row}_$added]
+    set buffer [odb::dbInst_create $block $delay_master clk_delay_${channel}_$added]
     $buffer setLocation $x [expr {$y + [$delay_master getHeight]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set net [clock_net clk_delay_${row}_$added]
+    set net [clock_net clk_delay_${channel}_$added]
     [$buffer findITerm Y] connect $net
     $input connect $net
     estimate_parasitics -placement
@@ -269,8 +306,8 @@ for {set row 0} {$row < 4} {incr row} {
       break
     }
   }
-  puts [format "cts: row %d partition pins %.1f ps, target %.1f ps, registers %.1f ps after %d delay buffers" \
-    $row $partition_arrival $target $arrival $added]
+  puts [format "cts: channel %d (row %d's tap) partition pins %.1f ps, target %.1f ps, registers %.1f ps after %d delay buffers" \
+    $channel $row $partition_arrival $target $arrival $added]
 }
 
 hold_cells {clk_tap_* clk_delay_*} 1
@@ -289,10 +326,15 @@ foreach clock {clk ring_clk} {
   report_clock_arrivals $report_dir/tree_$clock.txt $clock
 }
 set file [open $report_dir/tree_rows.txt w]
-for {set row 0} {$row < 4} {incr row} {
+for {set channel 0} {$channel < 5} {incr channel} {
+  set row [lindex $channel_rows $channel]
+  set registers [tree_registers [lindex $register_nets $channel]]
+  if {![llength $registers]} {
+    continue
+  }
   set partition_arrival [mean_arrival [dict get $rows [lindex $row_ys $row]]]
-  puts $file [format "row %d  partition pins %6.1f ps  partition registers about %6.1f ps  top registers %6.1f ps" \
-    $row $partition_arrival [expr {$partition_arrival + $partition_mid}] [mean_arrival [tree_registers [lindex $register_nets $row]]]]
+  puts $file [format "channel %d  row %d partition pins %6.1f ps  partition registers about %6.1f ps  top registers %6.1f ps" \
+    $channel $row $partition_arrival [expr {$partition_arrival + $partition_mid}] [mean_arrival $registers]]
 }
 close $file
 puts [exec cat $report_dir/tree_rows.txt]
