@@ -62,6 +62,11 @@ Results
      - 20
      - 99.2%
      - 99.1%
+   * - ``wgu_top``, with a stream copy for each row (commit 04d40ca)
+     - 28
+     - 20
+     - 99.2%
+     - 99.1%
    * - ``wgu_partition``, first run
      - 24
      - 19

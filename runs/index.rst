@@ -152,6 +152,49 @@ runs that decided something are beside this file.
      - 435,095 router violations
      - 31,970 cells
      - ``top_route.rst``
+   * - ``wgu_partition``
+     - rebuilt from synthesis: chains ending on cleared flops, clusters of 20 within 35 um, repair
+       margins, one flop for each array element; ECO of 230 swaps (commit 8d99789); figures from
+       sign-off
+     - finished (fill, extraction, GDS, views), full sign-off run
+     - +10.1
+     - 0
+     - +3.2
+     - 0 (global route)
+     - 0 router violations
+     - 70,633 cells before fill, 52.3% placed
+     - ``partition_route.rst``
+   * - ``wgu_top``
+     - a stream copy for each row, copies and split drain stages in the row channels, on early
+       partition views (commits 04d40ca and 4955a0b)
+     - global route
+     - -18,697 (global route, no repair); -164.1 after post-tree repair
+     - -20.9
+     - -115.1
+     - wire overflow 393,922 (CUGR)
+     -
+     - 40,131 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - as above, with a register tree for each channel (commit 07f1bb8)
+     - global route
+     - -15,265 (global route, no repair); -72.7 after post-tree repair
+     - -2.6
+     - -21.7
+     - wire overflow 288,739 (CUGR)
+     -
+     - 37,887 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - as above, each drain stage whole in a shared row channel (not committed)
+     - placement failed (37 cells not legalised)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

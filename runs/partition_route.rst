@@ -344,3 +344,117 @@ The flat timing and clock insertion of the unit need the routed top. The partiti
 misses need a routed ECO (new cells and their wires), which the flow cannot yet make on a routed
 database. The synthesis change that makes the ``rtl`` check pass has not been carried through the
 back end.
+
+Third pass: rebuilt from synthesis
+==================================
+
+The third pass rebuilt the partition from synthesis with four changes since the routed partition
+above (``make THREADS=10 views``, commit 8d99789, 10 threads throughout):
+
+- Synthesis keeps one flop for each array element (commit b2a21e9), so that the final netlist's
+  registers pair with the RTL's; it gives 62,184 cells and 10,473 flops.
+- The stitcher ends each scan chain on a flop that the held reset clears, so that ``scan_out`` is
+  known after reset in the functional mode. It found 227 such flops; the chains end on
+  ``grad_discard_reg``, ``error_event[0]_reg``, ``act_user[9]_reg`` and ``act_user[8]_reg``, 6.5
+  to 28.6 um from their last flop.
+- The clock tree clusters at most 20 sinks within 35 um, for the leaf slews that the last pass
+  missed (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``).
+- Repair keeps a 10% slew and capacitance margin (``SLEW_MARGIN``), and the repair after global
+  routing 10 ps of setup and 15 ps of hold (``SETUP_MARGIN``, ``HOLD_MARGIN``).
+
+The flow's own figures, worst of SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - placement (ideal clocks)
+     - +20.0
+     -
+     - 64,571 after the tree
+   * - after the tree and repair
+     - +3.7
+     - +9.5
+     - 70,389
+   * - global route, after repair
+     - +25.4
+     - +5.5
+     - 70,633
+   * - detailed route (extracted)
+     - -59.0 (TNS -1.9 ns)
+     - -1.8
+     - 70,633
+   * - after the ECO, 230 swaps (extracted)
+     - +10.1
+     - +3.2
+     - 70,633 and fill
+
+Global routing ended without overflow on 716,959 um. The detailed router took 2 h 11 min and
+eight iterations (21,475, 3,792, 2,762, 182, 85, 81, 81 and 0 violations) and left 586,920 um of
+wire. The ECO chose 230 threshold-voltage swaps (four slew violators, seven cells slowed for hold)
+and made them on the routed database without changing a wire.
+
+The third full run (``make signoff-partition SIGNOFF_RUN_JOBS=6``, 51 minutes) recorded its
+figures in ``runs/signoff.csv``. Its summary, and the lines of the items it did not pass:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 639 s
+           fail pending/*: nothing fails under the pending row wgu_partition:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 645 s
+           fail pending/*: nothing fails under the pending row wgu_partition:slack: remove the row
+   FAIL  rtl          7 of 8 items passed, 1748 s
+           fail pending/*: nothing fails under the pending row wgu_partition:rtl: remove the row
+           note: not a full proof: 386 of 32553 compare points rest on 20000 random cycles
+   FAIL  clocks       10 of 11 items passed, 1801 s
+           fail pending/*: nothing fails under the pending row wgu_partition:clocks: remove the row
+   OPEN  mutants      1 of 2 items passed, 3020 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL wgu_partition (not signed off): 22 passed; failed: rtl, slack, clocks,
+   electrical; open: mutants
+
+Every measured item of slack, clocks, electrical and rtl passed; those four failed only on their
+pending rows, which no longer named a miss, and the rows are removed. The figures behind them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, functional mode, SS
+     - +10.1 ps, ``u_metadata_decoder/tile_half_reg`` to ``u_act_scales/block_scale[28]_reg``
+   * - hold, FF
+     - +3.2 ps, a scan shift path in ``u_act_scales``
+   * - clock slew at TT
+     - 54.7 ps (at most 60), 0 of 10,473 pins over
+   * - data slew at SS
+     - 0 pins over, worst 316.5 ps (at most 320)
+   * - port register skew at SS
+     - 19.7 ps (at most 50)
+   * - static IR drop
+     - VDD 0.820%, VSS 0.741% (at most 1%)
+   * - power on the workload at TT
+     - 82.18 mW
+   * - DRC, LVS, equivalence, gate-level simulation, routing
+     - passed
+
+The partition is not signed off while its mutant check stays one short of its bar (listed in
+``signoff/pending``).
+
+The project's own checks on the same database:
+
+- Flat timing of the partition alone (``make check-flat``, final netlist and SPEF): setup +10.1 ps
+  and hold +33.3 ps at SS, setup +157.4 ps and hold +3.2 ps at FF in the functional mode; in the
+  shift mode hold +31.3 ps (SS) and +10.9 ps (FF).
+- The scan shift simulation (``make check-scan SCAN_DB=build/wgu_partition/final.odb``) passed:
+  four chains of 2,619, 2,619, 2,619 and 2,616 flops.
+- The four-state reset check (``checks/xcheck/run.py --netlist-only`` with the final partition
+  netlist and the top's synthesised netlist) passed on both netlists; the RTL was not run.
+- ``checks/vt_share.py``: 866 SLVT cells of 70,633 (1.2%), 7,169 LVT.
+- ``make partition-check`` on the placement: 52.3% utilisation, aspect 1.29 (214.70 x 166.32
+  um), pins on M4 and M6 on the west edge, four chains stitched.
+
+The routed layout is ``pictures/wgu_partition_route.png``.

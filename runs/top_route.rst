@@ -274,3 +274,97 @@ worse: after repair setup was -149.8 ps and the top's registers spread over 101 
 a wire overflow of 230,668 on 1,717,946 um of wire (against 131,754 on 1,367,525 um). The cells
 moved out pull their nets back to the spine. What the spine must carry is the nets themselves,
 so the fix lies in where they run, not in where the cells sit.
+
+Row copies of the streams
+=========================
+
+Cause
+-----
+
+The last route (commit 92d4c88) carried 770 nets across the spine's middle at row 0 against 624
+spine tracks on M3, M5 and M7. Every tap of the activation broadcast and of the gradient and mask
+routers ran up the spine past all rows to the partition pins. Commit 04d40ca gives each partition
+row its own register copy of the activation stage, and rows 0 and 1 their own gradient and mask
+routers, with a register copy behind the second router for rows 2 and 3. A row's taps then use
+the spine only beside that row, and the feeds to the copies run over the partitions in the M7
+corridors. The latencies are unchanged, the bench passes 14 of 14, and top synthesis gives
+30,325 cells and 7,587 flops.
+
+Commit 4955a0b places the copies in the channel below or above their row, by the pins they
+reach, and adds a north channel above row 3 (``TOP_NORTH_CHANNEL``, 9.77 um measured).
+
+Trials on early partition views
+-------------------------------
+
+These trials ran in ``build/topstudy`` on views written from this pass's partition clock-tree
+database, with parasitics estimated from its placement (``views_model.tcl`` without a SPEF), at
+four threads::
+
+    make top-place top-check top-cts top-route TOP_FLOW=build/topstudy TOP_VIEWS=<early views> THREADS=4
+
+None of the figures is a result of a final run.
+
+Legalisation after repair. ``repair_design`` put 4,250 buffers on 1,980 nets, and 3,913 cells
+stood over partitions. With the channels filled to 0.5 throughout, the second
+``detailed_placement`` ran for over 25 minutes and was stopped; a run with a 20 x 12 um window
+failed on 848 cells, in the channels between rows 0 and 1 and rows 1 and 2 at x = 160 to 180 um
+and 260 to 340 um. There the 10 um columns of the channel held 84 to 117% of their area after the
+repeaters had come in. The channels between the rows are now filled to 0.4, and to 0.2 over the
+corridors and the spine crossing (``TOP_ROW_DENSITY``, ``TOP_CORRIDOR_DENSITY``), and
+``move_into_channels`` stacks the moved cells row after row in 5 um stretches instead of setting
+them all on the channel's first row. The second legalisation then placed every cell (largest move
+58.4 um) in about three minutes.
+
+Placement (``pictures/wgu_top_place_row_copies.png``, written by ``flow/top/picture.py``). The
+floorplan check passes, with 359, 429, 464 and 410 signals at the spine's row
+cuts against 1,633 tracks (753 at row 0 before), and 331 and 336 of 341 in the south channel.
+Setup after repair is -79.9 ps (TNS -3.56 ns) and hold +12.7 ps with ideal clocks. The worst
+paths run inside the drain merge stages between their west and east buffers' counts, which
+this placement puts on either side of the row.
+
+Clock trees. Row 0's tap took 3,098 registers, in the south channel and the channel above row 0,
+and the tree builder put its inner buffers over the partition between them. Legalised into one
+channel or the other, they sent the paths across the row and back: row 0's registers arrived at
+680.2 ps on average after legalisation, against 588.9 ps before, and the top's registers spread
+from 418.6 to 883.6 ps at SS after repair (setup -164.1 ps, hold -115.1 ps).
+
+Global route. CUGR left a wire overflow of 393,922 on 2,572,966 um of wire, against 131,754 on
+1,367,525 um in the last route, and setup read -18.7 ns on the global routes. Summed by 20 um
+squares from the guides, M7 stood at up to 466% of its tracks in bands across the partitions at
+their middle height. In one square over row 2 (x = 240 to 300 um) the M7 guides belonged first
+to the top's repeater nets (25.6 mm) and then to the merge stages' own nets (about 41 mm over
+their upstream buffers, east buffers and merge logic), whose west buffer stood above the row and
+whose east buffer and merge logic stood below it. The detailed route was not started.
+
+Clock trees by channel. Commit 07f1bb8 gives each of the five channels its own register root at
+the spine, fed by a row's tap (the south channel and the one above row 0 by row 0's, each other
+channel by the row below it), so that no tree spans a partition. On the first trial's placement
+the channels took 2,305, 1,305, 1,894, 1,058 and 537 registers, which arrived at 550.6 to 560.5 ps
+on average against targets of 556.4 to 560.0 ps, and after legalisation and repair at 511.1 to
+582.5 ps at SS (a spread of 71.4 ps, against 465 ps before). Setup repair reached +0.8 ps; hold
+repair then took hold from -79.7 to -21.7 ps and setup back to -72.7 ps. CUGR on that tree left
+a wire overflow of 288,739 on 2,427,292 um of wire, and M7 over the partitions still stood at up
+to 519% of its tracks in the bands at the rows' middle height, so the drain stages' own nets,
+and not the clock, carry most of the overflow.
+
+A second trial kept each drain merge stage whole in one row channel, rows 0 and 1 sharing the
+channel between them and rows 2 and 3 theirs, with each stage's west buffer west of the spine and
+its east buffer east. The channel between rows 0 and 1 then held 36.5% of its area west of the
+spine before repair, near its capacity at the row channel density of 0.4, and the second
+legalisation failed on 37 cells (24 diamond failures, 18 of them not placed by rip-up either),
+among them the merge stage 0 upstream buffer and router 1's registers. With a 120 um window it had
+not finished after 20 minutes and was stopped. The placement script stays as in the first trial.
+
+Open at the top
+---------------
+
+The row copies took the broadcast taps out of the spine, but this placement sends more wire over
+the partitions than the spine carried before, and the top still has no routed database. What the
+trials point at, in order:
+
+- keep each drain merge stage in one channel, with room for it: the trial above shows that the
+  channel between rows 0 and 1 cannot hold two stages and the feeds' repeaters at 0.4;
+- place each row copy's cells near the spine ends of their channels, so that the feeds and the
+  taps do not run along the channels and over the partitions on M7;
+- repeat the global route and judge it by the overflow on M7 over the partitions, which the
+  floorplan check's count at the spine's cuts does not see.

@@ -29,7 +29,7 @@ def fill(box, colour):
 # Colour the cells by the top unit they belong to
 groups = [
     (r"^u_(act|grad|mask)_(skid|framer)|^u_drain_port|^input|^output", (40, 90, 200)),
-    (r"^u_(act|grad|mask)_(south|middle|router)|^u_mask_slots|^g_credit", (30, 150, 60)),
+    (r"^u_act_relay|^g_(act|grad|mask)_(row|router)|^u_mask_slots|^g_credit", (30, 150, 60)),
     (r"^g_merge", (230, 130, 20)),
     (r"^u_(ring_node|registers|write_fifo|refresh_fifo)", (150, 60, 170)),
 ]

@@ -8,22 +8,24 @@ each kept block), on MXINT8 operands with FP32 accumulation. Eight identical har
 broadcasts the activation stream, routes the gradient and mask streams, merges the eight drains
 and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
-![placed unit](runs/pictures/wgu_top_place.png)
+![placed unit](runs/pictures/wgu_top_place_row_copies.png)
 
-The placed unit: eight partitions (grey) and the top's cells in the channels, coloured by unit
-(port logic blue, broadcast and routing green, drain merge orange, ring node and registers
-purple). The placed partition is in `runs/pictures/wgu_partition_place.png` and the routed one in
+The placed unit with a stream copy for each partition row, on early partition views (commit
+4955a0b, `runs/top_route.rst`): eight partitions (grey) and the top's cells in the channels,
+coloured by unit (port logic blue, broadcast and routing green, drain merge orange, ring node and
+registers purple, repeaters and the rest dark grey). The placement before the row copies
+is in `runs/pictures/wgu_top_place.png`, the placed partition in
+`runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
-The design is **not signed off**. The partition is routed and streamed to GDS, and after a
-threshold-voltage ECO it meets setup with extracted wires and misses hold by 0.9 ps. Sign-off
-still fails its comparison with the RTL, which is a register-pairing problem of the synthesis
-(see `runs/partition_route.rst`); the synthesis script now keeps one flop for each array element,
-but the routed partition predates that change. The top has its clock trunk and trees and is globally routed,
-but its spine and corridors cannot yet carry its nets: the detailed router's first iteration left
-435,095 violations, and the top has no routed database, GDS or views. The partition has had two
-full `signoff run`s, the top none. What is met and what is open is listed below and in
-`signoff/pending`.
+The design is **not signed off**. The partition is routed and streamed to GDS with its hand-off
+views, and its third full `signoff run` passed every measured item (setup +10.1 ps at SS, hold
++3.2 ps at FF, clock slew 54.7 ps, IR drop 0.82%, the comparison with the RTL); it stays open on
+its mutant check, 25 of 30 against a bar of 26. The top is not routed: each partition row now
+has its own register copy of the streams, which takes the broadcast taps out of the spine, but on
+early partition views the global route overflows more than before (288,739 against 131,754),
+on M7 over the partitions, and the top has no routed database, GDS or views. What is met and
+what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,20 +34,21 @@ full `signoff run`s, the top none. What is met and what is open is listed below 
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
 | tile at 2:4 outer density | input bound, 264 beats | 264 cycles | bench `test=mixed` |
 | core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +21.9 ps, hold +11.8 ps (ideal clocks) | `make place`, commit d074bf9 |
-| core clock, partition, routed | as above, SS and FF | sign-off after the ECO: setup -8.5 ps on one port path (SS), hold -0.85 ps (FF), 4 to 5 data slew misses of at most 9.9 ps, clock slew 68.6 ps against 60 at TT (open); 0 router markers | `make finish` (ECO on), commit 450f475, `runs/partition_route.rst` |
+| core clock, partition, routed | as above, SS and FF | sign-off: setup +10.1 ps (SS), hold +3.2 ps (FF), clock slew 54.7 ps at TT, data slew within 320 ps; 0 router violations | `make views` and `make signoff-partition`, commit 8d99789, `runs/partition_route.rst` |
 | core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
 | core clock, top, after the tree | as above | WNS -19.5 ps, hold +2.3 ps after repair (estimated wires); -2,718 ps on the global routes, detailed route stopped with 435,095 violations (open) | `make top-route`, commit 92d4c88, `runs/top_route.rst` |
-| partition cells | 27,000 estimated (sign-off plan 54,000) | 59,316 synthesised, 61,327 placed | `make synth-partition`, `runs/synthesis.rst` |
-| top cells | 12,000 estimated (sign-off plan 24,000) | 28,375 synthesised, 31,327 placed | `make synth-top` |
-| partition outline | about 1.3:1 at 53% | 1.29, 52.8% placed (212.5 x 164.2 um) | `make partition-check` |
-| unit outline and channels | channels at most 10 um | spine 9.72 um, south and row channels 9.792, 9.6, 9.792 and 9.6 um (rows on the pin tracks), unit 434.8 x 696.1 um | `flow/top/place_partitions.py` |
-| spine and south channel tracks | signals within the tracks at each cut | spine row 0: 753 of 1,633 with 32.4 um corridors, south east: 334 of 341; the global route still overflows (open) | `make top-check`, commit 92d4c88 |
-| SLVT share | at most 25% of cells at each level | partition 0.4% (routed, after the ECO), top 0.5% (after the tree) | `checks/vt_share.py` |
+| core clock, top, stream copies by row | as above | on early partition views: WNS -72.7 ps, hold -21.7 ps after the tree and repair; CUGR overflow 288,739 (open) | `make top-route`, commit 07f1bb8, `runs/top_route.rst` |
+| partition cells | 27,000 estimated (sign-off plan 54,000) | 62,184 synthesised, 70,633 routed before fill | `make synth-partition`, commit 8d99789 |
+| top cells | 12,000 estimated (sign-off plan 24,000) | 30,325 synthesised (commit 04d40ca), 28,375 before the stream copies | `make synth-top` |
+| partition outline | about 1.3:1 at 53% | 1.29, 52.3% placed (214.7 x 166.3 um) | `make partition-check`, commit 8d99789 |
+| unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 07f1bb8, early partition views |
+| spine and south channel tracks | signals within the tracks at each cut | spine row cuts 359, 429, 464 and 410 of 1,633; south 331 and 336 of 341; the global route still overflows on M7 over the partitions (open) | `make top-check`, commit 07f1bb8, early partition views |
+| SLVT share | at most 25% of cells at each level | partition 1.2% (routed, after the ECO), top 1.3% (trial, after the tree) | `checks/vt_share.py`, commit 8d99789; `runs/top_route.rst` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top not routed | floorplan check |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | estimated from the top's tree and the routed partition's views: about 517 to 598 ps, 81 ps of skew; not measured flat (open) | `runs/top_route.rst` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.58% (VDD), 0.75% (VSS); top not measured | `signoff run`, partition |
-| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20, partition 25 and 19 (open) | `make ci`, `runs/function.rst` |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | estimated from the top's trial tree and the routed partition's views: about 511 to 597 ps, 86 ps of skew; not measured flat (open) | `runs/top_route.rst` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.82% (VDD), 0.74% (VSS); top not measured | `signoff run`, partition, commit 8d99789 |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 25 and 19 (open) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
 port and register (`interface.rst`), the bank map (`bank_map.rst`) and the review of the plan
@@ -53,10 +56,12 @@ port and register (`interface.rst`), the bank map (`bank_map.rst`) and the revie
 
 ## RTL freeze
 
-The RTL is frozen at commit 6dde4d6 (the last change under `rtl/`). The runs of this pass made
-no RTL change: their misses lie in the floorplan, the clock trees and the routing. Fewer signals
-through the top's spine would be an RTL change, and is not made. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 6dde4d6. Commit 04d40ca changed `rtl/wgu_top.sv` after it, for a
+reason from the top's routing report (`runs/top_route.rst`: 770 nets across the spine at row 0
+against 624 tracks): each partition row now has its own register copy of the streams, with the
+latencies unchanged, and the bench, coverage and mutant checks were run again on it
+(`runs/function.rst`). The freeze now stands at 04d40ca. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 ## Test command
 
