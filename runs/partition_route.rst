@@ -417,7 +417,10 @@ figures in ``runs/signoff.csv``. Its summary, and the lines of the items it did 
    electrical; open: mutants
 
 Every measured item of slack, clocks, electrical and rtl passed; those four failed only on their
-pending rows, which no longer named a miss, and the rows are removed. The figures behind them:
+pending rows, which no longer named a miss, and the rows are removed. With the rows gone, ``signoff
+run signoff/wgu_partition.toml --only lock,slack,electrical,clocks,rtl -j 4`` on the same
+database, with its own output folder, passed all five (rtl 7 of 7, slack 36 of 36, electrical 13
+of 13, clocks 10 of 10). The figures behind them:
 
 .. list-table::
    :header-rows: 1
