@@ -186,6 +186,16 @@ runs that decided something are beside this file.
      - 37,887 cells
      - ``top_route.rst``
    * - ``wgu_top``
+     - as above, each drain stage whole in the channel below its row (not committed)
+     - global route
+     - -26,618 (global route, no repair); -153.1 after post-tree repair
+     - -28.5
+     - -143.4
+     - wire overflow 445,780 (CUGR)
+     -
+     - 39,118 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
      - as above, each drain stage whole in a shared row channel (not committed)
      - placement failed (37 cells not legalised)
      -

@@ -353,7 +353,20 @@ its east buffer east. The channel between rows 0 and 1 then held 36.5% of its ar
 spine before repair, near its capacity at the row channel density of 0.4, and the second
 legalisation failed on 37 cells (24 diamond failures, 18 of them not placed by rip-up either),
 among them the merge stage 0 upstream buffer and router 1's registers. With a 120 um window it had
-not finished after 20 minutes and was stopped. The placement script stays as in the first trial.
+not finished after 20 minutes and was stopped.
+
+A third trial put each merge stage whole in the channel below its row (stage 0 in the south
+channel, with the port logic), with the channel trees of commit 07f1bb8. Placement was better
+than in the first trial (setup -30.1 ps, TNS -0.17 ns, hold +13.9 ps with ideal clocks; 217 to
+343 signals at the spine's row cuts), but the floorplan check failed the south channel (380 and
+360 signals against 341 tracks), the south channel's 2,576 registers arrived at 680.3 ps on
+average after legalisation, repair ended at setup -153.1 ps and hold -143.4 ps, and CUGR left a
+wire overflow of 445,780 on 2,989,935 um. The placement script stays as in the first trial.
+
+With each of the three arrangements of the drain stages, the global route overflowed two to three
+times as much as before the row copies (131,754). The drain stages alone therefore do not explain
+it; the copies' feeds and taps, which run along the channels to copies spread over them and then
+over the partitions on M7, add the rest.
 
 Open at the top
 ---------------
@@ -362,9 +375,13 @@ The row copies took the broadcast taps out of the spine, but this placement send
 the partitions than the spine carried before, and the top still has no routed database. What the
 trials point at, in order:
 
-- keep each drain merge stage in one channel, with room for it: the trial above shows that the
-  channel between rows 0 and 1 cannot hold two stages and the feeds' repeaters at 0.4;
-- place each row copy's cells near the spine ends of their channels, so that the feeds and the
-  taps do not run along the channels and over the partitions on M7;
-- repeat the global route and judge it by the overflow on M7 over the partitions, which the
-  floorplan check's count at the spine's cuts does not see.
+- place each row copy's cells at the spine ends of their channels, or in the spine beside their
+  row as the broadcast stages stood before, so that the feeds and the taps do not run along the
+  channels and over the partitions on M7;
+- keep each drain merge stage in one channel, with room for it: the second trial shows that the
+  channel between rows 0 and 1 cannot hold two stages and the feeds' repeaters at 0.4, and the
+  third that the south channel cannot hold a stage beside the port logic;
+- if neither brings the overflow under that of the last route, return ``rtl/wgu_top.sv`` to the
+  single broadcast of commit 6dde4d6, with this record as the reason;
+- judge each try by the global route's overflow on M7 over the partitions, which the floorplan
+  check's count at the spine's cuts does not see.
