@@ -205,6 +205,17 @@ runs that decided something are beside this file.
      -
      -
      - ``top_route.rst``
+   * - ``wgu_top``
+     - stream copies in the spine beside their rows, channel trees, on early partition views
+       (the commit after de10012)
+     - global route
+     - -24,191 (global route, no repair); -103.5 after post-tree repair
+     - -10.9
+     - -8.6
+     - wire overflow 207,947 (CUGR)
+     -
+     - 37,703 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

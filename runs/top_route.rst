@@ -315,8 +315,7 @@ corridors and the spine crossing (``TOP_ROW_DENSITY``, ``TOP_CORRIDOR_DENSITY``)
 them all on the channel's first row. The second legalisation then placed every cell (largest move
 58.4 um) in about three minutes.
 
-Placement (``pictures/wgu_top_place_row_copies.png``, written by ``flow/top/picture.py``). The
-floorplan check passes, with 359, 429, 464 and 410 signals at the spine's row
+Placement. The floorplan check passes, with 359, 429, 464 and 410 signals at the spine's row
 cuts against 1,633 tracks (753 at row 0 before), and 331 and 336 of 341 in the south channel.
 Setup after repair is -79.9 ps (TNS -3.56 ns) and hold +12.7 ps with ideal clocks. The worst
 paths run inside the drain merge stages between their west and east buffers' counts, which
@@ -368,6 +367,15 @@ times as much as before the row copies (131,754). The drain stages alone therefo
 it; the copies' feeds and taps, which run along the channels to copies spread over them and then
 over the partitions on M7, add the rest.
 
+A fourth trial put each row's copies in the spine beside that row, next to the pins they drive,
+with the drain stages as in the first trial. The spine held 11.5 to 16.7% of its area, and the
+floorplan check passed with 610, 692, 708 and 418 signals at the spine's row cuts and 288 and 191
+in the south channel. Setup was -128.8 ps with ideal clocks; after the channel trees and repair
+the top's registers arrived at 536.1 to 602.3 ps at SS, setup read -103.5 ps and hold -8.6 ps.
+CUGR left a wire overflow of 207,947 on 2,053,704 um of wire, the least of the four trials but
+still more than before the row copies. ``place_channels.py`` now places the copies this way
+(``pictures/wgu_top_place_row_copies.png``).
+
 Open at the top
 ---------------
 
@@ -375,9 +383,8 @@ The row copies took the broadcast taps out of the spine, but this placement send
 the partitions than the spine carried before, and the top still has no routed database. What the
 trials point at, in order:
 
-- place each row copy's cells at the spine ends of their channels, or in the spine beside their
-  row as the broadcast stages stood before, so that the feeds and the taps do not run along the
-  channels and over the partitions on M7;
+- find what still sends wire over the partitions with the copies in the spine (207,947 against
+  131,754 before them), starting from the M7 guides over the rows;
 - keep each drain merge stage in one channel, with room for it: the second trial shows that the
   channel between rows 0 and 1 cannot hold two stages and the feeds' repeaters at 0.4, and the
   third that the south channel cannot hold a stage beside the port logic;

@@ -286,23 +286,23 @@ def spread(channel, members, along):
     return np.interp(placed, room, starts)
 
 
-# Keep the stream copies and the drain stages in the channels beside their rows
-# Each partition row has its own register copy of the three streams, and its partitions' pins
-# are reached only from the spine beside that row. A copy's flops that drive pins in the lower
-# half of the row's pin edge stand in the channel below the row and the rest in the channel
-# above, so that the spine carries about half of a row's taps at any cut and not all of them.
-# The feeds to the copies then run from channel to channel over the partitions, in the M7
-# corridors. A drain merge stage buffers four beats of 65 bits from each partition of its row,
-# about 500 flops and their read multiplexers; in the spine its own nets crossed every cut of
-# the row. The west buffer stands above the row and the east buffer and the merge logic below
-# it, so that each half of the drain taps uses one end of the row; row 1's west buffer takes
-# the east part of its channel, whose west part holds the ring node. With row 0's whole stage
-# above it, the east part of that channel filled up and legalisation failed there.
+# Keep the stream copies in the spine and the drain stages in the channels beside their rows
+# Each partition row has its own register copy of the three streams, which stands in the spine
+# beside that row, next to the pins it drives; the feeds to the copies run up the spine and
+# its M7 corridors. Placed in the channels below and above their row, by the pins they reach,
+# the copies sent their feeds and taps along the channels and then over the partitions on M7,
+# and the global route on early partition views overflowed by 288,739 against 207,947 with
+# the copies in the spine. A drain merge stage buffers four beats of 65 bits from each
+# partition of its row, about 500 flops and their read multiplexers; in the spine its own nets
+# crossed every cut of the row. The west buffer stands above the row and the east buffer and
+# the merge logic below it, so that each half of the drain taps uses one end of the row; row
+# 1's west buffer takes the east part of its channel, whose west part holds the ring node.
+# Kept whole in a channel shared by two rows, the stages failed legalisation, and kept whole
+# below their rows, they overflowed the south channel's tracks.
 channel_number = {channel["name"]: number for number, channel in enumerate(channels)}
 west_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_west")]
 east_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_east")]
 middle_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_middle")]
-row_bottoms = [bottom for bottom, _ in rows]
 
 
 def channel_below(row):
@@ -318,28 +318,6 @@ def parts(name, sides=("west", "middle", "east")):
     if not numbers:
         raise SystemExit(f"place: no channel {name}")
     return numbers
-
-
-# The partition pins each cell reaches through at most two cells
-pin_ys = {}
-for net in block.getNets():
-    ys = [iterm.getAvgXY()[2] for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
-    if ys:
-        pin_ys[net.getName()] = ys
-
-
-def reached_pins(inst, depth=2):
-    found = []
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if not iterm.isOutputSignal() or net is None:
-            continue
-        found += pin_ys.get(net.getName(), [])
-        if depth > 1:
-            for load in net.getITerms():
-                if load.isInputSignal() and not load.getInst().getMaster().isBlock():
-                    found += reached_pins(load.getInst(), depth - 1)
-    return found
 
 
 copy_name = re.compile(r"^g_(act_row|grad_router|grad_row|mask_router|mask_row)\[(\d+)\]\.")
@@ -369,14 +347,9 @@ for inst in cells:
     match = copy_name.match(name)
     if match:
         row = int(match.group(2))
-        ys = reached_pins(inst)
-        middle_y = (row_bottoms[row] + rows[row][1]) / 2
-        if not ys:
-            home_cell(number, parts(channel_below(row)) + parts(channel_above(row)), "stream copies, either end")
-        elif np.mean(ys) < middle_y:
-            home_cell(number, parts(channel_below(row)), "stream copies, below the row")
-        else:
-            home_cell(number, parts(channel_above(row)), "stream copies, above the row")
+        spine = next(number for number, channel in enumerate(channels)
+                     if channel["vertical"] and channel["box"][1] == rows[row][0])
+        home_cell(number, [spine], "stream copies, in the spine beside the row")
         continue
     match = stage_name.match(name)
     if match:
