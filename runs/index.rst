@@ -207,7 +207,7 @@ runs that decided something are beside this file.
      - ``top_route.rst``
    * - ``wgu_top``
      - stream copies in the spine beside their rows, channel trees, on early partition views
-       (the commit after de10012)
+       (commit 7174f27)
      - global route
      - -24,191 (global route, no repair); -103.5 after post-tree repair
      - -10.9
