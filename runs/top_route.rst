@@ -291,14 +291,15 @@ corridors. The latencies are unchanged, the bench passes 14 of 14, and top synth
 30,325 cells and 7,587 flops.
 
 Commit 4955a0b places the copies in the channel below or above their row, by the pins they
-reach, and adds a north channel above row 3 (``TOP_NORTH_CHANNEL``, 9.77 um measured).
+reach, and adds a north channel above row 3 (``TOP_NORTH_CHANNEL``, 9.77 um measured); commit
+7174f27 moves them into the spine beside their row after the fourth trial below.
 
 Trials on early partition views
 -------------------------------
 
 These trials ran in ``build/topstudy`` on views written from this pass's partition clock-tree
-database, with parasitics estimated from its placement (``views_model.tcl`` without a SPEF), at
-four threads::
+database (``views_model.tcl`` without a SPEF, which estimates parasitics from the placement, and
+``views_abstract.tcl``, both run by hand on ``cts.odb``), at three or four threads::
 
     make top-place top-check top-cts top-route TOP_FLOW=build/topstudy TOP_VIEWS=<early views> THREADS=4
 
