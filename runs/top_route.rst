@@ -331,10 +331,10 @@ from 418.6 to 883.6 ps at SS after repair (setup -164.1 ps, hold -115.1 ps).
 Global route. CUGR left a wire overflow of 393,922 on 2,572,966 um of wire, against 131,754 on
 1,367,525 um in the last route, and setup read -18.7 ns on the global routes. Summed by 20 um
 squares from the guides, M7 stood at up to 466% of its tracks in bands across the partitions at
-their middle height. In one square over row 2 (x = 240 to 300 um) the M7 guides belonged first
+their middle height. In a 60 x 20 um box over row 2 (x = 240 to 300 um, y = 440 to 460 um) the M7 guides belonged first
 to the top's repeater nets (25.6 mm) and then to the merge stages' own nets (about 41 mm over
 their upstream buffers, east buffers and merge logic), whose west buffer stood above the row and
-whose east buffer and merge logic stood below it. The detailed route was not started.
+whose east buffer and merge logic stood below it. The detailed route was stopped as it began.
 
 Clock trees by channel. Commit 07f1bb8 gives each of the five channels its own register root at
 the spine, fed by a row's tap (the south channel and the one above row 0 by row 0's, each other
@@ -344,8 +344,8 @@ on average against targets of 556.4 to 560.0 ps, and after legalisation and repa
 582.5 ps at SS (a spread of 71.4 ps, against 465 ps before). Setup repair reached +0.8 ps; hold
 repair then took hold from -79.7 to -21.7 ps and setup back to -72.7 ps. CUGR on that tree left
 a wire overflow of 288,739 on 2,427,292 um of wire, and M7 over the partitions still stood at up
-to 519% of its tracks in the bands at the rows' middle height, so the drain stages' own nets,
-and not the clock, carry most of the overflow.
+to 519% of its tracks in the bands at the rows' middle height, so the clock trees were not the
+main cause.
 
 A second trial kept each drain merge stage whole in one row channel, rows 0 and 1 sharing the
 channel between them and rows 2 and 3 theirs, with each stage's west buffer west of the spine and
@@ -361,7 +361,7 @@ than in the first trial (setup -30.1 ps, TNS -0.17 ns, hold +13.9 ps with ideal 
 343 signals at the spine's row cuts), but the floorplan check failed the south channel (380 and
 360 signals against 341 tracks), the south channel's 2,576 registers arrived at 680.3 ps on
 average after legalisation, repair ended at setup -153.1 ps and hold -143.4 ps, and CUGR left a
-wire overflow of 445,780 on 2,989,935 um. The placement script stays as in the first trial.
+wire overflow of 445,780 on 2,989,935 um. The drain stages stay as in the first trial.
 
 With each of the three arrangements of the drain stages, the global route overflowed two to three
 times as much as before the row copies (131,754). The drain stages alone therefore do not explain
