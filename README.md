@@ -37,12 +37,12 @@ what is open is listed below and in `signoff/pending`.
 | core clock, partition, routed | as above, SS and FF | sign-off: setup +10.1 ps (SS), hold +3.2 ps (FF), clock slew 54.7 ps at TT, data slew within 320 ps; 0 router violations | `make views` and `make signoff-partition`, commit 8d99789, `runs/partition_route.rst` |
 | core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
 | core clock, top, after the tree | as above | WNS -19.5 ps, hold +2.3 ps after repair (estimated wires); -2,718 ps on the global routes, detailed route stopped with 435,095 violations (open) | `make top-route`, commit 92d4c88, `runs/top_route.rst` |
-| core clock, top, stream copies by row | as above | on early partition views: WNS -103.5 ps, hold -8.6 ps after the tree and repair; CUGR overflow 207,947 (open) | `make top-route`, copies in the spine, `runs/top_route.rst` |
+| core clock, top, stream copies by row | as above | on early partition views: WNS -103.5 ps, hold -8.6 ps after the tree and repair; CUGR overflow 207,947 (open) | `make top-route`, commit 7174f27, `runs/top_route.rst` |
 | partition cells | 27,000 estimated (sign-off plan 54,000) | 62,184 synthesised, 70,633 routed before fill | `make synth-partition`, commit 8d99789 |
 | top cells | 12,000 estimated (sign-off plan 24,000) | 30,325 synthesised (commit 04d40ca), 28,375 before the stream copies | `make synth-top` |
 | partition outline | about 1.3:1 at 53% | 1.29, 52.3% placed (214.7 x 166.3 um) | `make partition-check`, commit 8d99789 |
-| unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 07f1bb8, early partition views |
-| spine and south channel tracks | signals within the tracks at each cut | spine row cuts 610, 692, 708 and 418 of 1,633; south 288 and 191 of 341; the global route still overflows on M7 over the partitions (open) | `make top-check`, copies in the spine, early partition views |
+| unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
+| spine and south channel tracks | signals within the tracks at each cut | spine row cuts 610, 692, 708 and 418 of 1,633; south 288 and 191 of 341; the global route still overflows on M7 over the partitions (open) | `make top-check`, commit 7174f27, early partition views |
 | SLVT share | at most 25% of cells at each level | partition 1.2% (routed, after the ECO), top 0.6% (trial, after the tree) | `checks/vt_share.py`, commit 8d99789; `runs/top_route.rst` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top not routed | floorplan check |
