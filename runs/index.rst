@@ -226,3 +226,7 @@ in that placement and 1.3% of 31,327 cells in the top placement with scan.
 
 The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
 same slack to the tenth of a picosecond.
+
+On the routed partition of commit 8d99789 the scan shift simulation passed four chains of 2,619,
+2,619, 2,619 and 2,616 flops, the four-state reset check passed on the final netlist, and
+``checks/vt_share.py`` counts 866 SLVT cells of 70,633 (1.2%); see ``partition_route.rst``.
