@@ -149,15 +149,16 @@ TOP_CLOCK_RC_LAYER ?= M7
 TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 # Resistance-aware global routing puts the clock trunk on M6 and M7, the lowest-resistance layers
-# The spine carries more signals than its tracks (signoff/pending, floorplan-top-tracks), so
-# global routing ends with overflow whatever it does. FastRoute's rip-up rounds took two minutes
-# each and had not converged after twelve; CUGR routes the top in five minutes. Repair at global
-# route is left out and the detailed router's iterations are capped. With -droute_end_iter 1 it
-# runs two; the first took 2 hours 3 minutes at ten threads and left 435,095 violations.
-TOP_GRT_EXTRA_ARGS ?= -use_cugr -resistance_aware -critical_nets_percentage 10
-TOP_GRT_ITERATIONS ?= 15
+# The routing steps give the global router M8 at no capacity, so that it counts M7 over the
+# partitions (flow/top/route.tcl). CUGR keeps M7 blocked there whatever the range, so the top
+# routes with FastRoute. Repair at global route is left out and the detailed router's iterations
+# are capped: with -droute_end_iter 2 it runs three.
+TOP_GRT_EXTRA_ARGS ?= -resistance_aware -critical_nets_percentage 10
+TOP_GRT_ITERATIONS ?= 8
 TOP_GRT_REPAIR ?= 0
-TOP_DROUTE_END_ITER ?= 1
+TOP_GRT_CEILING ?= M8
+TOP_GRT_ADJUSTMENTS ?= $(GRT_ADJUSTMENTS) $(TOP_GRT_CEILING) 1.0
+TOP_DROUTE_END_ITER ?= 2
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -167,6 +168,7 @@ TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/cha
   flow/backend/report.tcl flow/partition/report.tcl $(TOP_VIEWS)/wgu_partition.lef \
   $(foreach corner,slow typical fast,$(TOP_VIEWS)/wgu_partition_$(corner).lib) \
   $(TOP_VIEWS)/wgu_partition_clock_slow.txt $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
+TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)"
 TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)|$(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)
 
 .PHONY: top-cts top-route top-eco top-finish top-handoff
@@ -179,6 +181,18 @@ define top_backend_step
 	cp $(2) $(TOP_FLOW)/tmp/scripts/$(3).tcl
 	$(TOP_BACKEND_ENV) STAGE=$(1) IN_DB=$(4) OUT_DB=$(5) CORNERS="$(6)" \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/tmp/scripts/$(3).tcl 2>&1 | tee $(TOP_FLOW)/logs/$(3).log
+endef
+
+# Run one routing step of the top through flow/top/route.tcl: log name, back-end script, input,
+# output, whether to keep the input's guides
+define top_route_step
+	mkdir -p $(TOP_FLOW)/logs $(TOP_FLOW)/reports/route $(TOP_FLOW)/tmp/scripts
+	cp $(2) $(TOP_FLOW)/tmp/scripts/$(1)_stock.tcl
+	cp flow/top/route.tcl $(TOP_FLOW)/tmp/scripts/$(1).tcl
+	$(TOP_BACKEND_ENV) $(TOP_ROUTE_ENV) ROUTE_SCRIPT=$(TOP_FLOW)/tmp/scripts/$(1)_stock.tcl REUSE_GUIDES=$(5) \
+	  STAGE=route IN_DB=$(3) OUT_DB=$(4) \
+	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(TOP_FLOW)/tmp/scripts/$(1).tcl \
+	  2>&1 | tee $(TOP_FLOW)/logs/$(1).log
 endef
 
 # Clock trees and post-tree repair
@@ -198,12 +212,12 @@ $(TOP_FLOW)/cts.odb: $(TOP_STAMPS)/top.cts.stamp | $(KIT)
 top-route: $(TOP_FLOW)/route.odb
 
 $(TOP_STAMPS)/top.route.stamp: $(TOP_FLOW)/cts.odb FORCE
-	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)" $(TOP_BACKEND_COMMON) \
-	  flow/backend/route_global.tcl flow/backend/route_detail.tcl $(TOP_FLOW)/cts.odb
+	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)" $(TOP_BACKEND_COMMON) \
+	  flow/top/route.tcl flow/backend/route_global.tcl flow/backend/route_detail.tcl $(TOP_FLOW)/cts.odb
 
 $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
-	$(call top_backend_step,route,flow/backend/route_global.tcl,route_global,$(TOP_FLOW)/cts.odb,$(TOP_FLOW)/tmp/route_global.odb,$(REPAIR_CORNERS))
-	$(call top_backend_step,route,flow/backend/route_detail.tcl,route_detail,$(TOP_FLOW)/tmp/route_global.odb,$@,$(REPAIR_CORNERS))
+	$(call top_route_step,route_global,flow/backend/route_global.tcl,$(TOP_FLOW)/cts.odb,$(TOP_FLOW)/tmp/route_global.odb,0)
+	$(call top_route_step,route_detail,flow/backend/route_detail.tcl,$(TOP_FLOW)/tmp/route_global.odb,$@,1)
 
 # Timing ECO on the routed database
 # TOP_ECO = 1 puts the threshold-voltage ECO between the top's routing and finishing; it has not

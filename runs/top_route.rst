@@ -329,12 +329,13 @@ channel or the other, they sent the paths across the row and back: row 0's regis
 from 418.6 to 883.6 ps at SS after repair (setup -164.1 ps, hold -115.1 ps).
 
 Global route. CUGR left a wire overflow of 393,922 on 2,572,966 um of wire, against 131,754 on
-1,367,525 um in the last route, and setup read -18.7 ns on the global routes. Summed by 20 um
-squares from the guides, M7 stood at up to 466% of its tracks in bands across the partitions at
-their middle height. In a 60 x 20 um box over row 2 (x = 240 to 300 um, y = 440 to 460 um) the M7 guides belonged first
-to the top's repeater nets (25.6 mm) and then to the merge stages' own nets (about 41 mm over
-their upstream buffers, east buffers and merge logic), whose west buffer stood above the row and
-whose east buffer and merge logic stood below it. The detailed route was stopped as it began.
+1,367,525 um in the last route, and setup read -18.7 ns on the global routes. Most of the M7
+guides over the partitions belonged to the top's repeater nets and to the merge stages' own nets,
+whose west buffer stood above the row and whose east buffer and merge logic stood below it. The
+detailed route was stopped as it began. (This record first gave M7 at up to 466% of its tracks in
+bands at the rows' middle height. That figure put each guide's whole length into the square at
+its centre; spread over the squares that the guides cross, M7 over the partitions stands at 10 to
+91%. The overflow there has another cause, given under "M7 over the partitions" below.)
 
 Clock trees by channel. Commit 07f1bb8 gives each of the five channels its own register root at
 the spine, fed by a row's tap (the south channel and the one above row 0 by row 0's, each other
@@ -343,9 +344,7 @@ the channels took 2,305, 1,305, 1,894, 1,058 and 537 registers, which arrived at
 on average against targets of 556.4 to 560.0 ps, and after legalisation and repair at 511.1 to
 582.5 ps at SS (a spread of 71.4 ps, against 465 ps before). Setup repair reached +0.8 ps; hold
 repair then took hold from -79.7 to -21.7 ps and setup back to -72.7 ps. CUGR on that tree left
-a wire overflow of 288,739 on 2,427,292 um of wire, and M7 over the partitions still stood at up
-to 519% of its tracks in the bands at the rows' middle height, so the clock trees were not the
-main cause.
+a wire overflow of 288,739 on 2,427,292 um of wire, so the clock trees were not the main cause.
 
 A second trial kept each drain merge stage whole in one row channel, rows 0 and 1 sharing the
 channel between them and rows 2 and 3 theirs, with each stage's west buffer west of the spine and
@@ -376,6 +375,72 @@ the top's registers arrived at 536.1 to 602.3 ps at SS, setup read -103.5 ps and
 CUGR left a wire overflow of 207,947 on 2,053,704 um of wire, the least of the four trials but
 still more than before the row copies. ``place_channels.py`` now places the copies this way
 (``pictures/wgu_top_place_row_copies.png``).
+
+M7 over the partitions
+======================
+
+Cause
+-----
+
+Every global route above counted no M7 track over the partitions. The global router blocks the
+top layer of its range over a hardened block that obstructs the layer below it, since it takes a
+single layer there to be unusable. The partition's abstract obstructs M1 to M6, and the top's
+range ended at M7, so the router had no layer at all over the partitions, 93% of the core. The database's gcell
+grid shows it: over partition row 1 every layer's usage equals its capacity, M7 included, even at
+x = 5 um where no guide runs, while in the channels M7 is free.
+
+.. code-block:: text
+
+   Layer     Direction    Original      Derated
+                          Resources     Resources
+   M7         Vertical       778083        778083     signals on M2 to M7
+   M7         Vertical      3793035       3793035     signals on M2 to M7, M8 in the range at no capacity
+
+Every net that crossed a partition overflowed, whatever the placement. FastRoute on the fourth
+trial's tree left a total overflow of 466,262, of which 244,214 on M3 and 68,238 on M5, and its
+congestion report put 9,492 overflowing gcells over the partitions with no vertical capacity at
+all. The four trials above were judged under this blocked M7, so their ranking of placements does
+not hold.
+
+Fix
+---
+
+The top's routing steps run through ``flow/top/route.tcl``. The global router gets M8 in its
+range with an adjustment of 1.0, so that it keeps no M8 track and M7 is no longer the end layer
+next to the obstruction. The detailed router is held to M2 to M7 by its own layer options, and the
+clock nets lose their non-default rules before global routing, because FastRoute otherwise drops
+them one net at a time under congestion and starts its rip-up rounds again after each. CUGR keeps
+M7 blocked over the partitions whatever the range (221,972 with M8 added, against 220,251), so the
+top now routes with FastRoute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (final partition views, 37,623 cells)
+     - total overflow
+     - wire length (um)
+     - setup and hold on the global routes (ps)
+   * - CUGR, M2 to M7 (before repair)
+     - 220,251 (CUGR's count)
+     - 2,075,818
+     - -27,934, -1,851
+   * - FastRoute, M8 at no capacity, 3 rounds
+     - 152,566
+     - 1,191,587
+     - not reported
+   * - FastRoute, M8 at no capacity, 8 rounds (the flow)
+     - 143,165
+     - 1,225,473
+     - -254.0, -9.9
+
+The vertical layers are nearly clear (M3 817, M5 1,086, M7 1,811). What is left lies on the
+horizontal layers (M6 99,449, M2 20,079, M4 19,923), in gcells over the partitions just beside
+the channels, where nets that the channels cannot hold spill out at no capacity. It lies east of
+the spine (about 21,000 of 23,000 horizontal gcell overflows in the congestion report) and in the
+south channel, the channel between rows 1 and 2 and the one between rows 0 and 1. At the south
+channel's cuts east of the spine the guides carry 446 and 474 nets at x = 250 and 270 um, mostly
+the activation skid buffer and framer, the gradient skid and merge stage 0, against about 400
+tracks. The west halves of the channels are nearly empty except for the ring node.
 
 Open at the top
 ---------------

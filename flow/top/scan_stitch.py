@@ -7,6 +7,10 @@ from pathlib import Path
 
 import odb
 
+# The reset tracing is shared with the partition's stitcher, run from the project's root
+sys.path.insert(0, "flow/backend")
+from scan_reset import cleared, follows  # noqa: E402
+
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["IN_DB"])
 block = db.getChip().getBlock()
@@ -82,6 +86,39 @@ for chain, members in chains.items():
         last = max(index for index, inst in enumerate(order) if not synchroniser_first_stage(inst))
         order.append(order.pop(last))
     orders[chain] = order
+
+
+def distance(inst, other):
+    (x, y), (u, v) = centre(inst), centre(other)
+    return abs(x - u) + abs(y - v)
+
+
+# End each chain on a flop that its domain's reset clears
+# Its inverted output then drives scan_out to a known level from the first reset edge. The
+# nearest such flop of the chain moves to its end; a chain without one takes the nearest from
+# the other chains of its clock. A synchroniser's first stage is never taken.
+resets = {"clk": os.environ.get("SCAN_RESET_PORT", "rst_n"), "ring_clk": "ring_rst_n"}
+domain = {32: "clk", 33: "clk", 34: "ring_clk"}
+taken = set()
+for clock, port in resets.items():
+    polarity = follows(block, port)
+    candidates = [inst for inst in flops[clock]
+                  if cleared(inst, polarity) and not synchroniser_first_stage(inst)]
+    print(f"scan: {len(candidates)} {clock} flops cleared by {port}")
+    for chain in [chain for chain in orders if domain[chain] == clock]:
+        order = orders[chain]
+        own = set(inst.getName() for inst in order)
+        pool = [inst for inst in candidates if inst.getName() not in taken]
+        if not pool:
+            sys.exit(f"scan: no flop cleared by {port} is left for chain {chain}")
+        local = [inst for inst in pool if inst.getName() in own]
+        last = order[-1]
+        end = min(local or pool, key=lambda inst: distance(inst, last))
+        taken.add(end.getName())
+        for other in orders.values():
+            other[:] = [inst for inst in other if inst.getName() != end.getName()]
+        order.append(end)
+        print(f"scan: chain {chain} ends on {end.getName()}, {distance(end, last) / dbu:.1f} um from its last flop")
 
 
 def output_net(inst):
