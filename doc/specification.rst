@@ -924,3 +924,7 @@ compares each partition's beats in order.
    * - ``test=ring``
      - back-to-back ring writes and reads, core reset alone and ring reset alone in mid traffic,
        access in the first cycle after each
+   * - ``wgu_partition_tb``, ``seed=1`` and ``seed=2``
+     - the partition alone at its own ports: 5 tiles over 4 jobs with discarded gradient packets,
+       end markers without a beat, slot reuse and headers that change on idle cycles, drain beats
+       compared with the bench's own sums

@@ -77,13 +77,38 @@ Results
      - 19
      - 98.9%
      - 98.6%
+   * - ``wgu_partition``, with its own port bench
+     - 26
+     - 19
+     - 98.9%
+     - 98.6%
 
-Open
-----
+Partition port bench
+--------------------
 
-The partition's mutant check stays one short of its bar and is listed in ``signoff/pending``.
-The five survivors change nothing that the top's ports can show under legal stimulus in a
-zero-delay simulation:
+The partition is otherwise tested where it stands in the top, so traffic that the top never sends
+does not reach it. ``tb/wgu_partition_tb.sv`` drives ``wgu_partition`` at its own ports, listed as
+an extra bench in ``signoff/wgu_partition.toml``. It stands in for the top: it keeps the two
+activation and two gradient credits, the mask busy bits and the four drain credits, returns drain
+credits after 1 to 8 cycles, and sends 5 tiles over 4 jobs (mask slots 3, 9 reused after its
+release, and 0 at full density). Two gradient packets are discarded first, a short one and one
+that ends on an end marker alone with discard high. Tile 1's gradient, mask and activation
+packets end on an end marker alone with discard low. On idle cycles the tag, user and slot inputs
+carry the inverse of the next packet's value. The bench compares every drain beat with sums it
+computes itself, checks credits, slot releases and ``error_event``, and prints ``BENCH PASS``.
+
+It catches the gradient tag that was loaded on idle cycles (mutant 28, caught by ``+seed=1``):
+``BENCH FAIL error_event 010`` and wrong drain beats. With it the partition's check passes at 26
+of 30 and 19 of 20 (``signoff run signoff/wgu_partition.toml --only design,bench,coverage,mutants``);
+gatesim passes 20 of 20, on the top bench's runs only, since gatesim does not rerun an extra
+bench. A release run does not count an extra bench, and the top bench alone catches 25 of 30, so
+a release would still fail this item.
+
+Survivors
+---------
+
+The partition's other four survivors change nothing that its ports can show under legal stimulus
+in a zero-delay simulation:
 
 * an update that beats a load on one cache entry in the same cycle, which the bank order never
   allows (the assertions ``start_on_clean_bank`` and ``read_after_load`` guard it);
@@ -91,8 +116,6 @@ zero-delay simulation:
   reloads the same word;
 * one activation macro clocked on the falling edge, which only a timed simulation or timing
   analysis can show;
-* a gradient tag loaded on idle cycles, which matters only for an end marker without a beat and
-  with discard low, and the top never sends one;
 * a mask bit that only a mask refused by the kept-count check can reach.
 
 The top's two survivors are of the same kind: the same clock gate, and a one-cycle glitch in a

@@ -51,3 +51,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the four chains stitched in layout, and the RTL ties scan_out low"
+
+# The partition at its own ports, with end markers without a beat and headers that change
+# on idle cycles, which the top never sends
+[[extra_bench]]
+top = "wgu_partition_tb"
+files = [
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_64x256.sv",
+  "tb/models/fakeram7_256x32.sv",
+  "tb/models/fakeram7_128x64.sv",
+  "tb/wgu_partition_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2"]
