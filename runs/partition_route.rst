@@ -444,8 +444,8 @@ of 13, clocks 10 of 10). The figures behind them:
    * - DRC, LVS, equivalence, gate-level simulation, routing
      - passed
 
-The partition is not signed off while its mutant check stays one short of its bar (listed in
-``signoff/pending``).
+After this run the partition was not signed off, its mutant check being one short of its bar;
+the fourth run below passed.
 
 The project's own checks on the same database:
 
@@ -461,3 +461,22 @@ The project's own checks on the same database:
   um), pins on M4 and M6 on the west edge, four chains stitched.
 
 The routed layout is ``pictures/wgu_partition_route.png``.
+
+Fourth full run: signed off
+===========================
+
+With the partition's own port bench (``tb/wgu_partition_tb.sv``, see ``function.rst``) the mutant
+check catches 26 of 30. The layout and its views are those of commit 8d99789. The fourth full run
+(``make signoff-partition SIGNOFF_RUN_JOBS=4`` at commit 4cf0201, 80 minutes) is the partition's
+sign-off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1211 s
+   PASS  drc          3 of 3 items passed, 4716 s
+   PASS  mutants      2 of 2 items passed, 4808 s
+   figures: ... power_mw=82.176 period_ns=1 setup_slack_ns=0.010083 hold_slack_ns=0.003206 ...
+   SIGNOFF PASS wgu_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of the third run in ``signoff.csv``. A release run would still fail the
+mutant check, since it counts the top's bench alone (25 of 30).
