@@ -151,14 +151,15 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # Resistance-aware global routing puts the clock trunk on M6 and M7, the lowest-resistance layers
 # The routing steps give the global router M8 at no capacity, so that it counts M7 over the
 # partitions (flow/top/route.tcl). CUGR keeps M7 blocked there whatever the range, so the top
-# routes with FastRoute. Repair at global route is left out and the detailed router's iterations
-# are capped: with -droute_end_iter 2 it runs three.
+# routes with FastRoute. Repair at global route is left out. The south channel still carries
+# more nets than its tracks, so the detailed router runs one iteration, which took about 90
+# minutes at ten threads, and its violations are left to the next floorplan.
 TOP_GRT_EXTRA_ARGS ?= -resistance_aware -critical_nets_percentage 10
 TOP_GRT_ITERATIONS ?= 8
 TOP_GRT_REPAIR ?= 0
 TOP_GRT_CEILING ?= M8
 TOP_GRT_ADJUSTMENTS ?= $(GRT_ADJUSTMENTS) $(TOP_GRT_CEILING) 1.0
-TOP_DROUTE_END_ITER ?= 2
+TOP_DROUTE_END_ITER ?= 0
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \

@@ -216,6 +216,38 @@ runs that decided something are beside this file.
      -
      - 37,703 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - final partition views, CUGR on M2 to M7 (``make top-cts`` at commit d6badf5, global route
+       by hand)
+     - global route
+     - -27,934 (global route, no repair); -151.1 after post-tree repair
+     - -10.5
+     - 13.8
+     - wire overflow 220,251 (CUGR)
+     -
+     - 37,623 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - M8 at no capacity so that M7 counts over the partitions, FastRoute (``make top-route``,
+       commit 65a1198)
+     - global route
+     - -254.0 (global route, no repair)
+     -
+     - -9.9
+     - 143,165 (FastRoute)
+     -
+     - 37,630 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - as above with the drain stages spread west and the register block north (not committed)
+     - global route
+     - -269.2 (global route, no repair); -157.9 after post-tree repair
+     -
+     - -83.6
+     - 174,804 (FastRoute)
+     -
+     - 37,212 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

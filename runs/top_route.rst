@@ -416,11 +416,11 @@ top now routes with FastRoute.
 .. list-table::
    :header-rows: 1
 
-   * - run (final partition views, 37,623 cells)
+   * - run (final partition views, 37,623 to 37,630 cells)
      - total overflow
      - wire length (um)
      - setup and hold on the global routes (ps)
-   * - CUGR, M2 to M7 (before repair)
+   * - CUGR, M2 to M7 (tree of commit d6badf5)
      - 220,251 (CUGR's count)
      - 2,075,818
      - -27,934, -1,851
@@ -442,19 +442,53 @@ channel's cuts east of the spine the guides carry 446 and 474 nets at x = 250 an
 the activation skid buffer and framer, the gradient skid and merge stage 0, against about 400
 tracks. The west halves of the channels are nearly empty except for the ring node.
 
+Trial with the drain stages spread west
+---------------------------------------
+
+A study in ``build/topstudy5`` (placement to global route, on the final partition views, with a
+copy of ``place_channels.py`` changed by hand and not committed) tested whether the overflow east
+of the spine came from the sides that the cells were given. Each merge stage's logic went to the
+west part of the channel below its row (except row 2's, beside the ring node), and the register
+block to the north channel. The south channel's west part then held 35.7% of its area and its
+east part 28.6%, against 24.1% and 40.3% before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow (commit 65a1198)
+     - drain stages spread west
+   * - total overflow (FastRoute, 8 rounds)
+     - 143,165
+     - 174,804
+   * - horizontal gcell overflow in the south channel (y = 0 to 20 um)
+     - 8,272
+     - 13,885
+   * - wire length (um)
+     - 1,225,473
+     - 1,292,001
+   * - top registers at SS after the tree and repair (ps)
+     - 551.3 to 617.9
+     - 533.2 to 658.9
+   * - setup and hold on the global routes (ps)
+     - -254.0, -9.9
+     - -269.2, -83.6
+
+The overflow moved west with the cells and grew in the south channel, which took merge stage 0's
+logic beside the west port logic. The south channel is the bottleneck: what it holds must shrink,
+not move from side to side. The study is not carried into the flow.
+
 Open at the top
 ---------------
 
-The row copies took the broadcast taps out of the spine, but this placement sends more wire over
-the partitions than the spine carried before, and the top still has no routed database. What the
-trials point at, in order:
+With M7 counted over the partitions, the vertical layers are nearly clear and the overflow that
+is left is horizontal, in the channels. The next steps, in order:
 
-- find what still sends wire over the partitions with the copies in the spine (207,947 against
-  131,754 before them), starting from the M7 guides over the rows;
-- keep each drain merge stage in one channel, with room for it: the second trial shows that the
-  channel between rows 0 and 1 cannot hold two stages and the feeds' repeaters at 0.4, and the
-  third that the south channel cannot hold a stage beside the port logic;
-- if neither brings the overflow under that of the last route, return ``rtl/wgu_top.sv`` to the
-  single broadcast of commit 6dde4d6, with this record as the reason;
-- judge each try by the global route's overflow on M7 over the partitions, which the floorplan
-  check's count at the spine's cuts does not see.
+- take logic out of the south channel: the activation skid buffer and framer, or merge stage 0's
+  east half, can stand in the spine beside row 0, whose 1,613 um2 hold 324 um2 of cells, with the
+  stream pins reached on M7 over row 0's corridors;
+- compare the single broadcast of commit 6dde4d6 with the row copies again, since the four
+  trials that chose the copies were judged with M7 blocked;
+- give the north channel's tree more room: its registers arrived at 568.0 ps after the tree and
+  at 606.6 ps once it was legalised, the only channel over the 600 ps limit;
+- count the south and row channels' cuts in the floorplan check, as the spine's are counted.
