@@ -170,7 +170,8 @@ TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/cha
   $(foreach corner,slow typical fast,$(TOP_VIEWS)/wgu_partition_$(corner).lib) \
   $(TOP_VIEWS)/wgu_partition_clock_slow.txt $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
 TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)"
-TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)|$(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)
+TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)
+TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)
 
 .PHONY: top-cts top-route top-eco top-finish top-handoff
 
@@ -213,7 +214,7 @@ $(TOP_FLOW)/cts.odb: $(TOP_STAMPS)/top.cts.stamp | $(KIT)
 top-route: $(TOP_FLOW)/route.odb
 
 $(TOP_STAMPS)/top.route.stamp: $(TOP_FLOW)/cts.odb FORCE
-	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)" $(TOP_BACKEND_COMMON) \
+	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_ROUTE_SETTINGS)" $(TOP_BACKEND_COMMON) \
 	  flow/top/route.tcl flow/backend/route_global.tcl flow/backend/route_detail.tcl $(TOP_FLOW)/cts.odb
 
 $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
