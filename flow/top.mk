@@ -152,7 +152,7 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # The routing steps give the global router M8 at no capacity, so that it counts M7 over the
 # partitions (flow/top/route.tcl). CUGR keeps M7 blocked there whatever the range, so the top
 # routes with FastRoute. Repair at global route is left out. The south channel still carries
-# more nets than its tracks, so the detailed router runs one iteration, which took about 90
+# more nets than its tracks, so the detailed router runs one iteration, which took about 86
 # minutes at ten threads, and its violations are left to the next floorplan.
 TOP_GRT_EXTRA_ARGS ?= -resistance_aware -critical_nets_percentage 10
 TOP_GRT_ITERATIONS ?= 8
@@ -243,13 +243,13 @@ top-finish: $(TOP_FLOW)/final.gds
 
 $(TOP_STAMPS)/top.finish.stamp: $(TOP_ROUTED_DB) FORCE
 	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(FILL_CELLS)|$(REPAIR_CORNERS)" $(TOP_BACKEND_COMMON) \
-	  flow/backend/finish.tcl flow/backend/gds.py flow/backend/picture.py $(RCX_RULES) $(TOP_ROUTED_DB) $(PART)/final.gds
+	  flow/backend/finish.tcl flow/top/gds.py flow/backend/picture.py $(RCX_RULES) $(TOP_ROUTED_DB) $(PART)/final.gds
 
 $(TOP_FLOW)/final.odb: $(TOP_STAMPS)/top.finish.stamp | $(KIT)
 	$(call top_backend_step,finish,flow/backend/finish.tcl,finish,$(TOP_ROUTED_DB),$@,$(REPAIR_CORNERS))
 
 $(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.odb
-	$(KLAYOUT) -zz -r flow/backend/gds.py -rd design=$(TOP) -rd design_def=$(TOP_FLOW)/final.def -rd design_gds=$@ \
+	$(KLAYOUT) -zz -r flow/top/gds.py -rd design=$(TOP) -rd design_def=$(TOP_FLOW)/final.def -rd design_gds=$@ \
 	  -rd block_lefs=$(TOP_VIEWS)/wgu_partition.lef -rd block_gds=$(PART)/final.gds 2>&1 | tee $(TOP_FLOW)/logs/finish_gds.log
 	mkdir -p $(PICTURE_DIR)
 	$(KLAYOUT) -zz -r flow/backend/picture.py -rd design_def=$(TOP_FLOW)/final.def -rd width=700 -rd height=1100 \

@@ -442,6 +442,32 @@ channel's cuts east of the spine the guides carry 446 and 474 nets at x = 250 an
 the activation skid buffer and framer, the gradient skid and merge stage 0, against about 400
 tracks. The west halves of the channels are nearly empty except for the ring node.
 
+Detailed route
+--------------
+
+The flow's detailed route on these guides (``make THREADS=10 top-route`` at commit 65a1198, the
+detailed step rerun by hand with the layer hold of ``flow/top/route.tcl`` and one iteration, as
+commit a63f299 sets) took 8.5 minutes of pin access and 1 hour 26 minutes for its iteration (peak 17.7 GB), and
+left 570,328 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0   3736      0   5271      0   4847      0  54956      0
+   Metal Spacing     2005      0   2929      0   2290      0   1134      0  10695      0   1416
+   Short            13914    666   9887    244  15219    495   9592    910  67958  33592  73556
+   eolKeepOut       10701      0   8209      0  15508      0  13278      0  88139      0 101409
+   [INFO DRT-0199]   Number of violations = 570328.
+   route: 67401 router markers left
+
+Of the 67,401 markers in the router's report, 38,251 lie over the partitions (16,215 on V6 and
+10,509 on M6), 24,360 in the channels (M2 8,241, M4 6,298, M3 5,110) and 4,790 in the spine.
+Those over the partitions are the horizontal spill of the global route: nets that the channels
+could not hold were given M6 over the partitions, which the abstract obstructs, and the router
+dropped to it from M7. No wire was put on M8 or M9. The first iteration at commit 92d4c88 had
+left 435,095, with the spine and corridors as the hot spot; the overflow now sits in the
+channels.
+
 Trial with the drain stages spread west
 ---------------------------------------
 

@@ -177,8 +177,10 @@ for {set channel 0} {$channel < 5} {incr channel} {
 # Keep the trunk as built
 # The tree builder's long-wire repair and later timing repair would otherwise buffer or resize
 # the trunk on one side only, which unbalances the rows. The taps' nets and the delay chains
-# follow once the chains are sized.
+# follow once the chains are sized. global_connect skips a do-not-touch cell, so the supplies
+# are connected first: the first routed top had all 28 trunk, tap, root and delay cells unpowered.
 proc hold_cells {patterns with_nets} {
+  global_connect
   foreach inst [$::block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
@@ -285,7 +287,7 @@ for {set channel 0} {$channel < 5} {incr channel} {
     $buffer setLocation $x [expr {$y + [$delay_master getHeight]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set net [clock_net clk_delay_${channel}_$added]
+    set net [clock_net clk_delayed_${channel}_$added]
     [$buffer findITerm Y] connect $net
     $input connect $net
     estimate_parasitics -placement
