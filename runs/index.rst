@@ -248,6 +248,17 @@ runs that decided something are beside this file.
      -
      - 37,212 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - first route to GDS, one detailed-route iteration (``make top-route top-finish``, commits
+       65a1198 and a63f299)
+     - GDS and views
+     - -508.6 (sign-off, SS); flat -592.6
+     - -111.2 (sign-off)
+     - -14.2 (sign-off, FF)
+     - 143,165 (FastRoute)
+     - 570,328 (router)
+     - 406,920 cells with fill
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

@@ -468,6 +468,74 @@ dropped to it from M7. No wire was put on M8 or M9. The first iteration at commi
 left 435,095, with the spine and corridors as the hot spot; the overflow now sits in the
 channels.
 
+Finishing, views and checks of the first routed top
+----------------------------------------------------
+
+``make THREADS=4 top-finish`` filled the rows (369,290 filler cells), extracted the top and
+streamed ``final.gds`` (283 cells, 293 MB) with the partition's GDS merged in and its SRAMs kept
+as black boxes. The first attempt stopped in the merge, since the partition's empty SRAM cells
+took the block's prefix; the top now streams with ``flow/top/gds.py``. The flow's report on the
+extracted routes, with every short still in place:
+
+.. code-block:: text
+
+   final: summary
+   setup_wns_ps           -564.9
+   hold_wns_ps            -14.2
+   slow   flops  sinks  7099  late_ps min  692.9 mean  734.7 max  785.5  spread  92.6
+   slow   macros sinks     8  late_ps min  418.3 mean  434.8 max  451.0  spread  32.7
+
+The hand-off views (GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF and
+SDC) were written to ``build/topflow/views`` by the commands of ``make top-handoff``, run by hand,
+because the clock-tree fixes of commit 14da393 would otherwise have made make rebuild the top
+from its tree.
+
+The routed database showed three faults that earlier stages did not:
+
+- The 28 cells of the hand-built trunk, taps, channel roots and delay chains were marked
+  do-not-touch before ``global_connect`` ran, which skips such cells, so their 56 supply pins
+  were on no net (signoff's grid check and the floorplan check's supply item fail on them).
+- Each delay buffer's output net had the buffer's own name. The final netlist then declares
+  ``clk_delay_0_0`` twice, Icarus refuses it (scan and four-state checks), and the SPEF's
+  entries for those nets do not reach OpenSTA, so the flat timing and insertion checks fail
+  with "loaded drivers without parasitics".
+- 6,844 cells in the spine lie on wells with no tap cell, since ``tapcell`` placed none in the
+  spine's short rows (signoff placement check).
+
+``flow/top/cts.tcl`` now connects the supplies before it holds the cells and names the delay
+nets ``clk_delayed_*`` (commit 14da393); the spine's taps are open. To measure the unit flat on
+this layout, a study script copied the final database, renamed the 14 delay nets, connected the
+held cells' supplies and extracted it again (a study script outside the repository); the flat figures
+below come from that copy, with the same wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (first routed top)
+     - result
+   * - ``signoff run --only project,function,logic,layout,lvs,timing`` (``build/so_top_main``)
+     - lock, size, design, bench, coverage, macros, corners pass; placement (spine taps), grid
+       (the clock cells' supplies), parasitics (the delay nets) fail; slack fails with setup
+       -508.6 ps at SS from ``grad_tuser[0]`` into the gradient skid buffer (1,319 endpoints),
+       outputs -566.9 ps and hold -14.2 ps at FF; electrical fails with 1,017 pins over the slew
+       limit at SS; the rest had not reported when this was written
+   * - ``signoff run --only drc`` (``build/so_top_drc``)
+     - cutting its sample of windows when this was written
+   * - flat timing, functional mode (``make check-flat``)
+     - setup -592.6 ps at SS (1,307 endpoints), -98.2 ps at FF; hold +17.3 ps at SS, -21.9 ps
+       at FF (67 endpoints)
+   * - clock insertion and skew at SS (``make check-insertion``)
+     - 783.8 ps and 198.6 ps over 90,971 flops and 88 SRAMs, against 600 and 100 ps
+   * - SLVT share (``make check-vt``)
+     - top 0.8% (305 of 37,630 cells), partition 1.2%
+   * - floorplan check on the final database
+     - channels within 10 um and spine cuts within their tracks; the south channel's east cut
+       carries 381 signals against 341 tracks, and the supply item fails on the clock cells
+   * - four-state reset check, netlists
+     - the partition passes; the top's run was compiling on the renamed copy when this was
+       written
+
+
 Trial with the drain stages spread west
 ---------------------------------------
 
