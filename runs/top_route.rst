@@ -521,9 +521,10 @@ below come from that copy, with the same wires.
        limit at SS; the rest had not reported when this was written
    * - ``signoff run --only drc`` (``build/so_top_drc``)
      - cutting its sample of windows when this was written
-   * - flat timing, functional mode (``make check-flat``)
-     - setup -592.6 ps at SS (1,307 endpoints), -98.2 ps at FF; hold +17.3 ps at SS, -21.9 ps
-       at FF (67 endpoints)
+   * - flat timing (``make check-flat``)
+     - functional mode: setup -592.6 ps at SS (1,307 endpoints), -98.2 ps at FF; hold +17.3 ps
+       at SS, -21.9 ps at FF (67 endpoints). Shift mode: setup +156.6 ps at SS and +599.1 ps at
+       FF; hold +17.8 ps at SS, -21.9 ps at FF (70 endpoints)
    * - clock insertion and skew at SS (``make check-insertion``)
      - 783.8 ps and 198.6 ps over 90,971 flops and 88 SRAMs, against 600 and 100 ps
    * - SLVT share (``make check-vt``)
@@ -531,9 +532,12 @@ below come from that copy, with the same wires.
    * - floorplan check on the final database
      - channels within 10 um and spine cuts within their tracks; the south channel's east cut
        carries 381 signals against 341 tracks, and the supply item fails on the clock cells
-   * - four-state reset check, netlists
-     - the partition passes; the top's run was compiling on the renamed copy when this was
-       written
+   * - four-state reset check, netlists (``checks/xcheck/run.py --netlist-only``)
+     - both pass on the renamed copy, so the top's ``scan_out`` ports are known after reset with
+       the chains ending on reset-cleared flops
+   * - scan shift simulation of the unit (``make check-scan``)
+     - running on the renamed copy when this was written (7,149 shift cycles in Icarus, one
+       hour's limit)
 
 
 Trial with the drain stages spread west

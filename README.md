@@ -44,7 +44,7 @@ horizontal nets. What is met and what is open is listed below and in `signoff/pe
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
 | clock insertion and skew | at most 600 ps and 100 ps, flat | first routed top, flat at SS: 783.8 ps and 198.6 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 551.3 to 617.9 ps | `make check-insertion` on a renamed copy of the final database, commit 14da393, `runs/top_route.rst` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | first routed top, functional mode: setup -592.6 ps (SS) and -98.2 ps (FF), hold +17.3 ps (SS) and -21.9 ps (FF) (open) | `make check-flat`, as above |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | first routed top, functional mode: setup -592.6 ps (SS) and -98.2 ps (FF), hold +17.3 ps (SS) and -21.9 ps (FF); shift mode: setup met, hold +17.8 ps (SS) and -21.9 ps (FF) (open) | `make check-flat`, as above |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.82% (VDD), 0.74% (VSS); top not measured | `signoff run`, partition, commit 8d99789 |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
