@@ -518,7 +518,8 @@ below come from that copy, with the same wires.
        (the clock cells' supplies), parasitics (the delay nets) fail; slack fails with setup
        -508.6 ps at SS from ``grad_tuser[0]`` into the gradient skid buffer (1,319 endpoints),
        outputs -566.9 ps and hold -14.2 ps at FF; electrical fails with 1,017 pins over the slew
-       limit at SS; the rest had not reported when this was written
+       limit at SS; the rest (among them rtl, equiv, gatesim, mutants, routing, lvs, power, ir
+       and clocks) had not reported after 65 minutes, when this was written
    * - ``signoff run --only drc`` (``build/so_top_drc``)
      - cutting its sample of windows when this was written
    * - flat timing (``make check-flat``)
@@ -536,8 +537,9 @@ below come from that copy, with the same wires.
      - both pass on the renamed copy, so the top's ``scan_out`` ports are known after reset with
        the chains ending on reset-cleared flops
    * - scan shift simulation of the unit (``make check-scan``)
-     - running on the renamed copy when this was written (7,149 shift cycles in Icarus, one
-       hour's limit)
+     - on the renamed copy, Icarus reached cycle 500 of 7,149 after about 20 minutes, so the run
+       cannot end within its one-hour limit and will fail on it; a faster simulator is needed at
+       this size
 
 
 Trial with the drain stages spread west
