@@ -11,6 +11,44 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place taps in the channels
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R
+
+# Tap the spine's rows
+# tapcell put its 1,037 taps in the 112 full-width rows and none in the 2,528 spine rows, which
+# are 5.6 um long, so the first routed top had 6,844 spine cells on wells with no tap. Each row
+# that still has no tap gets one at its middle, within 3 um of any cell in it.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+    set box [$inst getBBox]
+    dict lappend tapped [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach span [dict get $tapped [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + ([$row getSiteCount] / 2) * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master "TAP_SPINE_$added"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr added
+}
+puts "pdn: $added taps added in rows that tapcell left without one"
 global_connect
 
 # Build the channel rails and the straps over everything
