@@ -578,6 +578,57 @@ The overflow moved west with the cells and grew in the south channel, which took
 logic beside the west port logic. The south channel is the bottleneck: what it holds must shrink,
 not move from side to side. The study is not carried into the flow.
 
+Trial with row 0's drain stage in the spine
+-------------------------------------------
+
+A second study (``build/topstudy6``, placement to global route from the scan database of the
+rebuilt top, with a copy of ``place_channels.py`` changed by hand and not committed) took the
+other way out of the south channel. Row 0's east drain buffer and merge logic (332 um2 before
+repair) went from the channel's east part, 100 to 180 um east of the spine, into the spine beside
+row 0, filled there to 0.55. The south channel's east part then held 19.6% of its area against
+40.3%, and the spine beside row 0 33.4% against 13.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (FastRoute, 8 rounds)
+     - flow (commit 9492ded)
+     - row 0's stage in the spine
+   * - total overflow
+     - 144,750
+     - 142,585
+   * - horizontal overflow (M2, M4, M6)
+     - 140,814
+     - 103,826
+   * - vertical overflow (M3, M5, M7)
+     - 3,936
+     - 38,759
+   * - horizontal gcell overflow in the south channel (y = 0 to 20 um)
+     - 7,993
+     - 4,406
+   * - vertical gcell overflow beside row 0 (y = 40 to 140 um), nearly all in the spine and its corridors
+     - 114
+     - 34,737
+   * - wire length (um)
+     - 1,227,760
+     - 1,193,864
+   * - top registers at SS after the tree (ps)
+     - 552.3 to 617.4
+     - 547.0 to 655.9
+   * - setup and hold after the tree's repair (ps)
+     - -121.3, +13.0
+     - -33.7, -23.6
+   * - setup and hold on the global routes, before repair (ps)
+     - -257.2, -6.9
+     - -206.2, -104.0
+
+The south channel's horizontal overflow fell by almost half and setup improved, since the drain
+port moved west towards its pins. The spine beside row 0, which also carries the broadcast up the
+unit, then overflowed on its vertical layers by about as much as the channels had gained, and the
+stage's horizontal nets to the west partition spilled over row 0. The stage's registers hung on
+the channel tree between rows 0 and 1 and arrived up to 655.9 ps, and hold repair stopped short
+(RSZ-0064). The total did not move, so the study is not carried into the flow.
+
 Open at the top
 ---------------
 
