@@ -10,10 +10,11 @@ SCAN_DB ?= $(PART)/place.odb
 SCAN_BLOCKS ?=
 SCAN_ORDER ?= $(PART)/reports/place/scan_chains.txt
 SCAN_TIMEOUT ?= 3600
+SCAN_SIMULATOR ?= verilator
 
 check-scan: | $(KIT)
 	$(PYTHON) checks/scan/scan_shift.py $(SCAN_DB) $(addprefix --block ,$(SCAN_BLOCKS)) \
-	  $(if $(SCAN_ORDER),--order $(SCAN_ORDER)) --timeout $(SCAN_TIMEOUT) \
+	  $(if $(SCAN_ORDER),--order $(SCAN_ORDER)) --timeout $(SCAN_TIMEOUT) --simulator $(SCAN_SIMULATOR) \
 	  --out $(CHECKS)/scan/$(notdir $(basename $(SCAN_DB)))
 
 # Threshold voltage share settings
@@ -88,13 +89,13 @@ test-assertions:
 
 test-checks: | $(KIT)
 	mkdir -p $(TESTS)
-	$(PYTHON) checks/scan/scan_shift.py tests/cases/scan_chain/scan_case.v \
+	$(PYTHON) checks/scan/scan_shift.py tests/cases/scan_chain/scan_case.v --simulator $(SCAN_SIMULATOR) \
 	  --order tests/cases/scan_chain/scan_chains.txt --out $(TESTS)/scan_good
 	for fault in broken swapped; do \
 	  mkdir -p $(TESTS)/scan_$$fault; \
 	  patch -s -o - tests/cases/scan_chain/scan_case.v <tests/faults/scan_chain_$$fault.patch \
 	    >$(TESTS)/scan_$$fault/scan_case.v; \
-	  ! $(PYTHON) checks/scan/scan_shift.py $(TESTS)/scan_$$fault/scan_case.v \
+	  ! $(PYTHON) checks/scan/scan_shift.py $(TESTS)/scan_$$fault/scan_case.v --simulator $(SCAN_SIMULATOR) \
 	    --order tests/cases/scan_chain/scan_chains.txt --out $(TESTS)/scan_$$fault || exit 1; \
 	done
 	! $(OPENROAD) -no_splash -python -exit checks/vt_share.py --def tests/cases/vt_share/slvt_heavy.def \

@@ -1,9 +1,12 @@
 # Scan shift simulation
 
 import argparse
+import json
 import os
 import re
+import resource
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -17,8 +20,10 @@ ROOT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 MACRO_MODELS = ROOT / "tb/models"
+KIT = ROOT / "build/kit/kit.json"
 PERIOD_NS = 10
 GAP = 4
+JOBS = 4
 
 
 def say(text):
@@ -88,6 +93,106 @@ def wrappers(masters, modules, library):
         text.append(f"  {match.group(1)}_ASAP7_75t_R rvt ({connections});")
         text.append("endmodule\n")
     return "\n".join(text)
+
+
+def run(command, log, timeout, **options):
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True,
+                                   **options)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            fail(f"{command[0]} timed out after {timeout} s, see {log}")
+
+
+def peak_memory():
+    largest = max(resource.getrusage(who).ru_maxrss for who in (resource.RUSAGE_SELF, resource.RUSAGE_CHILDREN))
+    return f"{largest / 1048576:.1f} GB"
+
+
+def clock_gate(name, model):
+    ports = ", ".join(model.ports)
+    return "\n".join([
+        f"module {name} ({ports});",
+        "  input CLK, ENA, SE;",
+        "  output GCLK;",
+        "  reg enable;",
+        "  always @* if (!CLK) enable = ENA | SE;",
+        "  assign GCLK = CLK & enable;",
+        "endmodule\n",
+    ])
+
+
+def cell_models(masters, modules, library, out, timeout):
+    if not KIT.is_file():
+        fail(f"no {KIT}, run make kit")
+    liberty = [ROOT / path for path in json.loads(KIT.read_text())["libs"]["typical"]["RVT"]]
+    target = out / "liberty_cells.v"
+    target.unlink(missing_ok=True)
+    say(f"converting {len(liberty)} Liberty files with Yosys")
+    script = f"read_liberty -ignore_miss_func {' '.join(map(str, liberty))}; write_verilog -noattr {target}"
+    if run(["yosys", "-q", "-p", script], out / "yosys.log", timeout) != 0 or not target.is_file():
+        fail(f"yosys could not convert the Liberty files, see {out / 'yosys.log'}")
+    text = [target.read_text()]
+    converted = set(re.findall(r"^module (\S+)\(", text[0], re.M))
+
+    # Add the cells Liberty leaves without a function
+    needed = set()
+    for master in masters:
+        match = netlist.FLAVOUR.match(master)
+        if master not in modules and match:
+            needed.add(f"{match.group(1)}_ASAP7_75t_R")
+    for name in sorted(needed - converted):
+        model = library.model(name)
+        if model is None:
+            fail(f"no model for {name}")
+        if not model.ports:
+            text.append(f"module {name} ();\nendmodule\n")
+        elif name.startswith("ICG") and sorted(model.ports) == ["CLK", "ENA", "GCLK", "SE"]:
+            text.append(clock_gate(name, model))
+        else:
+            fail(f"Liberty gives no function for {name}")
+    (out / "cells.v").write_text("\n".join(text))
+    return out / "cells.v"
+
+
+def without_fillers(path, library, out):
+    empty = re.compile(r"^\s*(\w+)\s+\S+\s*\(\s*\)\s*;\s*$")
+    kept = []
+    dropped = 0
+    with open(path) as source:
+        for line in source:
+            match = empty.match(line)
+            model = library.model(match.group(1)) if match else None
+            if model is not None and not model.ports:
+                dropped += 1
+            else:
+                kept.append(line)
+    target = out / f"{Path(path).stem}_logic.v"
+    target.write_text("".join(kept))
+    say(f"{Path(path).name}: left out {dropped} physical cells")
+    return target
+
+
+def verilate(sources, out, timeout):
+    build = out / "verilator"
+    shutil.rmtree(build, ignore_errors=True)
+
+    # Keep -march=native away from gcc, which miscompiles the model under it on some hosts
+    environment = {key: value.replace("-march=native", "") if key in ("CFLAGS", "CXXFLAGS", "CPPFLAGS") else value
+                   for key, value in os.environ.items()}
+    command = ["verilator", "--binary", "--timing", "-j", str(JOBS), "--threads", "1",
+               "--top-module", "scan_shift_tb", "--timescale", "1ns/10ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--Mdir", str(build), "-o", "scan_shift", *map(str, sources)]
+    if run(command, out / "compile.log", timeout, env=environment) != 0 or not (build / "scan_shift").is_file():
+        print((out / "compile.log").read_text()[-3000:])
+        fail(f"verilator failed, see {out / 'compile.log'}")
+    warnings = (out / "compile.log").read_text().count("%Warning-")
+    if warnings:
+        say(f"verilator gave {warnings} warning(s), see {out / 'compile.log'}")
+    return [str((build / "scan_shift").resolve())]
 
 
 def testbench(top, chains, clocks):
@@ -189,13 +294,14 @@ parser.add_argument("--block", action="append", default=[], help="database or ne
 parser.add_argument("--order", help="chain order report of the flow")
 parser.add_argument("--clock", action="append", help="clock ports (default: clk and ring_clk where present)")
 parser.add_argument("--out", default="build/checks/scan")
-parser.add_argument("--timeout", type=int, default=3600, help="simulation time-out in seconds")
+parser.add_argument("--timeout", type=int, default=3600, help="time-out of each tool in seconds")
+parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
 args = parser.parse_args()
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-need("iverilog")
-need("vvp")
+for tool in ("iverilog", "vvp") if args.simulator == "icarus" else ("verilator", "yosys", "make", "c++"):
+    need(tool)
 
 # Read the netlists and the cell models
 design_file = netlist_of(args.design, out)
@@ -266,22 +372,32 @@ if args.order:
 # Build the simulation
 (out / "wrappers.v").write_text(wrappers(used_masters(modules), modules, library))
 (out / "scan_shift_tb.sv").write_text(testbench(top, chains, clocks))
-sources = [out / "scan_shift_tb.sv", design_file, *block_files, out / "wrappers.v", *cell_files, *macro_files]
-say(f"compiling {len(sources)} files with Icarus")
 start = time.time()
-compiled = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(out / "scan_shift.vvp"),
-                           *map(str, sources)], capture_output=True, text=True)
-(out / "compile.log").write_text(compiled.stdout + compiled.stderr)
-if compiled.returncode != 0:
-    print("\n".join(line for line in compiled.stderr.splitlines() if "sorry: ifnone" not in line)[-3000:])
-    fail(f"iverilog failed, see {out / 'compile.log'}")
+if args.simulator == "icarus":
+    sources = [out / "scan_shift_tb.sv", design_file, *block_files, out / "wrappers.v", *cell_files, *macro_files]
+    say(f"compiling {len(sources)} files with Icarus")
+    command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(out / "scan_shift.vvp"), *map(str, sources)]
+    if run(command, out / "compile.log", args.timeout) != 0:
+        lines = (out / "compile.log").read_text().splitlines()
+        print("\n".join(line for line in lines if "sorry: ifnone" not in line)[-3000:])
+        fail(f"iverilog failed, see {out / 'compile.log'}")
+    simulation = ["vvp", "-n", str((out / "scan_shift.vvp").resolve())]
+else:
+    cells = cell_models(used_masters(modules), modules, library, out, args.timeout)
+
+    # Leave out the fill and tap cells, half a million a partition, which have no pins
+    netlists = [without_fillers(path, library, out) for path in [design_file, *block_files]]
+    sources = [out / "scan_shift_tb.sv", *netlists, out / "wrappers.v", cells, *macro_files]
+    say(f"compiling {len(sources)} files with Verilator, {JOBS} jobs")
+    simulation = verilate(sources, out, args.timeout)
+say(f"compiled in {time.time() - start:.0f} s, peak memory {peak_memory()}")
 
 # Run it
 say(f"simulating, time-out {args.timeout} s")
+start = time.time()
 results = {}
 with open(out / "simulate.log", "w") as log:
-    process = subprocess.Popen(["vvp", "-n", str((out / "scan_shift.vvp").resolve())], stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True, cwd=out)
+    process = subprocess.Popen(simulation, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=out)
     watchdog = threading.Timer(args.timeout, process.kill)
     watchdog.start()
     for line in process.stdout:
@@ -297,8 +413,8 @@ with open(out / "simulate.log", "w") as log:
 if timed_out:
     fail(f"simulation timed out after {args.timeout} s")
 if process.returncode != 0:
-    fail(f"vvp exited with {process.returncode}, see {out / 'simulate.log'}")
-say(f"simulated in {time.time() - start:.0f} s")
+    fail(f"{Path(simulation[0]).name} exited with {process.returncode}, see {out / 'simulate.log'}")
+say(f"simulated in {time.time() - start:.0f} s, peak memory {peak_memory()}")
 
 # Report each chain
 print(f"{'chain':<12} {'flops':>6} {'parity':>7} {'one after':>10} {'errors':>7}  result")

@@ -89,7 +89,10 @@ does the same at the top, where it has not been run.
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
 `make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
 `check-vt`, `check-flat` and `check-insertion`. `make test-checks` and `make test-assertions`
-show them failing on their bad inputs.
+show them failing on their bad inputs. `make check-scan` simulates with Verilator on cell models
+that it builds from the kit's Liberty files with Yosys. `SCAN_SIMULATOR=icarus` selects Icarus
+Verilog with the platform's cell models, which is fast enough for the partition but not for the
+whole unit.
 
 `make` with no target builds the partition through placement. `make top-place` builds the top
 through placement once the partition is placed.
