@@ -1,5 +1,7 @@
 include = "signoff/wgu_top.limits.toml"
 design = "design.json"
+# Give each tool four times its time-out, because the unit is read flat (about 340,000 cells)
+patience = 4
 
 [files]
 synth = "build/wgu_top/synth.v"
