@@ -80,15 +80,20 @@ stage = "layout"
 reason = "the top's three chains are stitched in layout and the RTL ties its scan_out bits low"
 
 # clock crossings between clk and ring_clk
+# Synthesis merges each 3-bit pointer's top Gray bit with the equal top binary bit, so bit 2
+# reaches its synchroniser from the binary register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_write_fifo.write_gray", "u_write_fifo.read_gray", "u_refresh_fifo.write_gray", "u_refresh_fifo.read_gray"]
+from = ["u_write_fifo.write_gray[*]_reg", "u_write_fifo.read_gray[*]_reg", "u_refresh_fifo.write_gray[*]_reg",
+  "u_refresh_fifo.read_gray[*]_reg", "u_write_fifo.write_binary[2]_reg", "u_write_fifo.read_binary[2]_reg",
+  "u_refresh_fifo.write_binary[2]_reg", "u_refresh_fifo.read_binary[2]_reg"]
 gated_by = ["core_rst_n"]
 reason = "Gray-coded FIFO pointers, each into a two-flop wgu_sync of the reading side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.u_handshake.req", "u_registers.u_handshake.ack", "u_ring_node.u_handshake.req", "u_ring_node.u_handshake.ack"]
+from = ["u_registers.u_handshake.req_reg", "u_registers.u_handshake.ack_reg", "u_ring_node.u_handshake.req_reg",
+  "u_ring_node.u_handshake.ack_reg"]
 reason = "four-phase link request and acknowledge flags, each into a two-flop wgu_sync of the other side"
 
 [[crossing]]
