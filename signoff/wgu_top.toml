@@ -101,11 +101,8 @@ scheme = "qualified"
 from = ["u_write_fifo.entry*", "u_refresh_fifo.entry*"]
 reason = "FIFO words, read only once the synchronised write pointer shows them written"
 
+# The SRAMs' 2 mW each is counted in the partition's own run, which the top takes for each copy
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x256 = 2.0
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeram7_128x64 = 2.0
 
 # Bumps, written by flow/top/bump_sources.py: each rail on its own 50 um grid with 16 um pads, VSS offset by
 # 25 um in x and y. Each pad feeds the M9 straps under it at three points.
