@@ -2,7 +2,7 @@
 
 CHECKS := build/checks
 STA ?= sta
-.PHONY: check-scan check-vt check-flat check-insertion check-assertions test-assertions test-checks
+.PHONY: check-scan check-vt check-flat check-insertion check-wells check-assertions test-assertions test-checks
 
 # Scan shift settings
 # Clear SCAN_ORDER for the top, whose stitching writes no order report.
@@ -68,6 +68,15 @@ check-insertion: | $(KIT)
 	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) $(FLAT_STA) checks/clock_insertion.tcl 2>&1 | grep -v "STA-1212" \
 	  | tee $(CHECKS)/insertion/$(FLAT_DESIGN).log
 
+# N-well taps of a merged GDS
+# Sign-off's wells item at the top does not count the taps inside the hardened partitions, so
+# this check stands in for it there.
+WELLS_GDS ?= $(TOP_FLOW)/final.gds
+
+check-wells:
+	mkdir -p $(CHECKS)
+	$(PYTHON) checks/wells/well_taps.py $(WELLS_GDS) 2>&1 | tee $(CHECKS)/wells_$(notdir $(basename $(WELLS_GDS))).log
+
 # Check that each check fails on its bad input
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 TESTS := $(CHECKS)/tests
@@ -110,4 +119,9 @@ test-checks: | $(KIT)
 	  REPORT_DIR=$(TESTS)/insertion SKEW_LIMIT_PS=1 $(FLAT_STA) checks/clock_insertion.tcl \
 	  >$(TESTS)/insertion_skew.log 2>&1
 	grep "FAIL skew" $(TESTS)/insertion_skew.log
+	$(PYTHON) tests/cases/well_taps/make_case.py $(TESTS)/wells_good.gds good
+	$(PYTHON) checks/wells/well_taps.py $(TESTS)/wells_good.gds
+	$(PYTHON) tests/cases/well_taps/make_case.py $(TESTS)/wells_bad.gds bad
+	! $(PYTHON) checks/wells/well_taps.py $(TESTS)/wells_bad.gds >$(TESTS)/wells_bad.log 2>&1
+	grep "FAIL 1 of 2 n-well regions reach no tap" $(TESTS)/wells_bad.log
 	@echo "checks: every bad input failed"

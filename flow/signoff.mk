@@ -39,6 +39,7 @@ unit-checks: | $(KIT)
 	$(MAKE) check-scan SCAN_DB=$(TOP_FLOW)/final.odb SCAN_BLOCKS=$(PART)/final.odb SCAN_ORDER= || status=1; \
 	$(PYTHON) checks/xcheck/run.py --partition-netlist $(PART)/final.v --top-netlist $(TOP_FLOW)/final.v \
 	  --build $(UNIT_CHECKS)/xcheck || status=1; \
+	$(MAKE) check-wells WELLS_GDS=$(TOP_FLOW)/final.gds || status=1; \
 	$(MAKE) check-vt VT_DBS="$(PART)/final.odb $(TOP_FLOW)/final.odb" || status=1; \
 	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level partition --db $(PART)/final.odb || status=1; \
 	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level top --db $(TOP_FLOW)/final.odb || status=1; \
