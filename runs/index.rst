@@ -259,6 +259,27 @@ runs that decided something are beside this file.
      - 570,328 (router)
      - 406,920 cells with fill
      - ``top_route.rst``
+   * - ``wgu_top``
+     - spine taps and clock-cell fixes, with row 0's drain stage in the spine (not committed)
+     - global route
+     - -206.2 (global route, no repair); -33.7 after post-tree repair
+     -
+     - -104.0
+     - 142,585 (FastRoute)
+     -
+     - 37,642 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - second route to GDS with the spine taps and clock-cell fixes, one detailed-route iteration
+       (``make top-route top-finish top-handoff``, commit 9492ded, detailed step at 12 threads)
+     - GDS, views and full sign-off
+     - -450.9 (sign-off, SS), outputs -570.1; flat -606.9
+     - -113 (sign-off)
+     - -6.0 (sign-off, FF); flat -25.2
+     - 144,750 (FastRoute)
+     - 594,101 (router); 88,556 (sign-off)
+     - 404,473 cells with fill
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
@@ -269,6 +290,9 @@ in that placement and 1.3% of 31,327 cells in the top placement with scan.
 
 The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
 same slack to the tenth of a picosecond.
+
+On the second routed top the scan shift simulation, now in Verilator, passed all 35 chains of the
+unit (91,371 flops) in about seven minutes, compile included; see ``top_route.rst``.
 
 On the routed partition of commit 8d99789 the scan shift simulation passed four chains of 2,619,
 2,619, 2,619 and 2,616 flops, the four-state reset check passed on the final netlist, and

@@ -13,3 +13,18 @@ wgu_partition,setup_slack_ns,0.010083
 wgu_partition,synth_cells,62184
 wgu_partition,timed_endpoints,44025
 wgu_partition,wire_length_um,586920
+wgu_top,bench_tile_cycles,512
+wgu_top,bench_tile_cycles_sparse,264
+wgu_top,cell_area_um2,6387.5
+wgu_top,core_area_um2,313010
+wgu_top,die_area_um2,313485
+wgu_top,excepted_endpoints,1124
+wgu_top,exceptions,10
+wgu_top,hold_slack_ns,-0.006037
+wgu_top,max_delays_ns,1
+wgu_top,period_ns,1
+wgu_top,power_mw,683.604
+wgu_top,setup_slack_ns,-0.570067
+wgu_top,synth_cells,30325
+wgu_top,timed_endpoints,37844
+wgu_top,wire_length_um,1.0896e+06

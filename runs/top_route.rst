@@ -629,17 +629,167 @@ stage's horizontal nets to the west partition spilled over row 0. The stage's re
 the channel tree between rows 0 and 1 and arrived up to 655.9 ps, and hold repair stopped short
 (RSZ-0064). The total did not move, so the study is not carried into the flow.
 
+Second routed top
+-----------------
+
+The top was built again from its power grid with two fixes: a tap in each of the spine's 2,528
+rows (commit 9492ded) and the clock cells' supplies and delay-net names of commit 14da393. It ran
+``make THREADS=7 top-route``, with the detailed step rerun by hand with make's command at twelve
+threads, then ``make THREADS=12 top-finish top-handoff``. Placement, tree and global route are
+the flow's as before, and the route came out much as the first one did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - second routed top
+   * - total overflow (FastRoute, 8 rounds)
+     - 143,165
+     - 144,750
+   * - wire length at global route (um)
+     - 1,225,473
+     - 1,227,760
+   * - setup and hold on the global routes (ps)
+     - -254.0, -9.9
+     - -257.2, -6.9
+   * - detailed route (one iteration)
+     - 1 h 26 min at 10 threads
+     - 58 min at 12 threads after 12 min of pin access, peak 18.1 GB
+   * - router violations, markers
+     - 570,328, 67,401
+     - 594,101, 67,527
+   * - filler cells
+     - 369,290
+     - 366,843
+   * - flow's final report, setup and hold (ps)
+     - -564.9, -14.2
+     - -567.1, -6.0
+   * - top registers at SS in the final report (ps)
+     - 692.9 to 785.5
+     - 707.0 to 793.7
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0   3782      0   5360      0   4908      0  56360      0
+   Short            14152    670   9963    253  15250    487   9683    883  69359  35013  75584
+   eolKeepOut       10428      0   8491      0  15486      0  13518      0  99140      0 105531
+   [INFO DRT-0199]   Number of violations = 594101.
+
+The database is now whole: every row has a tap, every clock cell is on the supply, and the netlist
+and SPEF carry the delay nets under their own names, so sign-off and the flat checks read the flow's
+own files. ``make signoff-top`` (``signoff run signoff/wgu_top.toml -j 12 --record``) then ran in
+full for the first time, at commit 31375af, and wrote its figures to ``runs/signoff.csv``. It was
+started twice before: the first start met the crossing entries (below) and the second stopped power
+and ir, because the top listed the SRAMs' power although they are the partition's macros. Both were
+fixed in the configuration before the run that is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (second routed top, full sign-off)
+     - result
+   * - lock, size, design, structure, bench, coverage, mutants, rtl, equiv, gatesim, crossings,
+       placement, grid, macros, parasitics, corners, clocks, power (683.6 mW), sdc, constrained,
+       exceptions
+     - pass
+   * - electrical (pending)
+     - 1,103 pins over the slew limit at SS, worst 1.53 ns on the port buffer ``output549``, and
+       32 over capacitance
+   * - slack (pending)
+     - setup -450.9 ps at SS from ``grad_tuser[0]`` into the gradient skid buffer (1,162
+       endpoints), outputs -570.1 ps from the drain port, hold -6.0 ps at FF on a partition's
+       credit output (4 endpoints)
+   * - routing
+     - 88,556 rule violations: 20,308 metal spacing, 16,833 cut spacing, 15,927 shorts, 15,384 cut
+       shorts and 20,018 end-of-line, 7,007 of them against a partition's obstruction
+   * - ir
+     - 54.9% on VDD and 55.2% on VSS, in the spine
+   * - lvs
+     - 1,046 shorts from the route, and 5,432 n-wells that reach no tap
+   * - drc
+     - 33,790 markers in 29 rules over 634 of the die's 3,168 windows, most of them V6 cut spacing
+       (14,297), M4 spacing (4,884) and V5 and V4 cut spacing (3,525 and 2,877)
+   * - levels, goals
+     - pass (the partition's run reads PASS; 512 cycles a tile)
+   * - verdict (6,086 s at 12 jobs)
+     - SIGNOFF FAIL: 23 passed, routing, ir, drc and lvs failed, slack and electrical open
+
+The crossings check had never run on a top netlist before. Its entries named the RTL signals
+(``u_write_fifo.write_gray``), which match no register of the final netlist, and synthesis had
+merged each 3-bit pointer's top Gray bit with the equal top bit of its binary count, so bit 2
+reaches its synchroniser from ``write_binary[2]_reg``. With the netlist's names and the four
+binary registers listed, crossings passes (5 of 5).
+
+The static drop is the spine's. ``flow/top/pdn.tcl`` clears the M7 straps from the spine as well as
+from the corridors beside it, so the spine's cells are fed only along its M5 stripes from the row
+channels, 135 to 166 um away. Every spine cell drops more than 2% (median 29%, worst at the clock
+tap between rows 1 and 2), channel cells within 40 um of the spine reach 4 to 9%, and those
+farther out 2.2% at most. The corridors must stay free of power vias, but the spine itself can
+carry M7 straps of its own, joined to M8 above.
+
+The lvs check's wells item reports 5,432 n-wells that reach no tap. The points it names are the
+centres of full-width n-well rows inside the partitions (331.776, 640 um lies in ``u_part7``),
+which the check traces only to their pins. The partition's own run finds no untapped well, and
+``make check-wells`` (``checks/wells/well_taps.py``), which merges every n-well of the final GDS
+with KLayout and looks for a tap cell's n-well in each region, passes on the same file:
+
+.. code-block:: text
+
+   wells: 10080 n-well regions, 98765 tap n-wells
+   wells: PASS wgu_top: every one of 10080 n-well regions reaches a tap
+
+That check stands in for the item (pending row ``wgu_top:lvs:wells``), and ``make test-checks``
+shows it failing on a two-row case with one row untapped. The 1,046 shorts that lvs traces are the
+route's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - project check (second routed top)
+     - result
+   * - flat timing (``make check-flat`` with the unit's files)
+     - functional mode: setup -606.9 ps at SS (1,129 endpoints), -94.8 ps at FF (4); hold +5.0 ps
+       at SS, -25.2 ps at FF (165 endpoints, stream inputs into the skid buffers, whose clock
+       arrives about 90 ps after the mean that the input delays count from). Shift mode: setup
+       +144.4 ps at SS and +590.5 ps at FF; hold +6.3 ps at SS, -25.3 ps at FF
+   * - clock insertion and skew at SS (``make check-insertion``)
+     - 791.3 ps at a gradient router flop in the spine and 203.7 ps of skew, over 90,971 flops
+       and 88 SRAMs
+   * - scan shift simulation (``make check-scan``, Verilator)
+     - partition: 4 chains, 10,473 flops, pass; unit: 35 chains, 91,371 flops, pass
+   * - four-state reset check (``checks/xcheck/run.py``)
+     - both netlists pass; the top's RTL does not compile in Icarus (pending)
+   * - SLVT share (``make check-vt``)
+     - partition 1.2% of 70,633 cells, top 0.8% of 37,630
+   * - floorplan check on the final databases
+     - partition passes; at the top the south channel's east cut carries 391 signals against 341
+       tracks, and the rest passes
+
+The scan simulation now runs in Verilator, on cell models that Yosys builds from the kit's Liberty
+files at run time, with a clock-gate model of its own. Compiling the unit took about six minutes
+and the 7,149 shift cycles a second; Icarus had managed about 25 cycles a minute. Verilator has
+two states, so an unknown bit reads as 0 there: the preload and the walking one still catch a
+broken or stuck chain, but only the order report catches flops swapped between two chains of the
+same length, and the top writes none. Only the shift itself is simulated, with both clocks in
+phase and no delays.
+
 Open at the top
 ---------------
 
 With M7 counted over the partitions, the vertical layers are nearly clear and the overflow that
-is left is horizontal, in the channels. The next steps, in order:
+is left is horizontal, in the channels. Moving row 0's drain stage into the spine only moved it.
+The next steps, in order:
 
-- take logic out of the south channel: the activation skid buffer and framer, or merge stage 0's
-  east half, can stand in the spine beside row 0, whose 1,613 um2 hold 324 um2 of cells, with the
-  stream pins reached on M7 over row 0's corridors;
+- give the spine M7 straps of its own, joined to M8 above, so that its cells are fed along their
+  whole length and not only from the row channels (static drop 54.9%);
+- take logic out of the south channel without loading the spine beside row 0: east of the spine
+  it holds row 0's drain stage (about 330 um2 at x = 320 to 400 um), the skid buffers and
+  framers and the drain port;
 - compare the single broadcast of commit 6dde4d6 with the row copies again, since the four
   trials that chose the copies were judged with M7 blocked;
-- give the north channel's tree more room: its registers arrived at 568.0 ps after the tree and
-  at 606.6 ps once it was legalised, the only channel over the 600 ps limit;
-- count the south and row channels' cuts in the floorplan check, as the spine's are counted.
+- give the north channel's tree more room: its registers arrived at 568.0 ps after the tree,
+  the latest of the five channels, and every top register moves later on the detoured routes;
+- route with more than one detailed-route iteration once the global route is near zero
+  overflow, and repair hold at FF on the routed top (the stream inputs into the skid buffers).

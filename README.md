@@ -10,7 +10,7 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The first routed unit (`runs/top_route.rst`): eight partitions under the top's M7 power straps,
+The second routed unit (`runs/top_route.rst`): eight partitions under the top's M7 power straps,
 with the top's M7 signal wires over the partitions beside the spine. The placement with a stream
 copy for each partition row is in `runs/pictures/wgu_top_place_row_copies.png`, the placed
 partition in `runs/pictures/wgu_partition_place.png` and the routed one in
@@ -19,9 +19,11 @@ partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 The partition is **signed off**: its fourth full `signoff run` passed every item (setup +10.1 ps
 at SS, hold +3.2 ps at FF, clock slew 54.7 ps, IR drop 0.82%, DRC, LVS, the comparison with the
 RTL, and 26 of 30 mutants with its own port testbench). The unit is **not signed off**. The top
-has its first routed database, GDS and hand-off views, routed for one detailed-route iteration
-that left 570,328 violations, most of them where the channels could not hold the top's
-horizontal nets. What is met and what is open is listed below and in `signoff/pending`.
+has a routed database, GDS and hand-off views, routed for one detailed-route iteration that left
+594,101 violations, most of them where the channels could not hold the top's horizontal nets. Its
+first full `signoff run` ended in SIGNOFF FAIL: 23 checks pass, routing, ir, drc and lvs fail, and
+slack and electrical are open, each with a row in `signoff/pending`. What is met and what is open is
+listed below.
 
 ## Targets and results
 
@@ -34,18 +36,19 @@ horizontal nets. What is met and what is open is listed below and in `signoff/pe
 | core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
 | core clock, top, after the tree | as above | WNS -19.5 ps, hold +2.3 ps after repair (estimated wires); -2,718 ps on the global routes, detailed route stopped with 435,095 violations (open) | `make top-route`, commit 92d4c88, `runs/top_route.rst` |
 | core clock, top, stream copies by row | as above | on early partition views: WNS -103.5 ps, hold -8.6 ps after the tree and repair; CUGR overflow 207,947 (open) | `make top-route`, commit 7174f27, `runs/top_route.rst` |
-| core clock, top, routed | as above | first route, one detailed-route iteration, 570,328 violations: sign-off setup -508.6 ps (SS, from `grad_tuser`), output -566.9 ps, hold -14.2 ps (FF); global route 143,165 overflow with M7 counted over the partitions (open) | `make top-route top-finish`, commits 65a1198 and a63f299, `runs/top_route.rst` |
+| core clock, top, routed | as above | second route, one detailed-route iteration, 594,101 violations: sign-off setup -450.9 ps (SS, from `grad_tuser`), output -570.1 ps, hold -6.0 ps (FF); global route 144,750 overflow with M7 counted over the partitions (open) | `make top-route top-finish top-handoff` at commit 9492ded, `make signoff-top` at commit 31375af, `runs/top_route.rst` |
 | partition cells | 27,000 estimated (sign-off plan 54,000) | 62,184 synthesised, 70,633 routed before fill | `make synth-partition`, commit 8d99789 |
 | top cells | 12,000 estimated (sign-off plan 24,000) | 30,325 synthesised (commit 04d40ca), 28,375 before the stream copies | `make synth-top` |
 | partition outline | about 1.3:1 at 53% | 1.29, 52.3% placed (214.7 x 166.3 um) | `make partition-check`, commit 8d99789 |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
-| spine and south channel tracks | signals within the tracks at each cut | spine row cuts 610, 692, 708 and 418 of 1,633; south 288 and 191 of 341; the global route still overflows on M7 over the partitions (open) | `make top-check`, commit 7174f27, early partition views |
+| spine and south channel tracks | signals within the tracks at each cut | final database of the second routed top: spine row cuts 611, 697, 708 and 418 of 1,633; south channel west 338 and east 391 of 341 (open) | floorplan check in `make unit-checks`, `runs/top_route.rst` |
 | SLVT share | at most 25% of cells at each level | partition 1.2% (routed, after the ECO), top 0.8% (routed, 305 of 37,630) | `checks/vt_share.py`, commits 8d99789 and a63f299 |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | first routed top, flat at SS: 783.8 ps and 198.6 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 551.3 to 617.9 ps | `make check-insertion` on a renamed copy of the final database, commit 14da393, `runs/top_route.rst` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | first routed top, functional mode: setup -592.6 ps (SS) and -98.2 ps (FF), hold +17.3 ps (SS) and -21.9 ps (FF); shift mode: setup met, hold +17.8 ps (SS) and -21.9 ps (FF) (open) | `make check-flat`, as above |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.82% (VDD), 0.74% (VSS); top not measured | `signoff run`, partition, commit 8d99789 |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | second routed top, flat at SS: 791.3 ps and 203.7 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 552.3 to 617.4 ps | `make unit-checks` on the second routed top, `runs/top_route.rst` |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | second routed top, functional mode: setup -606.9 ps (SS) and -94.8 ps (FF), hold +5.0 ps (SS) and -25.2 ps (FF); shift mode: setup met, hold +6.3 ps (SS) and -25.3 ps (FF) (open) | `make unit-checks`, as above |
+| scan | 35 chains, none mixing clocks | all 35 chains of the routed unit shift a preload and a walking one (91,371 flops, Verilator) | `make unit-checks`, as above |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.82% (VDD), 0.74% (VSS); top 54.9% (VDD) and 55.2% (VSS) in the spine, which has no M7 strap (open) | `signoff run`, partition at commit 8d99789, top as above |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
@@ -88,11 +91,15 @@ does the same at the top, where it has not been run.
 
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
 `make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
-`check-vt`, `check-flat` and `check-insertion`. `make test-checks` and `make test-assertions`
+`check-vt`, `check-flat`, `check-insertion` and `check-wells`. `make test-checks` and `make test-assertions`
 show them failing on their bad inputs. `make check-scan` simulates with Verilator on cell models
 that it builds from the kit's Liberty files with Yosys. `SCAN_SIMULATOR=icarus` selects Icarus
 Verilog with the platform's cell models, which is fast enough for the partition but not for the
 whole unit.
+
+`make check-wells` stands in for sign-off's n-well item at the top, which counts the wells inside
+the hardened partitions but not their taps (pending row `wgu_top:lvs:wells`). It merges the
+n-wells of the final GDS with KLayout and fails on any region that no tap cell's n-well reaches.
 
 `make` with no target builds the partition through placement. `make top-place` builds the top
 through placement once the partition is placed.
