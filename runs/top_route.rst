@@ -729,6 +729,31 @@ tap between rows 1 and 2), channel cells within 40 um of the spine reach 4 to 9%
 farther out 2.2% at most. The corridors must stay free of power vias, but the spine itself can
 carry M7 straps of its own, joined to M8 above.
 
+A study tested that on a copy of the final database (not committed). A power grid was built with
+the spine left out of the clearing, and its M7 straps inside the spine (2 wires and 396 cuts) were
+copied into the routed database, where they short signal wires, which the drop analysis does not
+see. ``signoff run --only power,ir`` on the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop, VDD and VSS (%)
+     - final database
+     - spine straps kept
+   * - worst
+     - 54.9, 55.2
+     - 3.42, 5.41
+   * - spine cells, worst and median
+     - 54.9 and 29.2 (VDD)
+     - 1.83 and 0.26, 3.18 and 0.47
+   * - the eight partitions' supply pins, median
+     - not the limit
+     - 2.83, 3.56
+
+With the spine fed, the worst drop is at the partitions' supply pins (``u_part7`` at 373, 619 um),
+which the top reaches only outside the corridors, and VSS drops more than VDD. The straps go into
+the flow with the next build of the top, and the grid over the partitions needs a second look.
+
 The lvs check's wells item reports 5,432 n-wells that reach no tap. The points it names are the
 centres of full-width n-well rows inside the partitions (331.776, 640 um lies in ``u_part7``),
 which the check traces only to their pins. The partition's own run finds no untapped well, and
@@ -783,7 +808,8 @@ is left is horizontal, in the channels. Moving row 0's drain stage into the spin
 The next steps, in order:
 
 - give the spine M7 straps of its own, joined to M8 above, so that its cells are fed along their
-  whole length and not only from the row channels (static drop 54.9%);
+  whole length and not only from the row channels (static drop 54.9%, 5.41% in the study), then
+  strengthen the feed to the partitions' supply pins;
 - take logic out of the south channel without loading the spine beside row 0: east of the spine
   it holds row 0's drain stage (about 330 um2 at x = 320 to 400 um), the skid buffers and
   framers and the drain port;
