@@ -87,17 +87,21 @@ ECO ?= 1
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_CLOCK_SLEW_PS ?= 62
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
+# ECO_BUFFERS = 1 follows the swaps with hold and slew buffers, legalised and routed incrementally
+ECO_BUFFERS ?= 1
+ECO_SPEF := $(PART)/tmp/eco_before.spef
+export ECO_SETUP_MARGIN ECO_SPEF ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))
-	$(call python_step,eco,flow/backend/eco_apply.py,eco_apply,$(PART)/route.odb,$@)
+	$(call python_step,eco,flow/backend/eco_apply.py,eco_apply,$(PART)/route.odb,$(PART)/tmp/eco_swapped.odb)
+	$(if $(filter 1,$(ECO_BUFFERS)),$(call backend_step,eco,flow/backend/eco_buffers.tcl,eco_buffers,$(PART)/tmp/eco_swapped.odb,$@,$(REPAIR_CORNERS)),cp $(PART)/tmp/eco_swapped.odb $@)
 
 # Fill, final database and GDS
 FILL_CELLS ?= FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
@@ -151,3 +155,22 @@ $(STAMPS)/$(PARTITION).views.stamp: $(PART)/final.gds FORCE
 
 $(VIEWS)/$(PARTITION).lef: $(STAMPS)/$(PARTITION).views.stamp | $(KIT)
 	$(call write_views,$(PART_ENV),$(PART),$(VIEWS),$(PARTITION))
+
+# Early views from the placed clock tree, so that the top can be placed before the partition is
+# routed. Their parasitics and clock arrivals are placement estimates, so the top is judged again
+# on the routed views.
+EARLY_VIEWS := $(PART)/early_views
+
+.PHONY: views-early
+views-early: $(EARLY_VIEWS)/$(PARTITION).lef
+
+$(EARLY_VIEWS)/$(PARTITION).lef: $(PART)/cts.odb $(VIEW_SCRIPTS) | $(KIT)
+	mkdir -p $(EARLY_VIEWS) $(PART)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  $(PART_ENV) STAGE=views IN_DB=$< CORNERS=$$corner SPEF_FILE= OUT_LIB=$(EARLY_VIEWS)/$(PARTITION)_$$corner.lib \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/backend/views_model.tcl \
+	    2>&1 | tee $(PART)/logs/early_views_$$corner.log; \
+	done
+	$(PART_ENV) STAGE=views IN_DB=$< CORNERS=slow VIEW_DIR=$(EARLY_VIEWS) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/backend/views_abstract.tcl \
+	  2>&1 | tee $(PART)/logs/early_views_abstract.log

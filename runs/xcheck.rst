@@ -47,6 +47,21 @@ flight, passes with the change.
      - PASS
      - PASS
 
+Top RTL in Icarus
+-----------------
+
+From commit 04d40ca to the restructure of commit ca15429 Icarus could not compile the top's RTL (a
+generate loop index in a port's bit select), so the check ran on the netlists only. On commit
+717032c, ``python3 checks/xcheck/run.py --rtl-only`` compiles both levels' RTL and passes::
+
+    wgu_top RTL              XCHECK PASS
+    wgu_partition RTL        XCHECK PASS
+
+With the drain FIFO fault below, the same run fails the partition's RTL (``drain_valid``) and
+passes the top's RTL. The top's merge stages reset their own valid flags, and Icarus takes the
+else branch of an unknown ``if``, so the unknown count inside the partition does not reach a top
+port in RTL. The netlists were not re-run in this session.
+
 A drain FIFO count without its reset (``tests/faults/drain_fifo_count_reset.patch``) fails the
 check on the partition's RTL and netlist and on the top's netlist.
 

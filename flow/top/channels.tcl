@@ -1,50 +1,72 @@
 # Channel helpers
 
-# Move cells that stand over a partition into the nearest row channel
-# Repair puts new buffers on the straight line between pins, often over a
-# partition, and the detailed placer searches only a small window. The
-# feeds of the row copies run in the M7 corridors beside the spine, so their
-# repeaters go up or down into a row channel: moved sideways, 3,428 of them
-# piled up along the spine's edges and legalisation did not finish.
-# Set on the channel's first row, 3,922 moved cells overlapped there, and the
-# detailed placer ran for over 25 minutes. Each moved cell now takes the next
-# free place in a 5 um stretch of the channel, row after row inward from the
-# partition's edge, so the placer starts from nearly legal positions.
+# Move cells that stand off the channel rows into the nearest channel
+# Repair and tree buffers land on the straight line between pins, over a partition or in a
+# crossing zone, where the channel rows are cut, and the detailed placer searches only a small
+# window. Moved sideways or stacked on the channel's first row, several thousand such cells left
+# the detailed placer running for over 20 minutes. Each moved cell now takes the next free place
+# in a 5 um stretch of the nearest channel part, filling rows outward from the row nearest its
+# old position and spilling into the neighbouring stretches, so the placer starts from nearly
+# legal positions. Cells in the spine beside a partition, where the trunk buffers stand, stay.
 proc move_into_channels {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set stretch [expr {5 * $dbu}]
-  set boxes {}
+  set fill 0.6
+
+  # Partition outlines and the spine between the columns
+  set parts {}
+  set part_rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend parts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend part_rows [list [$box yMin] [$box yMax]]
     }
   }
+  set part_rows [lsort -unique -integer -index 0 $part_rows]
 
-  # The far side of the channel below and above each partition
-  set floors {}
-  set ceilings {}
-  foreach part $boxes {
-    lassign $part x_low y_low x_high y_high
-    set floor [$core yMin]
-    set ceiling [$core yMax]
-    foreach other $boxes {
-      lassign $other u_low v_low u_high v_high
-      if {$u_high <= $x_low || $u_low >= $x_high} {
-        continue
+  # Channel parts from the rows that no partition covers
+  array set part_of {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set covered 0
+    set below 0
+    foreach span $part_rows {
+      lassign $span low high
+      if {$y >= $low && $y < $high} {
+        set covered 1
       }
-      if {$v_high <= $y_low && $v_high > $floor} {
-        set floor $v_high
-      }
-      if {$v_low >= $y_high && $v_low < $ceiling} {
-        set ceiling $v_low
+      if {$high <= $y} {
+        incr below
       }
     }
-    lappend floors $floor
-    lappend ceilings $ceiling
+    if {$covered} {
+      continue
+    }
+    lappend part_of($below,[$box xMin],[$box xMax]) [list $y [$box yMax]]
+  }
+  set channels {}
+  foreach key [array names part_of] {
+    lassign [split $key ,] below x_low x_high
+    set rows [lsort -integer -index 0 $part_of($key)]
+    lappend channels [list $x_low [lindex $rows 0 0] $x_high [lindex $rows end 1] [lsort -integer [lmap row $rows {lindex $row 0}]]]
+  }
+
+  # The spine beside each partition row, which keeps its cells
+  set west_edge 0
+  set east_edge [$block getDieArea]
+  set east_edge [$east_edge xMax]
+  set middle [expr {$east_edge / 2}]
+  foreach part $parts {
+    lassign $part x_low y_low x_high y_high
+    if {$x_high <= $middle && $x_high > $west_edge} {
+      set west_edge $x_high
+    }
+    if {$x_low >= $middle && $x_low < $east_edge} {
+      set east_edge $x_low
+    }
   }
 
   set moved 0
@@ -54,45 +76,85 @@ proc move_into_channels {} {
       continue
     }
     set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    foreach part $boxes floor $floors ceiling $ceilings {
-      lassign $part x_low y_low x_high y_high
-      if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} {
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - $x}]
+    set height [expr {[$box yMax] - $y}]
+
+    # Keep cells inside a channel part or in the spine beside a partition
+    set inside 0
+    foreach channel $channels {
+      lassign $channel x_low y_low x_high y_high
+      if {$x >= $x_low && $x + $width <= $x_high && $y >= $y_low && $y + $height <= $y_high} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside && $x >= $west_edge && $x + $width <= $east_edge} {
+      foreach span $part_rows {
+        if {$y >= [lindex $span 0] && $y + $height <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
+      continue
+    }
+
+    # Nearest channel part
+    set best ""
+    set best_distance ""
+    foreach channel $channels {
+      lassign $channel x_low y_low x_high y_high
+      if {$x_high - $x_low < $width || $y_high - $y_low < $height} {
         continue
       }
-      set x [$box xMin]
-      set y [$box yMin]
-      if {$x < [$core xMin] || $x + $width > [$core xMax]} {
-        break
+      set cx [expr {min(max($x, $x_low), $x_high - $width)}]
+      set cy [expr {min(max($y, $y_low), $y_high - $height)}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $channel
+        set best_distance $distance
       }
-      # Below or above, whichever is nearer and has a channel
-      set down [expr {$y + $height - $y_low}]
-      set up [expr {$y_high - $y}]
-      if {$y_low - $floor >= $height && ($down <= $up || $ceiling - $y_high < $height)} {
-        set edge $y_low
-        set step [expr {-$row_height}]
-        set rows [expr {($y_low - $floor) / $row_height}]
-      } elseif {$ceiling - $y_high >= $height} {
-        set edge $y_high
-        set step $row_height
-        set rows [expr {($ceiling - $y_high) / $row_height}]
-      } else {
-        break
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best x_low y_low x_high y_high row_ys
+    set cx [expr {min(max($x, $x_low), $x_high - $width)}]
+    set row_order [lsort -integer -index 1 [lmap row_y $row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
+    set bins [expr {max(($x_high - $x_low) / $stretch, 1)}]
+    set home [expr {min(($cx - $x_low) / $stretch, $bins - 1)}]
+
+    # Next free place in the stretch, or in the neighbouring ones
+    set placed 0
+    for {set step 0} {$step < 2 * $bins && !$placed} {incr step} {
+      set bin [expr {$step % 2 ? $home + ($step + 1) / 2 : $home - $step / 2}]
+      if {$bin < 0 || $bin >= $bins} {
+        continue
       }
-      # The next free place in this stretch of the channel
-      set key "$edge,[expr {$x / $stretch}]"
-      if {![info exists used($key)]} {
-        set used($key) 0
+      set bin_x [expr {$x_low + $bin * $stretch}]
+      set limit [expr {min($stretch * $fill, $x_high - $bin_x)}]
+      foreach row $row_order {
+        set row_y [lindex $row 0]
+        if {$row_y + $height > $y_high} {
+          continue
+        }
+        set key "$x_low,$y_low,$bin,$row_y"
+        if {![info exists used($key)]} {
+          set used($key) 0
+        }
+        if {$used($key) + $width <= $limit} {
+          $inst setLocation [expr {$bin_x + $used($key)}] $row_y
+          set used($key) [expr {$used($key) + $width}]
+          set placed 1
+          break
+        }
       }
-      set slots [expr {max($rows - $height / $row_height + 1, 1)}]
-      set row [expr {($used($key) / $stretch) % $slots}]
-      set used($key) [expr {$used($key) + $width}]
-      set new_y [expr {$step < 0 ? $edge - $height - $row * $row_height : $edge + $row * $row_height}]
-      $inst setLocation $x $new_y
+    }
+    if {$placed} {
       incr moved
-      break
     }
   }
-  puts "channels: $moved cells moved off the partitions"
+  puts "channels: $moved cells moved into the channel rows, [llength $channels] channel parts"
 }
