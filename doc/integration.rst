@@ -1,0 +1,425 @@
+=============================
+Luangwa-WGU integration notes
+=============================
+
+The Luangwa-WGU (``wgu_top``) computes the masked weight gradient of one compute tile, and the
+chip holds 64 copies, one for each tile. A unit contains eight hardened partitions
+(``wgu_partition``, ``u_part0`` to ``u_part7``) in two columns of four, and top logic in the
+channels between them. The top broadcasts the activation stream, routes the gradient and mask
+packets, merges the eight drains and runs the register ring. The core runs on ``clk`` at 1.0 GHz
+and the ring node on ``ring_clk`` at 250 MHz, asynchronous to it. Every port, stream and register
+is specified in the *Luangwa-WGU interface*, and the requirements in the *Luangwa-WGU
+specification*.
+
+The unit is not signed off. Its floorplan is in its second revision, in which each partition has
+every pin on one long edge, facing a pin channel that it shares with its neighbour. On that
+floorplan the partition has been placed and routed, but the top has not yet been placed, and no
+run record holds a placed top of it. Top-level figures measured so far therefore come from the
+first floorplan and are named as such. Where nothing is measured, the budget is given.
+
+Normal operation
+================
+
+For each job the source sends one mask packet to every partition. For each tile of the job it
+sends the activation tile on the broadcast stream and one gradient packet to every partition.
+After the job's last tile each partition returns one drain packet.
+
+==========  ===  =========================================  ==================================
+stream      dir  beats                                      addressed by
+==========  ===  =========================================  ==================================
+activation  in   264 a tile                                 broadcast to all partitions
+gradient    in   33 a partition and tile, 264 a tile        ``grad_tdest``, tag ``grad_tuser``
+mask        in   9 a partition and job, 72 a job            ``mask_tdest``, slot ``mask_tuser``
+drain       out  4 a kept block, 32 to 64 a packet          ``drain_tid``, interleaved by beat
+==========  ===  =========================================  ==================================
+
+A tile at full outer density takes 512 cycles, and a 2:4 tile 264 cycles, where the input streams
+set the rate. The bench measured 512 and 264 on the current RTL (``runs/function.rst``, "Top after
+the second floorplan's stream sets", commit ca15429). For one-tile jobs at full rate the drain
+port has no spare cycle, so you should keep ``drain_tready`` high to sustain 512 cycles a tile.
+
+``CONTROL`` resets to 0x00000003, so the streams and the drain run as soon as the resets end.
+Keep the source order of the *Luangwa-WGU interface*, section Source ordering, because the eight
+partitions share the input streams and another order can deadlock them:
+
+* all eight gradient packets of tile ``n`` before any gradient packet of tile ``n+1``,
+* all eight mask packets of a job before any mask packet of the next job,
+* each partition's mask packets in the order in which its jobs use them.
+
+Outline and pins
+================
+
+The outline below is derived in the *Luangwa-WGU specification*, section Unit outline, and
+``flow/top/floorplan.tcl`` builds it by construction. It will be measured on the first placed top
+of the second floorplan.
+
+==============  ==================================================================
+item            value
+==============  ==================================================================
+die             439.392 x 706.32 um, 310,352 um² (limit 312,000 um²)
+partition       214.704 x 166.320 um, eight copies
+spine           9.96 um, from x = 214.728 to 224.688 um
+channels        south, A, C and B from south to north, 9.99 um each
+partition rows  y = 10.53, 186.84, 363.15 and 539.46 um, none north of row 3
+==============  ==================================================================
+
+Channel A lies between rows 0 and 1, channel C between rows 1 and 2, and channel B between rows
+2 and 3. Partition ``p`` stands in row ``p/2`` and column ``p%2``, column 0 to the west. Every
+stream pin is on the south edge, and the ring, ``clk`` and ``scan_en`` are on the west edge at
+channel C. No pin is on the north or east edge. The table gives the regions that
+``flow/top/pins.tcl`` hands to the pin placer at the flow's settings (crossing zone 15 um, reach
+70 um), worked out on the outline above. The placer picks each pin's position within its region,
+so the exact positions come with the first placed top.
+
+=====  ====================  ======  ============================================================
+edge   span (um)             layers  pins
+=====  ====================  ======  ============================================================
+south  x = 59.7 to 127.7     M5, M7  scan chains of partitions 0, 2, 4 and 6 (32 pins)
+south  x = 129.7 to 199.7    M5, M7  ``act_*`` and ``mask_*`` (311 pins)
+south  x = 199.7 to 239.7            none, crossing zone beside the spine
+south  x = 239.7 to 309.7    M5, M7  ``grad_*`` and ``drain_*`` (208 pins)
+south  x = 311.7 to 379.7    M5, M7  ``rst_n``, the other 19 scan chains (39 pins)
+west   y = 353.16 to 363.15  M4, M6  ``clk``, ``ring_*`` and ``scan_en`` (102 pins)
+=====  ====================  ======  ============================================================
+
+``scan_en`` enters halfway up the unit because each partition's own ``scan_en`` tree takes about
+460 ps, and from the south edge the trip to row 3 was 50 ps too long (``flow/top/pins.tcl``).
+
+Routing over the unit
+=====================
+
+You cannot route over the unit. Its abstract is written by ``flow/backend/views_abstract.tcl``
+with every layer that the level draws on closed over the whole outline. The top routes signals on
+M2 to M7 (``TOP_SIGNAL_LAYERS`` in ``flow/top.mk``) and draws power on M1, M2 and M5 to M9, so M1
+to M9 are all closed, and you reach the pins from outside the outline on their own layers. This
+follows from the script. No top abstract has been read back yet, because the hand-off read-back
+links the partition's abstract only (``runs/handoff.rst``, "Not covered", commit ed113df).
+
+Inside the unit the partitions' abstracts close M1 to M6, and the top crosses them on M7 alone.
+The kit's SRAMs have no layout, so they stay black boxes in the merged GDS of both levels
+(``runs/partition_route.rst``, "Finishing", and ``runs/top_route.rst``, "Finishing, views and
+checks of the first routed top"). You must merge the SRAM layouts at the chip.
+
+Power
+=====
+
+The unit carries its whole grid up to M9 (``flow/top/pdn.tcl``). The partitions have their power
+pins on M6, and the top joins them to its M7 straps. M7 runs at one pitch over the partitions,
+the spine and the channels, and feeds each channel's rails through its M6 and M5 straps.
+
+=====  ==========  ==========  ============  ==========  ===================================
+layer  direction   width (um)  spacing (um)  pitch (um)  note
+=====  ==========  ==========  ============  ==========  ===================================
+M1     rails       0.018                     0.54        follows the cell rows, as does M2
+M5     vertical    0.12        0.072         10.8        one pair centred on the spine
+M6     horizontal  0.288       0.096         5.4         offset 0.513 um
+M7     vertical    0.544       0.16          10.8        offset 2.7 um, to the partitions' M6
+M8     horizontal  1.6         1.6           10.8        offset 2.7 um
+M9     vertical    1.6         1.6           10.8        offset 2.7 um, fed from the bumps
+=====  ==========  ==========  ============  ==========  ===================================
+
+The unit expects the chip's bumps on a 50 um grid for each rail, with a 16 um pad at each and the
+VSS grid offset by 25 um in x and y. Each pad feeds the M9 straps under it at three points.
+``make top-bumps`` writes these points for the top's sign-off configuration
+(``flow/top/bump_sources.py``). The static IR analysis holds the feed points at the supply, so the
+drop in the bumps and the package is outside the figures below.
+
+The 3% static IR limit of a rail is split between the levels, 1.0% inside a partition and 2.0% in
+the top. Each SRAM counts 2 mW, which is 22 mW for a partition's 11 macros and 176 mW for the
+unit's 88. The partition's own sign-off run counts them, and the top takes that figure for each
+copy.
+
+========================================  ===================================  ===
+figure, first floorplan                   value                                run
+========================================  ===================================  ===
+partition power, workload at TT           82.18 mW                             1
+partition static drop                     VDD 0.820%, VSS 0.741% (limit 1.0%)  1
+``wgu_top`` power at sign-off             683.6 mW                             2
+top static drop, spine without M7 straps  VDD 54.9%, VSS 55.2% (limit 2.0%)    2
+top static drop, spine's own M7 straps    VDD 3.42%, VSS 5.41%                 3
+========================================  ===================================  ===
+
+The runs are (1) ``runs/partition_route.rst``, "Third pass", commit 8d99789, (2)
+``runs/top_route.rst``, "Second routed top", layout at commit 9492ded and sign-off at 31375af, and
+(3) a study in the same section on a copy of that layout, which was not committed. The current
+grid gives the spine its own M7 straps. No IR figure exists yet for either level on the second
+floorplan.
+
+Clocking
+========
+
+``clk`` enters on the west edge at channel C. A buffered trunk in a 0.16 um wire on M6 and M7 runs
+along channel C to the spine, along the spine to channels A and B, and along each to a tap between
+the facing clock pins of a column's two partitions (``flow/top/cts.tcl``). The top's registers
+hang on the trunk through delay chains sized so that they arrive in the middle of the partitions'
+register arrivals. ``ring_clk`` clocks only the ring node and has a tree of its own. Both clock
+ports are timed with ``BUFx4_ASAP7_75t_R`` as their driver.
+
+Port delays count from the mean clock arrival at the unit's registers, so you should balance your
+registers at the unit's ports (in the tile buffer and the matrix engine) to that arrival. The
+budget of the *Luangwa-WGU specification*, section Clocking, is measured flat at SS over every
+register and SRAM of the unit.
+
+===============================================  ======
+budget at SS                                     ps
+===============================================  ======
+trunk, ``clk`` pin to partition clock pin        270
+inside a partition, to every flip-flop and SRAM  300
+routed wires                                     30
+insertion limit                                  600
+skew over the whole unit                         100
+===============================================  ======
+
+======================================================  ===================================  ===
+measured at SS                                          value                                run
+======================================================  ===================================  ===
+partition, second floorplan, routed, flip-flops         183.5 to 255.0 ps, mean 217.8        1
+partition, second floorplan, routed, SRAMs              172.0 to 237.8 ps, mean 197.3        1
+top, second floorplan                                   not yet measured
+trunk to the partition clock pins, first floorplan      284.6 to 288.5 ps, before routing    2
+whole unit flat, first floorplan                        insertion 791.3 ps, skew 203.7 ps    3
+======================================================  ===================================  ===
+
+The runs are (1) ``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a, (2)
+``runs/top_route.rst``, "Run with the drain buffers in the row channels", commit 92d4c88, and (3)
+``runs/top_route.rst``, "Second routed top", commit 9492ded. Until the top is measured on the
+second floorplan, use the budget. The first floorplan's figures missed it and are open (see
+`Open items`_).
+
+Port budgets
+============
+
+Every stream input goes through a skid buffer with a registered ``tready``, every top output is
+driven straight from a flip-flop, and no combinational path runs from an input to an output. The
+budgets below are the maximum delays outside the unit, counted from the mean clock arrival at its
+registers (``constraints/wgu_top.sdc`` and ``constraints/wgu_top_shift.sdc``). Every minimum
+delay is 0, so any hold margin on your side of the boundary is yours to keep.
+
+=============================================  ============  ==========  ==========
+ports                                          clock         func (ps)   shift (ps)
+=============================================  ============  ==========  ==========
+``act_t*``, ``grad_t*``                        ``clk``       550         550
+``mask_t*``                                    ``clk``       450         450
+``drain_t*``, ``rst_n``                        ``clk``       500         500
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``  ``ring_clk``  1,600       1,600
+``scan_in[33:0]``, ``scan_out[33:0]``          ``clk``       200         3,000
+``scan_in[34]``, ``scan_out[34]``              ``ring_clk``  200         3,000
+``scan_en``                                    both          held at 0   held at 1
+=============================================  ============  ==========  ==========
+
+In ``func`` the clocks run at 1.0 ns and 4.0 ns, and in ``shift`` both at 10 ns. Every mode
+assumes 30 ps of setup and 10 ps of hold uncertainty, 5% early and late derates on cells and
+nets, a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. Paths between the two
+clocks are bounded to 1 ns with hold dropped, in ``shift`` as well, because the tester may drive
+the two shift clocks from separate sources. The hand-off's Liberty leaves the port driver out of
+its arcs.
+
+On the first floorplan the second routed top missed these budgets at sign-off, with setup
+-450.9 ps at SS from ``grad_tuser[0]`` into the gradient skid buffer, -570.1 ps on the drain
+outputs and hold -6.0 ps at FF (``runs/top_route.rst``, "Second routed top", sign-off at commit
+31375af). No port timing exists yet for the second floorplan.
+
+Resets
+======
+
+Both resets are synchronous and active low, so each domain's clock must run while its reset is
+low. You can apply either reset alone. A four-phase handshake between the domains makes sure
+that neither misses the other's reset, and while it runs the link between them is down.
+
+.. list-table:: One reset alone (*Luangwa-WGU interface*, Resets)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - while low
+     - after it ends
+   * - ``rst_n``
+     - Every ``tready`` and ``drain_tvalid`` is low from the first edge that samples ``rst_n``
+       low. A drain packet in flight is abandoned without its ``drain_tlast``. The ring keeps
+       passing flits and answers retry to this unit's requests, except that an access within
+       three ring cycles of that edge can still be answered from the state before the reset.
+     - Every ``tready`` stays low until the partitions have left reset. Registers, credits,
+       slots and queues start from their reset values, and no job is open. The ring answers
+       retry until the handshake completes, and reads retry until the copies are fresh.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is 0 and every flit is dropped. The core keeps its registers and its
+       stream and drain traffic.
+     - The ring answers retry until the link is up, and reads retry until the copies are fresh.
+       A write answered before the reset is either applied or lost.
+
+A packet cut by a core reset arrives afterwards as a packet of the wrong length, and the unit
+discards it. The remainder of a gradient packet frees its slot at once. The remainder of a mask
+packet leaves its slot valid, bad and busy, so a job on that slot computes nothing and releases
+it. If the reset cuts a job's first activation tile, its remainder claims the next mask packet
+sent to that slot, so you must send that slot one extra mask packet in every partition before the
+next job. SRAM contents survive a core reset but are never used again before being rewritten.
+
+The interface sets no minimum reset length. The bench's ``reset_alone`` run applied core resets
+of 16 to 47 cycles before traffic and of 20 cycles in mid-traffic, ring resets of 1 to 12 ring
+cycles, and pairs of one-cycle ring resets 1 to 8 ring cycles apart, each followed by an access in
+the first cycle after it. It checks that every ``tready`` is low at the three edges after
+``rst_n`` rises (``runs/function.rst``, "Resets applied alone", commit 717032c).
+
+Register ring
+=============
+
+The ring is slotted, with one 48-bit flit a ``ring_clk`` cycle and no back-pressure. A flit passes
+each unit in one ring cycle. A request with hop 0 is for this unit, which answers it in the same
+slot, and a request with a higher hop passes with the hop decreased by 1. The hop field is 4 bits,
+so a request can reach only the first 16 units after the point where it enters the ring. Plan the
+ring so that every unit is among the first 16 after an entry point.
+
+===========  ======================================================================
+flit bits    field
+===========  ======================================================================
+``[47:44]``  opcode: 1 read, 2 write, 9 read ok, 10 write ok, 12 retry, 14 error
+``[43:40]``  hop
+``[39:32]``  register address, 0x00 to 0x06
+``[31:0]``   data
+===========  ======================================================================
+
+The unit answers by the first rule that applies, and your ring controller must send a request
+again after a retry.
+
+============================================================  ========================
+condition                                                     answer
+============================================================  ========================
+the link between the domains is down                          retry
+address above 0x06, or a write to a read-only register        error
+a write while the 4-deep write FIFO has room                  write ok
+a write while the write FIFO is full                          retry
+a read while a write is outstanding or the copies are stale   retry
+any other read                                                read ok, with the value
+============================================================  ========================
+
+A read never returns a value older than a write answered before it. The interface states no time
+to fresh copies. After the bench's ring resets the first ok read came after 16 to 21 retries
+(``runs/function.rst``, "Resets applied alone", commit 717032c). The seven registers are listed
+in the *Luangwa-WGU interface*, section Registers.
+
+Scan
+====
+
+Full scan is inserted in layout, with 35 chains, none mixing clocks. Bit ``4p+c`` of ``scan_in``
+and ``scan_out`` is chain ``c`` of partition ``p``. Each chain ends on a flop that its domain's
+reset clears, so ``scan_out`` is known after reset in the functional mode, and no top chain ends
+on a synchroniser's first stage (``flow/top/scan_stitch.py``).
+
+========  ==============================  ============  =================================
+chains    owner                           clock         length (flops)
+========  ==============================  ============  =================================
+``4p+c``  chain ``c`` of partition ``p``  ``clk``       2,619, 2,619, 2,619 and 2,616 (1)
+32, 33    top, split at the median x      ``clk``       2,962 each (2)
+34        ring node                       ``ring_clk``  488 (2)
+========  ==============================  ============  =================================
+
+The lengths come from (1) ``runs/partition_route.rst``, "Third pass", commit 8d99789, and (2)
+``runs/top_place.rst``, "Scan and the current partition", commit 6e2e2bd. The top's chains have
+not been measured on the current RTL.
+
+In ``shift`` both clocks run at 100 MHz with ``scan_en`` high. The clock gates pass, and each
+SRAM wrapper holds its macro's enable low. Change ``scan_en`` only with the clocks stopped,
+because the functional mode does not time any path from it.
+
+On the first floorplan all 35 chains of the routed unit (91,371 flops) shifted a preload and a
+walking one in Verilator, and flat timing in ``shift`` met setup, with hold +6.3 ps at SS and
+-25.3 ps at FF (``runs/top_route.rst``, "Second routed top", commit 9492ded).
+
+Memories
+========
+
+Each partition holds 11 SRAMs and the unit 88, each reached only through its wrapper. The
+*Luangwa-WGU bank map* gives every address and bit.
+
+=============================  ===================  =====  ============
+store                          macro                count  size (um)
+=============================  ===================  =====  ============
+activation tile, two halves    ``fakeram_256x64``   8      16.72 x 42.0
+output gradient, two slots     ``fakeram7_64x256``  1      33.25 x 46.8
+mask indices, 16 slots         ``fakeram7_256x32``  1      8.36 x 42.0
+FP32 accumulators, two halves  ``fakeram7_128x64``  1      16.72 x 21.6
+=============================  ===================  =====  ============
+
+The previous memory release's ``fakeram_256x128`` is withdrawn. ``make kit`` leaves it out of the
+views, so an instance of it fails to link.
+
+Hand-off and rebuilding
+=======================
+
+``make handoff`` collects the views of both levels in ``build/handoff``, one folder a level, and
+writes ``listing.txt``. ``make handoff-check`` links them as the chip will. The last hand-off was
+built from the second routed top of the first floorplan (``runs/handoff.rst``, commit ed113df).
+
+=======  ==========================================================================
+view     content
+=======  ==========================================================================
+GDS      merged layout, SRAMs as black boxes
+LEF      abstract with pins and obstructions
+Liberty  slow, typical and fast, each written in its own session
+netlist  without fill and taps
+SPEF     one, from the kit's only extraction rule set, for every corner
+SDC      ``func`` and ``shift``, delays referred to the register nearest the mean arrival
+=======  ==========================================================================
+
+Rebuild in the order of the table. ``THREADS`` sets the tool threads and defaults to 4. The top
+reads the partition's routed views unless you point ``TOP_VIEWS`` at the early ones.
+
+============================================  ================================================
+target (``make``)                             result
+============================================  ================================================
+``kit``                                       kit views in ``build/kit``
+``synth-partition place``                     partition synthesised and placed
+``views-early``                               optional early views, for ``TOP_VIEWS``
+``route eco finish views``                    partition views in ``build/wgu_partition/views``
+``synth-top``                                 top netlist
+``top-floorplan top-pdn top-scan top-place``  top placed on the partition's views
+``top-check``                                 floorplan check of the placed top
+``top-cts top-route top-finish top-handoff``  top views in ``build/topflow/views``
+``top-bumps``                                 bump feed points for the top's sign-off
+``handoff handoff-check``                     hand-off folder and its read-back
+``signoff-partition signoff-top``             sign-off of each level, into ``runs/signoff.csv``
+``unit-checks``                               the project's own checks of the routed unit
+``signoff``                                   all of the above from the committed files
+============================================  ================================================
+
+``TOP_ECO=1`` adds the threshold-voltage ECO at the top, which has not been run there. A full
+build takes several hours, and the partition's detailed route alone took 5,895 s at 10 threads
+(``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a).
+
+Open items
+==========
+
+Every row of ``signoff/pending`` describes the second routed top of the first floorplan, with the
+figures of ``runs/top_route.rst``, "Second routed top" (layout at commit 9492ded, sign-off at
+31375af). The testbench has no pending list.
+
+================  ==============================================================================
+item              state
+================  ==============================================================================
+top routing       594,101 router violations after one iteration, global overflow 144,750
+routing rules     88,556 rule violations at sign-off
+LVS and DRC       1,046 shorts and 33,790 DRC markers, left by the route
+LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
+clock insertion   791.3 ps and 203.7 ps of skew, flat at SS
+flat timing       ``func`` setup -606.9 ps (SS) and hold -25.2 ps (FF), ``shift`` hold -25.3 ps (FF)
+slack             setup -450.9 ps at SS, outputs -570.1 ps, hold -6.0 ps at FF
+electrical        1,103 pins over the slew limit and 32 over capacitance
+IR                54.9% (VDD) and 55.2% (VSS) in the spine
+================  ==============================================================================
+
+The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
+Icarus", commit 717032c), and the netlists have not been checked again since.
+
+Outside that list:
+
+* The partition on the second floorplan holds setup +0.6 ps and misses hold by 14.6 ps at its
+  final stage, with 318 slew violators, and its full sign-off run has not been repeated
+  (``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a).
+* The top has not been placed on the second floorplan, so its pins, clock, port timing and IR
+  are budgets only.
+* The bump table in the top's sign-off configuration stops at x = 373.1 um and y = 631 um, short
+  of this outline. Run ``make top-bumps`` again before the top's IR figure counts.
+* The top's grid is built without the pin option that the partition's grid uses, and no top
+  abstract has been read for its power pins.
+* A release run counts the top's bench alone, which catches 25 of the partition's 30 mutants
+  against a bar of 26 (``runs/function.rst``, "Partition port bench", commit 4cf0201).

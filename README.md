@@ -74,8 +74,9 @@ shrink it.
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
-port and register (`interface.rst`), the bank map (`bank_map.rst`) and the review of the plan
-(`design_review.rst`). Run records are in `runs/`.
+port and register (`interface.rst`), the bank map (`bank_map.rst`), the review of the plan
+(`design_review.rst`) and the integration notes for the chip (`integration.rst`). Run records are
+in `runs/`.
 
 ## RTL freeze
 
@@ -149,5 +150,5 @@ the withdrawn `fakeram_256x128`, so any instance of it fails to link.
 | `flow/` | kit set-up, synthesis, partition and top flows, floorplan check |
 | `checks/` | the project's own checks that sign-off does not make |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface, bank map, design review |
+| `doc/` | specification, interface, bank map, design review, integration notes |
 | `runs/` | table of runs, run records and layout pictures |
