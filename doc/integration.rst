@@ -151,7 +151,7 @@ Clocking
 ``clk`` enters on the west edge at channel C. A buffered trunk in a 0.16 um wire on M6 and M7 runs
 along channel C to the spine, along the spine to channels A and B, and along each to a tap between
 the facing clock pins of a column's two partitions (``flow/top/cts.tcl``). The top's registers
-hang on the trunk through delay chains sized so that they arrive in the middle of the partitions'
+hang on the trunk through delay chains sized so that they arrive at the mean of the partitions'
 register arrivals. ``ring_clk`` clocks only the ring node and has a tree of its own. Both clock
 ports are timed with ``BUFx4_ASAP7_75t_R`` as their driver.
 

@@ -753,14 +753,17 @@ South channel
 -------------
 
 The south channel holds the port skid buffers, the framers, the activation's south copies, the
-mask slot table and the drain port. The activation and mask pins lie on the south edge west of
+mask slot table, the drain port and the credit counters. Each counter stands beside its stream's
+skid buffer, because the port's ready is the AND of the counters and the take returns to every
+counter in the same cycle. The activation and mask pins lie on the south edge west of
 the spine, the gradient and drain pins east of it, each group within 70 um of the crossing zone
-on M5 and M7. The scan pins lie outboard of them, and ``rst_n`` with the east group.
+on M5 and M7. The scan chain pins lie outboard of them, and ``rst_n`` with the east group.
+``scan_en`` enters on the west edge with ``clk``, because each partition's own ``scan_en`` tree
+takes about 460 ps and the trip from the south edge to row 3 was 50 ps too long.
 
 Channel C holds the ``clk`` entry and the trunk's root, the ring node and register block near the
 west edge next to the ``ring_`` and ``clk`` pins, and the gradient routers. Channels A and B hold
-the stage sets, the credit counters and the drain merge stages of the partitions that face each
-other there.
+the stage sets and the drain merge stages of the partitions that face each other there.
 
 Clocking
 ========
@@ -888,7 +891,7 @@ Targets
      - SLVT at most 25% of cells at each level
      - project's Vt script
    * - partition outline
-     - 1.3:1 at 53% (212.5 um x 164.2 um die)
+     - 1.3:1 at 53% (214.704 um x 166.320 um die)
      - CI floorplan check
    * - channels
      - at most 10 um

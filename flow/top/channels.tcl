@@ -7,7 +7,7 @@
 # the detailed placer running for over 20 minutes. Each moved cell now takes the next free place
 # in a 5 um stretch of the nearest channel part, filling rows outward from the row nearest its
 # old position and spilling into the neighbouring stretches, so the placer starts from nearly
-# legal positions. Cells in the spine beside a partition, where the trunk buffers stand, stay.
+# legal positions. Clock cells in the spine beside a partition, where the trunk stands, stay.
 proc move_into_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -90,7 +90,7 @@ proc move_into_channels {} {
         break
       }
     }
-    if {!$inside && $x >= $west_edge && $x + $width <= $east_edge} {
+    if {!$inside && [clock_cell $inst] && $x >= $west_edge && $x + $width <= $east_edge} {
       foreach span $part_rows {
         if {$y >= [lindex $span 0] && $y + $height <= [lindex $span 1]} {
           set inside 1
@@ -157,4 +157,18 @@ proc move_into_channels {} {
     }
   }
   puts "channels: $moved cells moved into the channel rows, [llength $channels] channel parts"
+}
+
+# A clock tree cell, by the names that the tree builder and the trunk script give
+proc clock_cell {inst} {
+  if {[string match clk* [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clk* [$net getName]])} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -5,7 +5,7 @@
 # channels, and along each to a tap between the facing clock pins of one column's two
 # partitions. The trunk is drawn in a wide wire. The partitions' own trees follow their pins.
 # The top's registers in each channel hang on the trunk through a chain of delay buffers and a
-# tree of their own, and the chain is sized so that they arrive in the middle of the
+# tree of their own, and the chain is sized so that they arrive at the mean of the
 # partitions' register arrivals. ring_clk gets a tree of its own.
 
 source flow/top/read_views.tcl
@@ -30,19 +30,19 @@ set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set delay_master [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
 
 # Read the partition's register arrivals behind its clock pin at the slow corner
-# The views give the minimum and maximum late arrival; the top's registers aim at the middle.
+# The top's registers aim at their mean, from which the partition's port delays count.
 set clock_file [open $::env(PARTITION_VIEWS)/wgu_partition_clock_slow.txt]
 set partition_mid ""
 foreach line [split [read $clock_file] \n] {
   if {[regexp {flops\s+sinks\s+\d+\s+late_ps min\s+(\S+)\s+mean\s+(\S+)\s+max\s+(\S+)} $line -> low mean high]} {
-    set partition_mid [expr {($low + $high) / 2.0}]
+    set partition_mid $mean
   }
 }
 close $clock_file
 if {$partition_mid eq ""} {
   error "cts: no register arrivals in wgu_partition_clock_slow.txt"
 }
-puts [format "cts: partition registers arrive %.1f ps after its clock pin, midway at SS" $partition_mid]
+puts [format "cts: partition registers arrive %.1f ps after its clock pin on average at SS" $partition_mid]
 
 # Place a buffer at a point given in microns, left to the legaliser
 proc place_buffer {name master x y} {
@@ -278,7 +278,7 @@ proc tree_registers {net} {
   return $pins
 }
 
-# Delay each channel's registers to the middle of the partitions' register arrivals
+# Delay each channel's registers to the mean of the partitions' register arrivals
 # A buffer at a time goes in ahead of the register root, until the channel's mean arrival
 # reaches the target or the next buffer would overshoot it by more than it undershoots. The
 # target is the mean over all eight partitions' pins.
@@ -297,6 +297,9 @@ for {set channel 0} {$channel < 4} {incr channel} {
   while {$arrival < $target && $added < $::env(MAX_DELAY_BUFFERS)} {
     set input [$root findITerm A]
     set feed [$input getNet]
+    # The trunk nets are held, so the feed is released while the buffer goes in
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
     $input disconnect
     lassign [$root getLocation] x y
     set buffer [odb::dbInst_create $block $delay_master clk_delay_${channel}_$added]
@@ -306,18 +309,21 @@ for {set channel 0} {$channel < 4} {incr channel} {
     set net [clock_net clk_delayed_${channel}_$added]
     [$buffer findITerm Y] connect $net
     $input connect $net
+    $feed setDoNotTouch $held
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_arrival $registers]
     incr added
     if {$arrival > $target && $arrival - $target > $target - $previous} {
       # one buffer too many: take it out again
+      $feed setDoNotTouch 0
       $input disconnect
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
       $input connect $feed
+      $feed setDoNotTouch $held
       incr added -1
       estimate_parasitics -placement
       set arrival [mean_arrival $registers]

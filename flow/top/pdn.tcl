@@ -10,7 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place taps in the channels
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R
+# tapcell cuts the rows within its halo of each partition, 2 um by default, which took 16 of a
+# channel's 37 rows. Two rows beside each pin edge stay free, and 1 um beside the spine's edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -halo_width_x 1.0 -halo_width_y 0.54
 
 # Tap the spine's rows
 # tapcell put its 1,037 taps in the 112 full-width rows and none in the 2,528 spine rows, which
@@ -78,7 +80,8 @@ puts [format "pdn: M5 strap pairs centred on x = %.3f um every %.1f um, offset %
 # The M7 straps stand at one pitch over the partitions, the spine and every channel: each channel's
 # rails are fed where an M7 pair crosses it, through the M6 and M5 straps, and the spine has its
 # own pair. The first routed top cleared M7 over the spine and measured 54.9% drop there.
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the unit's power pins, which its abstract carries for the chip.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset

@@ -90,6 +90,11 @@ def is_scan_enable(net):
 
 
 # Collect each net's movable pins and fixed points
+# A wide net (a buffer's write enable or a mux select) pulls every bit slice to its centre as hard
+# as a two-pin net pulls its pair, and the slices then fall in no order along the channel. At
+# full weight a merge stage's nets crossed the channel's cuts 400 times against about 430 tracks.
+# Nets over wide_net pins are weakened by the square of their excess.
+wide_net = int(os.environ["TOP_WIDE_NET"])
 pin_cell = []
 pin_net = []
 net_weight = []
@@ -129,7 +134,7 @@ for net in block.getNets():
     net_members.append(movable)
     net_extent.append((min((point[0] for point in points), default=np.inf), max((point[0] for point in points), default=-np.inf),
                        min((point[1] for point in points), default=np.inf), max((point[1] for point in points), default=-np.inf)))
-    net_weight.append(1.0 / (pins - 1))
+    net_weight.append(1.0 / (pins - 1) * min(1.0, wide_net / pins) ** 2)
     net_pins.append(pins)
     fixed_x.append(sum(point[0] for point in points))
     fixed_y.append(sum(point[1] for point in points))
@@ -254,7 +259,10 @@ def spread(channel, members, along):
 
 # Home the stage sets, forks and port logic
 # Each column has a register set in each pin channel under the pins that it drives, with the
-# credit counters and the drain merge stage of the two partitions that face each other there.
+# drain merge stage of the two partitions that face each other there. The credit counters stand
+# beside their stream's skid buffer, because a port's ready is the AND of its counters and the
+# take goes back to every counter in the same cycle. Homed in the pin channels, that loop ran
+# twice over the unit's height and missed setup by 118 ps after the tree.
 # The gradient routers stand in channel C and the mask routers in channel B, where each stream
 # crosses the spine line. The ring node and the register block stand in channel C at the west
 # edge, beside the ring pins. The activation's port logic
@@ -276,7 +284,7 @@ def part(name, column):
 pin_channel = {0: "channel_a", 1: "channel_a", 2: "channel_b", 3: "channel_b"}
 fork_channel = {"grad": "channel_c", "mask": "channel_b"}
 column_unit = re.compile(r"^g_column\[(\d)\]\.u_(act|grad|mask|merge)_(south|channel_a|channel_b|fork)/")
-credit_unit = re.compile(r"^g_credit\[(\d)\]\.")
+credit_unit = re.compile(r"^g_credit\[(\d)\]\.u_(act|grad)_credit/")
 fixed_homes = {
     "u_act_south_high/": part("south", 0),
     "u_registers/": part("channel_c", 0),
@@ -312,8 +320,7 @@ for inst in cells:
         continue
     match = credit_unit.match(name)
     if match:
-        partition = int(match.group(1))
-        home_cell(number, part(pin_channel[partition // 2], partition % 2), "credit counters")
+        home_cell(number, part("south", 0 if match.group(2) == "act" else 1), f"{match.group(2)} credit counters")
         continue
     for prefix, numbers in fixed_homes.items():
         if name.startswith(prefix):
