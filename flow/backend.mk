@@ -89,14 +89,16 @@ ECO_HOLD_MARGIN ?= 10
 ECO_CLOCK_SLEW_PS ?= 62
 # ECO_BUFFERS = 1 follows the swaps with hold and slew buffers, legalised and routed incrementally
 ECO_BUFFERS ?= 1
+ECO_SPLIT_LOADS ?= 12
+ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 ECO_SPEF := $(PART)/tmp/eco_before.spef
-export ECO_SETUP_MARGIN ECO_SPEF ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
+export ECO_SETUP_MARGIN ECO_SPEF ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))

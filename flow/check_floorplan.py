@@ -835,7 +835,9 @@ else:
         passed, figure = share_figure(over, total - straps)
         item(label, passed, f"{figure}; nets with pins below and above it, {total} tracks less {straps} under M7 straps")
 
-    # Count the nets in pin channels A and B of each column
+    # Count the nets that leave pin channels A and B of each column
+    # Each takes an M5 track at the channel's edge, to a partition pin or up to M7. Nets that stay
+    # in the channel run on the lower layers.
     columns = {"west": (boxes[0].xMin(), spine_west), "east": (spine_east, boxes[1].xMax())}
     for name in ("a", "b"):
         low, high = channels[name]
@@ -846,11 +848,12 @@ else:
                 item(label, False, gap)
                 continue
             count = sum(1 for points in pins.values()
-                        if any(x_low <= point[0] < x_high and point[3] >= low and point[2] <= high for point in points))
+                        if any(x_low <= point[0] < x_high and point[3] >= low and point[2] <= high for point in points)
+                        and any(point[2] < low or point[3] > high for point in points))
             total = len(lines_between(m5_lines, x_low, x_high))
             straps = strap_tracks("M5", x_low, low, x_high, high, x_low, x_high)
             passed, figure = share_figure(count, total - straps)
-            item(label, passed, f"{figure}; nets with a pin in the channel, {total} M5 tracks less {straps} under M5 straps")
+            item(label, passed, f"{figure}; nets with a pin in the channel and one beyond it, {total} M5 tracks less {straps} under M5 straps")
 
     # Count the nets at cuts along each channel
     steps = die.dx() // dbu_of(CUT_PITCH) + 1

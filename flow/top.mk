@@ -24,13 +24,16 @@ export TOP_SPINE TOP_WEST_MARGIN TOP_CHANNEL TOP_CROSSING_ZONE TOP_STREAM_REACH
 # A channel's cells are spread along it at its density, so a lower density stretches each block.
 # At 0.4 a merge stage ran 160 um along its channel, and with nets over 8 pins weakened the
 # worst cut along a pin channel fell from about 600 nets to about 320 at 0.6.
+# Channel C holds the ring node, the register block and their FIFOs next to the ring pins, where
+# packed at 0.6 the repair buffers found no place within the legaliser's reach.
 TOP_PLACE_DENSITY ?= 0.6
 TOP_ROW_DENSITY ?= 0.6
+TOP_CHANNEL_C_DENSITY ?= 0.4
 TOP_WIDE_NET ?= 8
 TOP_DISPLACEMENT ?= 60 60
 TOP_MAX_WIRE ?= 200
-TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_ROW_DENSITY)|$(TOP_WIDE_NET)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
-export TOP_PLACE_DENSITY TOP_ROW_DENSITY TOP_WIDE_NET TOP_DISPLACEMENT TOP_MAX_WIRE
+TOP_PLACE_SETTINGS = $(TOP_SETTINGS)|$(TOP_PLACE_DENSITY)|$(TOP_ROW_DENSITY)|$(TOP_CHANNEL_C_DENSITY)|$(TOP_WIDE_NET)|$(TOP_DISPLACEMENT)|$(TOP_MAX_WIRE)|$(DONT_USE_CELLS)|$(TIELO_CELL)|$(TIEHI_CELL)
+export TOP_PLACE_DENSITY TOP_ROW_DENSITY TOP_CHANNEL_C_DENSITY TOP_WIDE_NET TOP_DISPLACEMENT TOP_MAX_WIRE
 
 TOP_ENV = PARTITION_VIEWS=$(TOP_VIEWS) IN_NETLIST=$(TOP_NETLIST) BUILD_DIR=$(TOP_FLOW)
 
@@ -92,16 +95,21 @@ $(TOP_FLOW)/scan.odb: $(TOP_STAMPS)/top.scan.stamp | $(KIT)
 	$(call top_python_step,flow/partition/scan_swap.py,scan_swap,$(TOP_FLOW)/pdn.odb,$@)
 
 # Placement of the channel cells, with the chains stitched once the flops are placed
+# The pins are placed again once the cells are, so that each stream's pins follow the order of
+# the logic that they feed, and the cells are placed again on them. The first placement's order
+# put 183 of the activation pins' nets across one cut of the south channel, and the second 33.
 
 top-place: $(TOP_FLOW)/place.odb
 
 $(TOP_STAMPS)/top.place.stamp: $(TOP_FLOW)/scan.odb FORCE
-	@$(STAMP) $@ --settings "$(TOP_PLACE_SETTINGS)" flow/top/place_ports.tcl flow/top/place_channels.py \
+	@$(STAMP) $@ --settings "$(TOP_PLACE_SETTINGS)" flow/top/place_ports.tcl flow/top/place_channels.py flow/top/pins.tcl \
 	  flow/top/scan_stitch.py flow/top/channels.tcl flow/top/place.tcl flow/top/repair.tcl $(TOP_FLOW)/scan.odb $(TOP_SDC) $(TOP_FLOW_SDC)
 
 $(TOP_FLOW)/place.odb: $(TOP_STAMPS)/top.place.stamp | $(KIT)
 	$(call top_step,flow/top/place_ports.tcl,place_ports,$(TOP_FLOW)/scan.odb,$(TOP_FLOW)/tmp/place_ports.odb)
-	$(call top_python_step,flow/top/place_channels.py,place_channels,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_channels.odb)
+	$(call top_python_step,flow/top/place_channels.py,place_channels_first,$(TOP_FLOW)/tmp/place_ports.odb,$(TOP_FLOW)/tmp/place_channels_first.odb)
+	$(call top_step,flow/top/pins.tcl,place_pins,$(TOP_FLOW)/tmp/place_channels_first.odb,$(TOP_FLOW)/tmp/place_pins.odb)
+	$(call top_python_step,flow/top/place_channels.py,place_channels,$(TOP_FLOW)/tmp/place_pins.odb,$(TOP_FLOW)/tmp/place_channels.odb)
 	$(call top_python_step,flow/top/scan_stitch.py,place_stitch,$(TOP_FLOW)/tmp/place_channels.odb,$(TOP_FLOW)/tmp/place_stitch.odb)
 	$(call top_step,flow/top/place.tcl,place_design,$(TOP_FLOW)/tmp/place_stitch.odb,$(TOP_FLOW)/tmp/place_design.odb)
 	$(call top_step,flow/top/repair.tcl,place_timing,$(TOP_FLOW)/tmp/place_design.odb,$@)

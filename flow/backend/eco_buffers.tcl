@@ -20,6 +20,63 @@ foreach inst [$block getInsts] {
 # Repair slews and hold with the routes kept
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+
+# Split the nets whose extracted wires still give slow edges
+# repair_design judges a net by its own wire estimate, and on the routed partition it saw 32 of
+# the 280 pins that the extracted wires put over the limit, all on wide repair-buffer nets in the
+# scale logic. Each such net gets a buffer for every group of at most ECO_SPLIT_LOADS loads,
+# grouped by halving the loads across their longer side, at the group's centre.
+proc split_groups {pins} {
+  if {[llength $pins] <= $::env(ECO_SPLIT_LOADS)} {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+set report $::env(BUILD_DIR)/tmp/eco_slew_split.rpt
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set slow_nets [dict create]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "input"} {
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+close $file
+set split 0
+foreach name [dict keys $slow_nets] {
+  set net [get_nets $name]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set number 0
+  foreach group [split_groups $loads] {
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $name -load_pins $group -location $location \
+      -buffer_name eco_split_${split}_$number -net_name eco_split_net_${split}_$number
+    incr number
+  }
+  incr split
+}
+puts "eco: [dict size $slow_nets] nets over the slew limit on their extracted wires split"
 foreach pattern $::env(HOLD_CELLS) {
   unset_dont_use [get_lib_cells */$pattern]
 }

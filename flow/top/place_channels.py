@@ -36,7 +36,7 @@ for row_number, (bottom, top) in enumerate(rows):
         channels.append({"name": f"{name}_west", "box": (core.xMin(), floor, zone_west, bottom), "vertical": False})
         channels.append({"name": f"{name}_east", "box": (zone_east, floor, core.xMax(), bottom), "vertical": False})
     floor = top
-density = {"south": float(os.environ["TOP_PLACE_DENSITY"])}
+density = {"south": float(os.environ["TOP_PLACE_DENSITY"]), "channel_c": float(os.environ["TOP_CHANNEL_C_DENSITY"])}
 row_density = float(os.environ["TOP_ROW_DENSITY"])
 for channel in channels:
     x_low, y_low, x_high, y_high = channel["box"]
