@@ -819,3 +819,151 @@ The next steps, in order:
   the latest of the five channels, and every top register moves later on the detoured routes;
 - route with more than one detailed-route iteration once the global route is near zero
   overflow, and repair hold at FF on the routed top (the stream inputs into the skid buffers).
+
+Second floorplan
+================
+
+The top was placed, given its tree and routed globally on the second floorplan (pins on one long
+edge of each partition, stage sets and merge stages in pin channels A and B, forks spread over
+the four channels), with ``make top-route TOP_VIEWS=build/wgu_partition/early_views THREADS=4``
+on the scripts of commit b0fd406. The partition's views came from its placed tree
+(``make views-early``), whose abstract is the routed one's and whose clock arrivals are
+placement estimates. The detailed step was stopped as it began, because the global route still
+overflows.
+
+Placement
+---------
+
+The first start did not finish legalisation after repair, as in the previous session. The cause
+was tapcell: its default halo of 2 um around each partition removed 8 rows at each side of every
+channel, so the channels held 21 rows and not 37, and the 4,510 cells that ``move_into_channels``
+put back were stacked into a third less room. With a halo of two rows at the pin edges the
+channels keep 33 rows, and with the moved cells spread over 5 um stretches of their channel the
+legaliser finished in seconds (at most 9.7 um of displacement).
+
+The channel placer then gave nets across each channel far more than the channel's horizontal
+tracks. At the first placement the floorplan check counted 599 to 639 nets across the worst cut
+of channels A and B, against 303 tracks, 416 to 505 of them a merge stage's own nets. Every wide
+net (a buffer's write enable, a mux select) pulled each bit slice to its centre as hard as a
+two-pin net, so the slices fell in no order along the channel. Three changes followed:
+
+* nets over 8 pins are weakened by the square of the excess (``TOP_WIDE_NET``),
+* the pin and south channels are packed at 0.6 instead of 0.4 and 0.5 (channel C stays at 0.4,
+  where the ring logic at 0.6 left repair buffers no place),
+* the stream pins are placed a second time on the placed cells, and the cells again on them.
+
+The credit counters moved from the pin channels to the south channel beside their skid
+buffers. A port's ready is the AND of its eight counters and the take returns to every counter in
+the same cycle, and in the pin channels that loop missed setup by 117.8 ps after the tree.
+
+.. list-table:: Worst cut along each channel, floorplan check on the placed top
+   :header-rows: 1
+
+   * - channel
+     - first placement (nets)
+     - after the changes (nets)
+     - tracks
+   * - south
+     - 624
+     - 419
+     - 302
+   * - A
+     - 599
+     - 323
+     - 303
+   * - C
+     - 530
+     - 404
+     - 309
+   * - B
+     - 639
+     - 322
+     - 304
+
+The counts are upper bounds, since a net with pins in two channels is counted in both. The
+spine crossings are within budget (183, 135, 152 and 118 nets, 35% to 54%), M7 over the
+partitions carries 13% to 24% of its tracks, and no cell stands in a crossing zone or, apart
+from the trunk, in the spine. After placement repair the estimated setup slack was +0.1 ps and
+hold +20.1 ps.
+
+.. image:: pictures/wgu_top_place_second_floorplan.png
+
+Port logic is blue, stage sets and forks green, merge stages orange and the ring logic purple.
+
+Clock tree
+----------
+
+In the run above the trunk reached the partition clock pins at 267.4 to 280.4 ps by pair at SS
+after legalisation. Channel A's west pair was the late one: the south channel's register root
+hung on channel A's junction net through a 180 um branch on the same side as that pair's tap.
+That root now has a buffer of its own in the spine beside row 0. With it, ``make top-cts`` on the
+same placement gave:
+
+.. code-block:: text
+
+   pair B column 1  partition pins  267.4 ps
+   pair B column 0  partition pins  267.9 ps
+   pair A column 1  partition pins  263.8 ps
+   pair A column 0  partition pins  264.3 ps
+   south      partition registers about  486.5 ps  top registers  492.2 ps
+   channel_a  partition registers about  486.5 ps  top registers  519.0 ps
+   channel_c  partition registers about  486.5 ps  top registers  501.3 ps
+   channel_b  partition registers about  486.5 ps  top registers  530.6 ps
+
+Every pair is within the trunk's 270 ps on the placed top. The delay chains are sized before
+legalisation, which then moved the pin channels' registers 33 to 44 ps past their target of the
+partitions' mean register arrival. After the tree's repair the estimate was setup -12.9 ps and
+hold +12.5 ps. The global route below ran on the previous tree.
+
+Global route
+------------
+
+.. list-table:: First floorplan (second routed top) against the second floorplan
+   :header-rows: 1
+
+   * - figure
+     - first floorplan
+     - second floorplan
+   * - total overflow (FastRoute)
+     - 144,750
+     - 21,583
+   * - horizontal overflow (M2, M4, M6)
+     - 140,814
+     - 20,689
+   * - vertical overflow (M3, M5, M7)
+     - 3,936
+     - 894
+   * - wire length (um)
+     - 1,227,760
+     - 1,283,761
+   * - worst cut along a channel, placed (nets on tracks)
+     - 391 on 341 (south channel's east cut)
+     - 419 on 302 (south channel)
+   * - setup and hold on the global routes (ps)
+     - -257.2, -6.9
+     - -445.1, -12.9
+
+From the global router's report::
+
+   M2              470851        196053           41.64%             8 /  0 / 4502
+   M4              703291        313316           44.55%             5 /  0 / 3792
+   M6              492154        199201           40.48%             5 /  0 / 12395
+   M7             3610711        875490           24.25%             1 /  2 / 361
+   Total          6820272       2006579           29.42%            23 /  4 / 21583
+
+The overflow is horizontal and lies in the south channel west of the spine (the activation and
+mask skid buffers, framers and slot table), in channel A east of it (the activation stage set
+beside the merge stage) and over rows 0 and 1 next to them, where nets that the channels could
+not hold were routed across the partitions' blocked layers. The worst setup path on the global
+routes is the reset from ``core_rst_n_reg`` to the activation credit counters, whose repair
+buffers took 247, 385 and 305 ps on detoured wires. The top runs without repair at global route
+(``TOP_GRT_REPAIR = 0``), so these figures are as routed.
+
+Not done
+--------
+
+Detailed routing, sign-off and the unit-level checks were not run on the second floorplan,
+because the global route overflows and setup on the global routes is 445 ps short. The next
+steps are to take logic out of the south channel's west part, to keep the activation stage set
+of channel A clear of the merge stage, to repair at global route, and to judge the top again on
+the routed partition's views.

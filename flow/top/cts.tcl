@@ -176,9 +176,16 @@ foreach name {clk clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3a clk_trunk_3b}
 }
 
 # A register root in each channel, outside the crossing zone, fed from the trunk
-# The pin channels' registers hang on their junction, the south channel's on channel A's
-# junction and the middle channel's on the centre buffer.
-set feeds [list [lindex $junction_nets 0] [lindex $junction_nets 0] [$block findNet clk_trunk_2] [lindex $junction_nets 1]]
+# The pin channels' registers hang on their junction and the middle channel's on the centre
+# buffer. The south channel's hang on a buffer in the spine beside row 0, fed from channel A's
+# junction: wired straight to the junction, their 180 um branch loaded the west tap's side of
+# the junction net, and the west pair's clock pins came 10 ps after the east pair's.
+set row0_top [expr {[lindex [lindex $row_spans 0] 1] / double($dbu)}]
+set south_feed [place_buffer clk_trunk_south $trunk_master $spine_x [expr {$row0_top - 2.0}]]
+[$south_feed findITerm A] connect [lindex $junction_nets 0]
+set south_net [clock_net clk_trunk_south]
+[$south_feed findITerm Y] connect $south_net
+set feeds [list $south_net [lindex $junction_nets 0] [$block findNet clk_trunk_2] [lindex $junction_nets 1]]
 set channel_pairs {0 0 {} 1}
 set register_roots {}
 set register_nets {}

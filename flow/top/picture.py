@@ -28,9 +28,9 @@ def fill(box, colour):
 
 # Colour the cells by the top unit they belong to
 groups = [
-    (r"^u_(act|grad|mask)_(skid|framer)|^u_drain_port|^input|^output", (40, 90, 200)),
-    (r"^u_act_relay|^g_(act|grad|mask)_(row|router)|^u_mask_slots|^g_credit", (30, 150, 60)),
-    (r"^g_merge", (230, 130, 20)),
+    (r"^u_(act|grad|mask)_(skid|framer)|^u_drain_port|^input|^output|^g_credit", (40, 90, 200)),
+    (r"^g_column\\?\[\d\\?\]\.u_(act|grad|mask)_|^u_act_south_high|^u_mask_slots", (30, 150, 60)),
+    (r"^g_column\\?\[\d\\?\]\.u_merge_", (230, 130, 20)),
     (r"^u_(ring_node|registers|write_fifo|refresh_fifo)", (150, 60, 170)),
 ]
 counts = {colour: 0 for _, colour in groups}
