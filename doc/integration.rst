@@ -13,8 +13,9 @@ specification*.
 
 The unit is not signed off. Its floorplan is in its second revision, in which each partition has
 every pin on one long edge, facing a pin channel that it shares with its neighbour. On that
-floorplan the partition has been placed and routed, but the top has not yet been placed, and no
-run record holds a placed top of it. Top-level figures measured so far therefore come from the
+floorplan the partition has been routed, and the top has been placed, given its clock tree and
+routed globally on the partition's early views, but not yet routed in detail
+(``runs/top_route.rst``, "Second floorplan"). Routed top-level figures therefore come from the
 first floorplan and are named as such. Where nothing is measured, the budget is given.
 
 Normal operation
@@ -50,8 +51,8 @@ Outline and pins
 ================
 
 The outline below is derived in the *Luangwa-WGU specification*, section Unit outline, and
-``flow/top/floorplan.tcl`` builds it by construction. It will be measured on the first placed top
-of the second floorplan.
+``flow/top/floorplan.tcl`` builds it by construction. The floorplan check measured it on the
+placed top of the second floorplan (``runs/top_route.rst``, "Second floorplan", commit b0fd406).
 
 ==============  ==================================================================
 item            value
@@ -68,8 +69,9 @@ Channel A lies between rows 0 and 1, channel C between rows 1 and 2, and channel
 stream pin is on the south edge, and the ring, ``clk`` and ``scan_en`` are on the west edge at
 channel C. No pin is on the north or east edge. The table gives the regions that
 ``flow/top/pins.tcl`` hands to the pin placer at the flow's settings (crossing zone 15 um, reach
-70 um), worked out on the outline above. The placer picks each pin's position within its region,
-so the exact positions come with the first placed top.
+70 um), worked out on the outline above. The placer picks each pin's position within its region
+twice, the second time on the placed cells, so the exact positions follow the placement and come
+with the hand-off's LEF.
 
 =====  ====================  ======  ============================================================
 edge   span (um)             layers  pins
@@ -175,15 +177,16 @@ measured at SS                                          value                   
 ======================================================  ===================================  ===
 partition, second floorplan, routed, flip-flops         183.5 to 255.0 ps, mean 217.8        1
 partition, second floorplan, routed, SRAMs              172.0 to 237.8 ps, mean 197.3        1
-top, second floorplan                                   not yet measured
+trunk to the partition clock pins, second floorplan     263.8 to 267.9 ps, placed                4
 trunk to the partition clock pins, first floorplan      284.6 to 288.5 ps, before routing    2
 whole unit flat, first floorplan                        insertion 791.3 ps, skew 203.7 ps    3
 ======================================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a, (2)
 ``runs/top_route.rst``, "Run with the drain buffers in the row channels", commit 92d4c88, and (3)
-``runs/top_route.rst``, "Second routed top", commit 9492ded. Until the top is measured on the
-second floorplan, use the budget. The first floorplan's figures missed it and are open (see
+``runs/top_route.rst``, "Second routed top", commit 9492ded, and (4) ``runs/top_route.rst``,
+"Second floorplan", on early partition views at commit c3660ee. Until the top is routed on the
+second floorplan, use the budget for the whole unit. The first floorplan's figures missed it and are open (see
 `Open items`_).
 
 Port budgets
@@ -415,11 +418,11 @@ Outside that list:
 * The partition on the second floorplan holds setup +0.6 ps and misses hold by 14.6 ps at its
   final stage, with 318 slew violators, and its full sign-off run has not been repeated
   (``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a).
-* The top has not been placed on the second floorplan, so its pins, clock, port timing and IR
-  are budgets only.
-* The bump table in the top's sign-off configuration stops at x = 373.1 um and y = 631 um, short
-  of this outline. Run ``make top-bumps`` again before the top's IR figure counts.
-* The top's grid is built without the pin option that the partition's grid uses, and no top
-  abstract has been read for its power pins.
+* The top on the second floorplan has been placed and routed globally only, with an overflow of
+  21,583 and setup -445.1 ps on the global routes, so its port timing, insertion and IR are
+  budgets only (``runs/top_route.rst``, "Second floorplan").
+* The top's M9 straps are its power pins (``flow/top/pdn.tcl``), and the bump table in its
+  sign-off configuration was written for this outline at commit b0fd406. No top abstract with
+  those pins has been built or read back yet.
 * A release run counts the top's bench alone, which catches 25 of the partition's 30 mutants
   against a bar of 26 (``runs/function.rst``, "Partition port bench", commit 4cf0201).

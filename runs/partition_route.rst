@@ -519,3 +519,48 @@ step. These misses are open: the hold and slew repairs need buffers on the route
 the full ``signoff run`` was not repeated on this build.
 
 .. image:: pictures/wgu_partition_route.png
+
+Buffer ECO and sign-off on the second floorplan
+-----------------------------------------------
+
+The partition was rebuilt from synthesis with ``make views THREADS=10`` on the scripts of commit
+717032c up to routing, and the ECO stage, finishing and views were run again as the buffer ECO
+was added (commits 3f68744 and b0fd406). Placement, tree and route repeated the run above: WNS
++20.0 ps placed, 0 router violations, setup -177.0 ps and hold -18.2 ps extracted before the
+ECO, and the same 107 threshold-voltage swaps. The tree's arrival report from the views (derated,
+SS, behind the clock pin) gives flip-flops 183.6 to 255.1 ps and SRAMs 172.0 to 239.1 ps. The
+same report on the placed tree (``make views-early``) gives the 194.3 to 256.8 ps quoted above.
+The tree step's own report counts the clock port's driving cell as well and reads about 40 ps
+later (235.0 to 297.5 ps to the flip-flops).
+
+The ECO stage now follows the swaps with buffers on the routed database
+(``flow/backend/eco_buffers.tcl``). It reads the parasitics that the swap step extracted,
+repairs slews and hold inside an incremental global route, locks every other cell while the new
+and resized ones are legalised, drops the wires of the nets on them and routes again:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 34 slew violations.
+   [INFO RSZ-0038] Inserted 5 buffers in 34 nets.
+   eco: 18 nets over the slew limit on their extracted wires split
+   [INFO RSZ-0032] Inserted 49 hold buffers.
+   eco: 136 cells new or resized, 208 nets on them
+   [INFO DRT-0199]   Number of violations = 3276.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The detailed route took 32.7 minutes at 10 threads. The finishing stage then reported setup
++0.9 ps at SS and hold +10.2 ps at FF on the extracted database.
+
+The first ``make signoff-partition`` ran on the ECO without the splitting step (hold buffers
+only) and failed electrical alone, with 27 items passed::
+
+   fail slew/func/SS: 280 pins over; worst u_act_scales/_19470_/A1 0.5914 ns (at most 0.32)
+
+All 280 pins sat on 19 nets of repair buffers in the scale logic that drive 23 to 55 loads
+(``gain*`` cells, BUFx24) over long extracted wires. ``repair_design`` judges a net by its own
+wire estimate and found only 32 of them. The ECO now takes the violators from the extracted
+wires and splits each such net into groups of at most 12 loads, halving the loads across their
+longer side, with a BUFx12f at each group's centre. On the final database of the first run this
+left no pin over the limit before routing.
+

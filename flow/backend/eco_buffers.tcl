@@ -19,13 +19,14 @@ foreach inst [$block getInsts] {
 
 # Repair slews and hold with the routes kept
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 
-# Split the nets whose extracted wires still give slow edges
+# Split the nets whose extracted wires give slow edges
 # repair_design judges a net by its own wire estimate, and on the routed partition it saw 32 of
 # the 280 pins that the extracted wires put over the limit, all on wide repair-buffer nets in the
 # scale logic. Each such net gets a buffer for every group of at most ECO_SPLIT_LOADS loads,
-# grouped by halving the loads across their longer side, at the group's centre.
+# grouped by halving the loads across their longer side, at the group's centre. The nets are
+# found before repair_design runs, which otherwise resized one driver, estimated the net as
+# fast and left 20 pins over the limit once it was routed.
 proc split_groups {pins} {
   if {[llength $pins] <= $::env(ECO_SPLIT_LOADS)} {
     return [list $pins]
@@ -77,6 +78,8 @@ foreach name [dict keys $slow_nets] {
   incr split
 }
 puts "eco: [dict size $slow_nets] nets over the slew limit on their extracted wires split"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+
 foreach pattern $::env(HOLD_CELLS) {
   unset_dont_use [get_lib_cells */$pattern]
 }
