@@ -11,7 +11,7 @@ and the ring node on ``ring_clk`` at 250 MHz, asynchronous to it. Every port, st
 is specified in the *Luangwa-WGU interface*, and the requirements in the *Luangwa-WGU
 specification*.
 
-The unit is not signed off. Its floorplan is in its second revision, in which each partition has
+The partition is signed off on the unit's current floorplan, and the unit is not. The floorplan is in its second revision, in which each partition has
 every pin on one long edge, facing a pin channel that it shares with its neighbour. On that
 floorplan the partition has been routed, and the top has been placed, given its clock tree and
 routed globally on the partition's early views, but not yet routed in detail
@@ -132,19 +132,20 @@ unit's 88. The partition's own sign-off run counts them, and the top takes that 
 copy.
 
 ========================================  ===================================  ===
-figure, first floorplan                   value                                run
+figure                                    value                                run
 ========================================  ===================================  ===
-partition power, workload at TT           82.18 mW                             1
-partition static drop                     VDD 0.820%, VSS 0.741% (limit 1.0%)  1
+partition power, workload at TT           83.35 mW                             1
+partition static drop                     VDD 0.842%, VSS 0.611% (limit 1.0%)  1
 ``wgu_top`` power at sign-off             683.6 mW                             2
 top static drop, spine without M7 straps  VDD 54.9%, VSS 55.2% (limit 2.0%)    2
 top static drop, spine's own M7 straps    VDD 3.42%, VSS 5.41%                 3
 ========================================  ===================================  ===
 
-The runs are (1) ``runs/partition_route.rst``, "Third pass", commit 8d99789, (2)
-``runs/top_route.rst``, "Second routed top", layout at commit 9492ded and sign-off at 31375af, and
+The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second
+floorplan", commit 5b80915, (2) ``runs/top_route.rst``, "Second routed top", on the first
+floorplan, layout at commit 9492ded and sign-off at 31375af, and
 (3) a study in the same section on a copy of that layout, which was not committed. The current
-grid gives the spine its own M7 straps. No IR figure exists yet for either level on the second
+grid gives the spine its own M7 straps. No IR figure exists yet for the top on the second
 floorplan.
 
 Clocking
@@ -175,14 +176,14 @@ skew over the whole unit                         100
 ======================================================  ===================================  ===
 measured at SS                                          value                                run
 ======================================================  ===================================  ===
-partition, second floorplan, routed, flip-flops         183.5 to 255.0 ps, mean 217.8        1
-partition, second floorplan, routed, SRAMs              172.0 to 237.8 ps, mean 197.3        1
+partition, second floorplan, routed, flip-flops         183.6 to 255.1 ps, mean 218.2        1
+partition, second floorplan, routed, SRAMs              172.0 to 239.1 ps, mean 197.5        1
 trunk to the partition clock pins, second floorplan     263.8 to 267.9 ps, placed                4
 trunk to the partition clock pins, first floorplan      284.6 to 288.5 ps, before routing    2
 whole unit flat, first floorplan                        insertion 791.3 ps, skew 203.7 ps    3
 ======================================================  ===================================  ===
 
-The runs are (1) ``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a, (2)
+The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second floorplan", commit 5b80915, (2)
 ``runs/top_route.rst``, "Run with the drain buffers in the row channels", commit 92d4c88, and (3)
 ``runs/top_route.rst``, "Second routed top", commit 9492ded, and (4) ``runs/top_route.rst``,
 "Second floorplan", on early partition views at commit c3660ee. Until the top is routed on the
@@ -415,9 +416,6 @@ Icarus", commit 717032c), and the netlists have not been checked again since.
 
 Outside that list:
 
-* The partition on the second floorplan holds setup +0.6 ps and misses hold by 14.6 ps at its
-  final stage, with 318 slew violators, and its full sign-off run has not been repeated
-  (``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a).
 * The top on the second floorplan has been placed and routed globally only, with an overflow of
   21,583 and setup -445.1 ps on the global routes, so its port timing, insertion and IR are
   budgets only (``runs/top_route.rst``, "Second floorplan").

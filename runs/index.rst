@@ -280,6 +280,28 @@ runs that decided something are beside this file.
      - 594,101 (router); 88,556 (sign-off)
      - 404,473 cells with fill
      - ``top_route.rst``
+   * - ``wgu_partition``
+     - second floorplan, buffer ECO and sign-off (``make views THREADS=10``,
+       ``make signoff-partition``, commit 5b80915)
+     - GDS, views and full sign-off (SIGNOFF PASS)
+     - +3.9 (sign-off)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 11,106 um² cells, 35,710 um² die
+     - ``partition_route.rst``
+   * - ``wgu_top``
+     - second floorplan on early partition views (``make top-route``, commits b0fd406 and
+       c3660ee), stopped before detailed routing
+     - global route
+     - -445.1 (global routes)
+     - -14.5
+     - -12.9 (global routes)
+     - 21,583 (FastRoute)
+     -
+     - 41,112 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

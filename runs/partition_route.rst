@@ -1,6 +1,6 @@
-==============================
+===============================
 wgu_partition clock and routing
-==============================
+===============================
 
 This record covers the partition's clock tree, post-tree repair, routing on M2 to M6, the timing
 ECO, fill, GDS and the hand-off views (ASAP7, 1.0 GHz, 11 SRAMs, 23 clock gates, about 10,400
@@ -482,7 +482,7 @@ Its figures equal those of the third run in ``signoff.csv``. A release run would
 mutant check, since it counts the top's bench alone (25 of 30).
 
 Second floorplan: pins on the south edge (commit 2fcf40a)
-========================================================
+=========================================================
 
 The partition was rebuilt from synthesis for the second floorplan: 531 signal pins and ``clk``
 on the south edge on M5, the activation SRAM pairs on the north edge, the gradient and
@@ -564,3 +564,40 @@ wires and splits each such net into groups of at most 12 loads, halving the load
 longer side, with a BUFx12f at each group's centre. On the final database of the first run this
 left no pin over the limit before routing.
 
+
+The second ``make signoff-partition`` (commit b0fd406's ECO) left 20 pins over the limit, all on
+one net (``u_act_scales/net29428``, 30 loads): ``repair_design`` had resized its driver and, by
+its own estimate, judged it fast, so the split step, which then ran after it, passed it over.
+The split step now runs first (commit 5b80915), and the third ECO split 20 nets, inserted 49 hold
+buffers and routed 142 new or resized cells to 0 violations. The finishing stage reported setup
++0.9 ps and hold +10.2 ps.
+
+.. list-table:: Sign-off runs on the second floorplan (``make signoff-partition``, ``signoff run -j 8 --record``)
+   :header-rows: 1
+
+   * - run
+     - ECO
+     - result
+   * - first
+     - swaps and hold buffers
+     - 27 passed; electrical failed, 280 pins over 0.32 ns on 19 nets, worst 0.591 ns
+   * - second
+     - split after ``repair_design``
+     - 27 passed; electrical failed, 20 pins over on one net, worst 0.412 ns
+   * - third (commit 5b80915)
+     - split before ``repair_design``
+     - SIGNOFF PASS, 28 passed
+
+From the third run::
+
+   PASS  electrical   13 of 13 items passed, 280 s
+   PASS  slack        36 of 36 items passed, 281 s
+   PASS  ir           2 of 2 items passed, 1071 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   SIGNOFF PASS wgu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +3.9 ps at SS and hold +6.9 ps at FF, the clock slew at most 42.3 ps at TT, static IR
+drop 0.842% on VDD and 0.611% on VSS, and power 83.35 mW. The figures are in ``signoff.csv``.
+The routed picture above was written by this run's finishing stage. The scan shift simulation,
+the four-state check on the final netlist and the threshold-voltage count were not run on this
+database.

@@ -959,6 +959,18 @@ routes is the reset from ``core_rst_n_reg`` to the activation credit counters, w
 buffers took 247, 385 and 305 ps on detoured wires. The top runs without repair at global route
 (``TOP_GRT_REPAIR = 0``), so these figures are as routed.
 
+Repair at global route
+----------------------
+
+A further run on the new tree turned on the repair at global route (``make top-route
+TOP_GRT_REPAIR=1``). Its global route left an overflow of 21,065 with setup -377.4 ps and hold
+-22.3 ps on the global routes before repair, and ``repair_design`` then put 673 buffers on 595
+nets. The hold repair that follows did not end: from about iteration 300 it added a buffer an
+iteration on the scan input of ``u_act_skid/skid_data[95]_reg`` without moving its slack from
+-10.0 ps, and it was stopped at iteration 1,670 after about 40 minutes. The top's repair steps do
+not pass the partition's cap on hold iterations, which is the next fix, so no timing on the
+repaired global routes exists yet.
+
 Not done
 --------
 

@@ -25,12 +25,21 @@ below are kept with their runs and commits.
 The partition was **signed off** on the first floorplan: its fourth full `signoff run` passed every
 item (setup +10.1 ps at SS, hold +3.2 ps at FF, clock slew 54.7 ps, IR drop 0.82%, DRC, LVS, the
 comparison with the RTL, and 26 of 30 mutants with its own port testbench). On the second
-floorplan it has been placed, given its SLVT clock tree and routed with 0 router violations, and
-its full `signoff run` has not yet been repeated, so it is **not signed off** on the current
-floorplan. The unit is **not signed off**. On the first floorplan the top was routed for one
-detailed-route iteration that left 594,101 violations, and its sign-off run failed routing, ir,
-drc and lvs. The top has not yet been placed on the second floorplan: the last trial stopped in
-detailed placement after repair (DPL-0036). Every open item has a row in `signoff/pending`.
+floorplan it was rebuilt from synthesis, routed with 0 router violations and closed by an ECO of
+threshold-voltage swaps and hold and slew buffers on the routed database. Its full `signoff run`
+then passed every item: the partition is **signed off** on the second floorplan (SIGNOFF PASS,
+setup +3.9 ps at SS, hold +6.9 ps at FF, clock slew 42.3 ps at TT, IR drop 0.84% VDD and 0.61%
+VSS, power 83.35 mW, `make views` and `make signoff-partition` at commit 5b80915, `runs/partition_route.rst`).
+
+The unit is **not signed off**. On the second floorplan the top has been placed, given its clock
+tree and routed globally on the partition's early views (`runs/top_route.rst`, "Second
+floorplan"): the trunk reaches every partition clock pin within 263.8 to 267.9 ps on the placed
+top, the global route's overflow fell from 144,750 on the first floorplan to 21,583, and setup
+on the global routes is -445.1 ps, so detailed routing was not started. On the first floorplan the
+top was routed for one detailed-route iteration that left 594,101 violations, and its sign-off
+run failed routing, ir, drc and lvs. Every open item has a row in `signoff/pending`.
+
+![placed top, second floorplan](runs/pictures/wgu_top_place_second_floorplan.png)
 
 ## Size
 
@@ -59,9 +68,10 @@ shrink it.
 | partition cells | 27,000 estimated (sign-off plan 54,000) | 62,184 synthesised, 70,633 routed before fill | `make synth-partition`, commit 8d99789 |
 | top cells | 12,000 estimated (sign-off plan 24,000) | 30,325 synthesised (commit 04d40ca), 28,375 before the stream copies | `make synth-top` |
 | partition outline | about 1.3:1 at 53%, at most 35,800 um2 | 1.29, 52.2% placed (214.70 x 166.32 um, 35,708 um2), pins on the south edge on M5 | `make partition-check`, commit 2fcf40a |
-| partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS: after the tree (estimated wires) flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.5 to 255.0 ps and 172.0 to 237.8 ps | `make views`, commit 2fcf40a, `runs/partition_route.rst` |
-| partition, second floorplan, routed | as the partition above | 0 router violations; after the ECO setup +0.6 ps (SS), hold -14.6 ps (open); full `signoff run` not yet repeated | `make views`, commit 2fcf40a |
-| unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um, by construction in the floorplan script; not yet placed | `flow/top/floorplan.tcl`, commit 7597b75 |
+| partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
+| partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
+| unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
+| top, second floorplan, global route | no overflow, setup within about 5% of the period | trunk to the partition clock pins 263.8 to 267.9 ps placed; after the tree setup -12.9 ps, hold +12.5 ps (estimated wires); global route overflow 21,583 (first floorplan 144,750), setup -445.1 ps and hold -12.9 ps on the global routes (open) | `make top-route`, commits b0fd406 (global route) and c3660ee (tree), early partition views, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
 | spine and south channel tracks | signals within the tracks at each cut | final database of the second routed top: spine row cuts 611, 697, 708 and 418 of 1,633; south channel west 338 and east 391 of 341 (open) | floorplan check in `make unit-checks`, `runs/top_route.rst` |
 | SLVT share | at most 25% of cells at each level | partition 1.2% (routed, after the ECO), top 0.8% (routed, 305 of 37,630) | `checks/vt_share.py`, commits 8d99789 and a63f299 |
@@ -70,7 +80,7 @@ shrink it.
 | clock insertion and skew | at most 600 ps and 100 ps, flat | second routed top, flat at SS: 791.3 ps and 203.7 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 552.3 to 617.4 ps | `make unit-checks` on the second routed top, `runs/top_route.rst` |
 | flat timing of the unit | setup and hold met at SS and FF in both modes | second routed top, functional mode: setup -606.9 ps (SS) and -94.8 ps (FF), hold +5.0 ps (SS) and -25.2 ps (FF); shift mode: setup met, hold +6.3 ps (SS) and -25.3 ps (FF) (open) | `make unit-checks`, as above |
 | scan | 35 chains, none mixing clocks | all 35 chains of the routed unit shift a preload and a walking one (91,371 flops, Verilator) | `make unit-checks`, as above |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.82% (VDD), 0.74% (VSS); top 54.9% (VDD) and 55.2% (VSS) in the spine, which has no M7 strap (open) | `signoff run`, partition at commit 8d99789, top as above |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915; 0.82% and 0.74% on the first); top, first floorplan, 54.9% (VDD) and 55.2% (VSS) in the spine, which has no M7 strap (open) | `signoff run`, partition at commit 8d99789, top as above |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
