@@ -71,7 +71,7 @@ export GRT_ADJUSTMENTS GRT_EXTRA_ARGS GRT_ITERATIONS GRT_REPAIR GRT_HOLD_ITERATI
 
 route: $(PART)/route.odb
 
-ROUTE_SCRIPTS := flow/backend/route_global.tcl flow/backend/route_detail.tcl flow/backend/picture.py
+ROUTE_SCRIPTS := flow/backend/route_global.tcl flow/backend/route_detail.tcl flow/backend/detail_route.tcl flow/backend/picture.py
 PICTURE_DIR ?= runs/pictures
 
 $(STAMPS)/$(PARTITION).route.stamp: $(PART)/cts.odb FORCE
@@ -98,7 +98,7 @@ ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl flow/backend/detail_route.tcl $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))

@@ -231,7 +231,7 @@ top-route: $(TOP_FLOW)/route.odb
 
 $(TOP_STAMPS)/top.route.stamp: $(TOP_FLOW)/cts.odb FORCE
 	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_ROUTE_SETTINGS)" $(TOP_BACKEND_COMMON) \
-	  flow/top/route.tcl flow/backend/route_global.tcl flow/backend/route_detail.tcl $(TOP_FLOW)/cts.odb
+	  flow/top/route.tcl flow/backend/route_global.tcl flow/backend/route_detail.tcl flow/backend/detail_route.tcl $(TOP_FLOW)/cts.odb
 
 $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
 	$(call top_route_step,route_global,flow/backend/route_global.tcl,$(TOP_FLOW)/cts.odb,$(TOP_FLOW)/tmp/route_global.odb,0)

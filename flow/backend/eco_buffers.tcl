@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: buffers
 
 source flow/backend/open.tcl
+source flow/backend/detail_route.tcl
 set block [ord::get_db_block]
 
 # Load the routed parasitics
@@ -132,18 +133,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 set report_dir $::env(BUILD_DIR)/reports/eco
 file mkdir $report_dir
-detailed_route \
-  -output_drc $report_dir/drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
-  -verbose 1
-
-# Count the router's markers
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-  set drc [open $report_dir/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
+set markers [route_in_detail $report_dir]
 puts "eco: $markers router markers left"
 report_stage eco_buffers_after [list router_markers $markers new_cells [llength $changed]]
 

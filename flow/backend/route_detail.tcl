@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/backend/open.tcl
+source flow/backend/detail_route.tcl
 
 # Route globally again
 # After the repair the placement has changed, and without it the routes of the global step are
@@ -35,19 +36,8 @@ report_level_clocks $report_dir global
 report_paths global
 report_stage global
 
-# Route with the thread count fixed by make, so that runs repeat
-detailed_route \
-  -output_drc $report_dir/drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
-  -verbose 1
-
-# Count the router's markers
-set markers 0
-if {[file exists $report_dir/drc.rpt]} {
-  set drc [open $report_dir/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
+# Route and count the router's markers
+set markers [route_in_detail $report_dir]
 puts "route: $markers router markers left"
 
 # Report the router's result
