@@ -17,16 +17,21 @@ TOP_WEST_MARGIN ?= 0.024
 TOP_CHANNEL ?= 9.99
 TOP_CROSSING_ZONE ?= 15
 TOP_STREAM_REACH ?= 70
-TOP_SETTINGS = $(TOP_SPINE)|$(TOP_WEST_MARGIN)|$(TOP_CHANNEL)|$(TOP_CROSSING_ZONE)|$(TOP_STREAM_REACH)
-export TOP_SPINE TOP_WEST_MARGIN TOP_CHANNEL TOP_CROSSING_ZONE TOP_STREAM_REACH
+# The mask pins stand on the outer part of the west stream span, this wide
+TOP_MASK_REACH ?= 25
+TOP_SETTINGS = $(TOP_SPINE)|$(TOP_WEST_MARGIN)|$(TOP_CHANNEL)|$(TOP_CROSSING_ZONE)|$(TOP_STREAM_REACH)|$(TOP_MASK_REACH)
+export TOP_SPINE TOP_WEST_MARGIN TOP_CHANNEL TOP_CROSSING_ZONE TOP_STREAM_REACH TOP_MASK_REACH
 
 # Top placement settings
 # A channel's cells are spread along it at its density, so a lower density stretches each block.
 # At 0.4 a merge stage ran 160 um along its channel, and with nets over 8 pins weakened the
 # worst cut along a pin channel fell from about 600 nets to about 320 at 0.6.
 # Channel C holds the ring node, the register block and their FIFOs next to the ring pins, where
-# packed at 0.6 the repair buffers found no place within the legaliser's reach.
-TOP_PLACE_DENSITY ?= 0.6
+# packed at 0.6 the repair buffers found no place within the legaliser's reach. The south channel,
+# which holds the port logic of both halves of the activation stream and the mask port, is
+# packed at 0.45: at 0.6 its 20 um beside the crossing zone were 66% full and its worst cut
+# carried 469 nets, at 0.45 with the mask pins outboard 304.
+TOP_PLACE_DENSITY ?= 0.45
 TOP_ROW_DENSITY ?= 0.6
 TOP_CHANNEL_C_DENSITY ?= 0.4
 TOP_WIDE_NET ?= 8
@@ -167,17 +172,18 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # Resistance-aware global routing puts the clock trunk on M6 and M7, the lowest-resistance layers
 # The routing steps give the global router M8 at no capacity, so that it counts M7 over the
 # partitions (flow/top/route.tcl). CUGR keeps M7 blocked there whatever the range, so the top
-# routes with FastRoute. Repair at global route is left out. The south channel still carries
-# more nets than its tracks, so the detailed router runs one iteration, which took about 86
-# minutes at ten threads, and its violations are left to the next floorplan.
+# routes with FastRoute. On the second floorplan the reset to the credit counters missed setup
+# by 445 ps on the global routes without repair, and repair_design and setup repair there brought
+# the worst slack to +10.6 ps, so the top repairs at global route.
 TOP_GRT_EXTRA_ARGS ?= -resistance_aware -critical_nets_percentage 10
 TOP_GRT_ITERATIONS ?= 8
-TOP_GRT_REPAIR ?= 0
+TOP_GRT_REPAIR ?= 1
 TOP_GRT_CEILING ?= M8
 TOP_GRT_ADJUSTMENTS ?= $(GRT_ADJUSTMENTS) $(TOP_GRT_CEILING) 1.0
 TOP_DROUTE_END_ITER ?= 0
+TOP_HOLD_PASSES ?= 10
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-  GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
+  GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) TOP_HOLD_PASSES=$(TOP_HOLD_PASSES) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   REPORT_CLOCKS="clk ring_clk" TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
   MAX_DELAY_BUFFERS=$(TOP_MAX_DELAY_BUFFERS) CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER)
@@ -187,7 +193,7 @@ TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/cha
   $(TOP_VIEWS)/wgu_partition_clock_slow.txt $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
 TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)"
 TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)
-TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)
+TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_HOLD_PASSES)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)
 
 .PHONY: top-cts top-route top-eco top-finish top-handoff
 

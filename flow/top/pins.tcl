@@ -37,19 +37,37 @@ proc ports_like {pattern} {
 }
 
 # Put each stream on the side where its logic forks
-# The activation's skid buffer and framer stand west of the spine and feed the east column
-# across the south channel. The mask stream rises west and the gradient east to the channel
-# between rows 1 and 2, where each forks, and the drain comes down the east column. The pins
-# keep out of the crossing zone beside the spine.
-set west [concat [ports_like {^act_t}] [ports_like {^mask_t}]]
-set east [concat [ports_like {^grad_t}] [ports_like {^drain_t}]]
+# The activation's lower half (bits 0 to 127) forks in the south channel and its upper half rises
+# over row 0 west and forks in channel A, so the lower half's data pins stand east of the spine
+# and the upper half's, with the stream's control, west of it. Each half's skid and framer slices
+# then sit under their own pins. With all 256 data pins west, the skid, framer and south copies
+# of the whole stream shared the south channel's west part, whose worst cut carried 419 nets on
+# 302 tracks. The mask stream rises west and the gradient east to the channel between rows 1
+# and 2, where each forks, and the drain comes down the east column. The pins keep out of the
+# crossing zone beside the spine.
+set act_low {}
+set act_rest {}
+foreach name [ports_like {^act_t}] {
+  if {[regexp {^act_tdata\[(\d+)\]$} $name -> bit] && $bit < 128} {
+    lappend act_low $name
+  } else {
+    lappend act_rest $name
+  }
+}
+# The mask pins take the outer part of the west span. Beside the crossing zone the south channel
+# already holds the west column's activation copies, which the fork feeds from the east, and
+# with the mask's skid and framer there as well its 20 um next to the zone were 66% full.
+set mask [ports_like {^mask_t}]
+set east [concat $act_low [ports_like {^grad_t}] [ports_like {^drain_t}]]
 set west_low [expr {$spine_west - $zone - $reach}]
 set west_high [expr {$spine_west - $zone}]
+set mask_high [expr {$west_low + $::env(TOP_MASK_REACH)}]
 set east_low [expr {$spine_east + $zone}]
 set east_high [expr {$spine_east + $zone + $reach}]
-set_io_pin_constraint -pin_names $west -region bottom:$west_low-$west_high
+set_io_pin_constraint -pin_names $mask -region bottom:$west_low-$mask_high
+set_io_pin_constraint -pin_names $act_rest -region bottom:$mask_high-$west_high
 set_io_pin_constraint -pin_names $east -region bottom:$east_low-$east_high
-puts "pins: [llength $west] stream pins west and [llength $east] east of the spine"
+puts "pins: [expr {[llength $act_rest] + [llength $mask]}] stream pins west and [llength $east] east of the spine"
 
 # Put scan and reset outboard of the streams
 # Chain 4p+c belongs to partition p, so the chains of the west column

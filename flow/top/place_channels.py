@@ -266,8 +266,9 @@ def spread(channel, members, along):
 # The gradient routers stand in channel C and the mask routers in channel B, where each stream
 # crosses the spine line. The ring node and the register block stand in channel C at the west
 # edge, beside the ring pins. The activation's port logic
-# and its south copies stand in the south channel west of the spine, except for the east
-# column's copy, and the gradient port and the drain port east of it.
+# stands in the south channel on both sides of the spine, under the pins of its two halves, with
+# each column's south copy on its own side and the upper half's copy west; the gradient port and
+# the drain port stand east of the spine.
 channel_number = {channel["name"]: number for number, channel in enumerate(channels)}
 west_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_west")]
 east_parts = [number for number, channel in enumerate(channels) if channel["name"].endswith("_east")]
@@ -292,7 +293,11 @@ fixed_homes = {
     "u_write_fifo/": part("channel_c", 0),
     "u_refresh_fifo/": part("channel_c", 0),
 }
-for unit in ("u_act_skid", "u_act_framer", "u_mask_skid", "u_mask_framer", "u_mask_slots"):
+# The activation's skid and framer hold both halves of the stream, whose pins stand on either
+# side of the spine, so each bit slice may stand on either side.
+for unit in ("u_act_skid", "u_act_framer"):
+    fixed_homes[f"{unit}/"] = part("south", 0) + part("south", 1)
+for unit in ("u_mask_skid", "u_mask_framer", "u_mask_slots"):
     fixed_homes[f"{unit}/"] = part("south", 0)
 for unit in ("u_grad_skid", "u_grad_framer", "u_drain_port"):
     fixed_homes[f"{unit}/"] = part("south", 1)
@@ -350,6 +355,44 @@ for number, reached in pin_homes.items():
         continue
     name, column = reached.pop()
     home_cell(number, part(name, column), "cells at one pin channel's partition pins")
+# Keep each activation bit slice on the side of its pin
+# A slice of the skid buffer and the framer that stands across the spine from its pin crosses
+# the south channel's crossing zone twice, once on the way in and once to the far column's copy.
+# Homed only to the south channel, the slices of the split stream fell on both sides of the spine,
+# and 339 nets crossed it there against the fork's 128 bits and its control. Each cell that a data
+# or control pin reaches through nets of at most slice_loads loads within the skid and the framer
+# therefore takes that pin's side, unless pins of both sides reach it.
+slice_units = ("u_act_skid/", "u_act_framer/")
+slice_loads = 4
+slice_sides = {}
+for bterm in block.getBTerms():
+    if not bterm.getName().startswith("act_t") or bterm.getIoType() != "INPUT" or not bterm.getBPins():
+        continue
+    box = bterm.getBPins()[0].getBBox()
+    side = 0 if (box.xMin() + box.xMax()) / 2 < middle_x else 1
+    frontier = [bterm.getNet()]
+    seen = set()
+    while frontier:
+        following = []
+        for net in frontier:
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if len(loads) > slice_loads:
+                continue
+            for iterm in loads:
+                inst = iterm.getInst()
+                name = inst.getName()
+                if name in seen or name not in index:
+                    continue
+                # The port's input buffer leads into the skid
+                if not name.replace("\\", "").startswith(slice_units) and not net.getBTerms():
+                    continue
+                seen.add(name)
+                slice_sides.setdefault(index[name], set()).add(side)
+                following += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+        frontier = following
+for number, reached in slice_sides.items():
+    if len(reached) == 1:
+        home_cell(number, part("south", reached.pop()), "activation slices on their pin's side")
 for group, members in sorted(homed_groups.items()):
     print(f"place: {members} cells homed as {group}")
 
@@ -360,14 +403,18 @@ for group, members in sorted(homed_groups.items()):
 # A channel over its capacity sheds the cells that lose least by moving to
 # their next channel.
 # Share the cells that the spine's two sides pull equally between them
-# A cell whose solved place lies in the crossing zone is as near the west part of a channel as
+# A cell whose solved place lies at the spine's centre is as near the west part of a channel as
 # the east part, and the first listed won every tie, which filled one side. Such cells alternate.
+# The rest of the crossing zone goes to its nearer side: alternating every cell in the zone split
+# the activation's control slices across the spine, and 70 of the 259 nets that crossed it in the
+# south channel were a skid or framer slice's own.
 alternate = np.arange(count) % 2 == 1
+tie = 0.5 * dbu
 
 
 def side_bias(x):
     bias = np.zeros((count, len(channels)))
-    inside = (x > zone_west) & (x < zone_east)
+    inside = np.abs(x - (spine_west + spine_east) / 2) < tie
     bias[np.ix_(inside & alternate, west_parts)] = zone_east - zone_west
     bias[np.ix_(inside & ~alternate, east_parts)] = zone_east - zone_west
     return bias
