@@ -30,9 +30,11 @@ export TOP_SPINE TOP_WEST_MARGIN TOP_CHANNEL TOP_CROSSING_ZONE TOP_STREAM_REACH 
 # packed at 0.6 the repair buffers found no place within the legaliser's reach. The south channel,
 # which holds the port logic of both halves of the activation stream and the mask port, is
 # packed at 0.45: at 0.6 its 20 um beside the crossing zone were 66% full and its worst cut
-# carried 469 nets, at 0.45 with the mask pins outboard 304.
+# carried 469 nets, at 0.45 with the mask pins outboard 304. The pin channels are packed at 0.45
+# as well. Their worst cuts carry about as many nets as at 0.6 (318 against 290 in channel A),
+# but the cells stand farther apart, and the global route's overflow fell from 8,846 to 5,840.
 TOP_PLACE_DENSITY ?= 0.45
-TOP_ROW_DENSITY ?= 0.6
+TOP_ROW_DENSITY ?= 0.45
 TOP_CHANNEL_C_DENSITY ?= 0.4
 TOP_WIDE_NET ?= 8
 TOP_DISPLACEMENT ?= 60 60
@@ -180,10 +182,17 @@ TOP_GRT_ITERATIONS ?= 8
 TOP_GRT_REPAIR ?= 1
 TOP_GRT_CEILING ?= M8
 TOP_GRT_ADJUSTMENTS ?= $(GRT_ADJUSTMENTS) $(TOP_GRT_CEILING) 1.0
-TOP_DROUTE_END_ITER ?= 0
-TOP_HOLD_PASSES ?= 10
+# The detailed router stops after ten iterations at the top, whose global route still overflows
+# in places, so that a run that does not converge ends in bounded time.
+TOP_DROUTE_END_ITER ?= 10
+# The hold repair at global route takes about one iteration for each endpoint inside the hold
+# margin, at about 1.4 s each on the top: 1,538 to 1,893 endpoints at the 15 ps of the partition's
+# margin, and neither its pass nor its iteration cap ended it sooner. The top's routing steps
+# therefore repair hold to 5 ps, which covers the global routes' real misses (-20.8 ps), and
+# leave the rest of the margin to the routed database's ECO.
+TOP_GRT_HOLD_MARGIN ?= 5
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-  GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) TOP_HOLD_PASSES=$(TOP_HOLD_PASSES) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
+  GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   REPORT_CLOCKS="clk ring_clk" TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
   MAX_DELAY_BUFFERS=$(TOP_MAX_DELAY_BUFFERS) CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER)
@@ -191,9 +200,9 @@ TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/cha
   flow/backend/report.tcl flow/partition/report.tcl $(TOP_VIEWS)/wgu_partition.lef \
   $(foreach corner,slow typical fast,$(TOP_VIEWS)/wgu_partition_$(corner).lib) \
   $(TOP_VIEWS)/wgu_partition_clock_slow.txt $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
-TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)"
+TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN)
 TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)
-TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_HOLD_PASSES)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)
+TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_GRT_HOLD_MARGIN)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)
 
 .PHONY: top-cts top-route top-eco top-finish top-handoff
 

@@ -45,16 +45,4 @@ proc detailed_route {args} {
   stock_detailed_route {*}$args
 }
 
-# Bound the hold repair's passes
-# On the top's global routes the hold repair brought the total from -633 to -56 ps in about 280
-# iterations and then went on for more than 1,400 without a change, about 1.4 s each, on scan
-# inputs whose slack stood 10 ps inside the margin; the iteration cap did not end it.
-rename repair_timing stock_repair_timing
-proc repair_timing {args} {
-  if {[lsearch -exact $args -hold] >= 0 && [lsearch -exact $args -max_passes] < 0} {
-    lappend args -max_passes $::env(TOP_HOLD_PASSES)
-  }
-  stock_repair_timing {*}$args
-}
-
 source $::env(ROUTE_SCRIPT)
