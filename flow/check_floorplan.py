@@ -30,8 +30,11 @@ TOP_SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TOP_SUPPLY_LAYERS = ["M1", "M2", "M5", "M6", "M7", "M8", "M9"]
 CROSSING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SCAN_CHAINS = {"partition": 4, "top": 35}
+# The activation's lower data half (bits 0 to 127) forks in the south channel from the east side,
+# and the rest of the activation stream and the mask stream stand west of the spine
 WEST_STREAMS = ("act_", "mask_")
 EAST_STREAMS = ("grad_", "drain_")
+EAST_ACT_BITS = 128
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 # Partition turn by row parity and column
 ORIENTATIONS = {(0, 0): "R180", (0, 1): "MX", (1, 0): "MY", (1, 1): "R0"}
@@ -711,7 +714,8 @@ else:
             y = centre(box)[1]
             if name.startswith(WEST_STREAMS + EAST_STREAMS):
                 stream_count += 1
-                if name.startswith(WEST_STREAMS):
+                act_bit = re.fullmatch(r"act_tdata\[(\d+)\]", name)
+                if name.startswith(WEST_STREAMS) and not (act_bit and int(act_bit.group(1)) < EAST_ACT_BITS):
                     placed_well = box.xMin() >= zone_west - reach and box.xMax() <= zone_west
                 else:
                     placed_well = box.xMin() >= zone_east and box.xMax() <= zone_east + reach

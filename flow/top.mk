@@ -159,6 +159,9 @@ test-floorplan-check: | $(KIT)
 	  grep -q "^FAIL  $$name " $(TOP_FLOW)/logs/check_bad.log || { echo "test-floorplan-check: $$name did not fail"; exit 1; }; \
 	  echo "test-floorplan-check: $$name fails as expected"; \
 	done
+	grep "^FAIL  pins/side " $(TOP_FLOW)/logs/check_bad.log | grep -q "mask_tvalid" && \
+	  grep "^FAIL  pins/side " $(TOP_FLOW)/logs/check_bad.log | grep -q "act_tdata\[0\]" || \
+	  { echo "test-floorplan-check: pins/side did not name mask_tvalid and act_tdata[0]"; exit 1; }
 	@echo "test-floorplan-check: the bad floorplan fails as expected"
 
 # Top back end: clock trees, routing, finishing and views

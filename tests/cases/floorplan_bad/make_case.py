@@ -181,9 +181,10 @@ if bad:
     cell("u_spine_buffer", "BUFx2_ASAP7_75t_R", spine_centre, row_y[2] + 40000)
 
 # Place the top pins
-# The streams lie on the south edge beside the zones, act and mask west and grad and drain east,
-# with scan and reset outboard. Ring, clk and scan_en lie on the west edge at channel C. The bad
-# case moves mask_tvalid east.
+# The streams lie on the south edge beside the zones, the activation's upper half, its control and
+# the mask west and its lower half, grad and drain east, with scan and reset outboard. Ring, clk
+# and scan_en lie on the west edge at channel C. The bad case moves mask_tvalid east and
+# act_tdata[0] west.
 pins = []
 
 
@@ -193,11 +194,14 @@ def south_pin(name, direction, x):
                 f"    + LAYER M5 ( -12 0 ) ( 12 120 ) + PLACED ( {x} 0 ) N ;")
 
 
-west_streams = ["act_tvalid"] + [f"act_tdata[{bit}]" for bit in range(4)] + ["mask_tvalid"]
-east_streams = ["grad_tvalid"] + [f"grad_tdata[{bit}]" for bit in range(4)] + ["drain_tvalid"]
+west_streams = ["act_tvalid"] + [f"act_tdata[{bit}]" for bit in range(128, 132)] + ["mask_tvalid"]
+east_streams = [f"act_tdata[{bit}]" for bit in range(2)] + ["grad_tvalid"]
+east_streams += [f"grad_tdata[{bit}]" for bit in range(4)] + ["drain_tvalid"]
 if bad:
     west_streams.remove("mask_tvalid")
     east_streams.append("mask_tvalid")
+    east_streams.remove("act_tdata[0]")
+    west_streams.append("act_tdata[0]")
 for index, name in enumerate(west_streams):
     south_pin(name, "OUTPUT" if name == "drain_tvalid" else "INPUT", zone_west - 5000 - 960 * index)
 for index, name in enumerate(east_streams):
