@@ -598,6 +598,26 @@ From the third run::
 
 Setup is +3.9 ps at SS and hold +6.9 ps at FF, the clock slew at most 42.3 ps at TT, static IR
 drop 0.842% on VDD and 0.611% on VSS, and power 83.35 mW. The figures are in ``signoff.csv``.
-The routed picture above was written by this run's finishing stage. The scan shift simulation,
-the four-state check on the final netlist and the threshold-voltage count were not run on this
-database.
+The routed picture above was written by this run's finishing stage.
+
+The partition was routed once more on the scripts of commit bc6a8fc (``make views THREADS=10``,
+after the detailed-route step was shared with the ECO), and the ECO database came out the same
+byte for byte: the finishing step's content stamp matched, so the final database, the views and
+the sign-off above stand. The project's own checks on that final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing alone (``make check-flat``), functional mode
+     - setup +4.0 ps and hold +35.2 ps at SS, setup +133.8 ps and hold +6.9 ps at FF
+   * - flat timing alone, shift mode
+     - hold +35.2 ps at SS and +7.9 ps at FF, setup met
+   * - scan shift (``make check-scan SCAN_DB=build/wgu_partition/final.odb``)
+     - PASS, four chains, 10,473 flops, order as stitched
+   * - four-state reset check (``checks/xcheck/run.py --netlist-only``, with the top's synthesised
+       netlist)
+     - PASS on both netlists, RTL not run in this step
+   * - SLVT share (``make check-vt VT_DBS=build/wgu_partition/final.odb``)
+     - 1,798 of 70,690 cells (2.5%), limit 25%
