@@ -29,10 +29,11 @@ export TOP_SPINE TOP_WEST_MARGIN TOP_CHANNEL TOP_CROSSING_ZONE TOP_STREAM_REACH 
 # Channel C holds the ring node, the register block and their FIFOs next to the ring pins, where
 # packed at 0.6 the repair buffers found no place within the legaliser's reach. The south channel,
 # which holds the port logic of both halves of the activation stream and the mask port, is
-# packed at 0.45: at 0.6 its 20 um beside the crossing zone were 66% full and its worst cut
-# carried 469 nets, at 0.45 with the mask pins outboard 304. The pin channels are packed at 0.45
-# as well. Their worst cuts carry about as many nets as at 0.6 (318 against 290 in channel A),
-# but the cells stand farther apart, and the global route's overflow fell from 8,846 to 5,840.
+# packed at 0.45: at 0.6 its 20 um beside the crossing zone were 66% full and the floorplan
+# check's worst cut along it carried 482 nets, at 0.45 with the mask pins outboard 349. The pin
+# channels are packed at 0.45 as well. Their worst cuts carry about as many nets as at 0.6 (330
+# against 294 in channel A), but the cells stand farther apart, and the global route's overflow
+# fell from 8,846 to 5,840.
 TOP_PLACE_DENSITY ?= 0.45
 TOP_ROW_DENSITY ?= 0.45
 TOP_CHANNEL_C_DENSITY ?= 0.4
