@@ -156,7 +156,8 @@ test-floorplan-check: | $(KIT)
 	  --def tests/cases/floorplan_bad/wgu_top.def --lef build/kit/lef/asap7_tech_1x_201209.lef \
 	  --lef build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef tests/cases/floorplan_bad/wgu_partition.lef \
 	  > $(TOP_FLOW)/logs/check_bad.log 2>&1
-	for name in channels/spine macros/orientation pins/on_tracks zones/cells pins/side tracks/crossing_c; do \
+	for name in channels/spine macros/orientation pins/on_tracks zones/cells pins/side tracks/crossing_c \
+	  tracks/pin_channel_a_west; do \
 	  grep -q "^FAIL  $$name " $(TOP_FLOW)/logs/check_bad.log || { echo "test-floorplan-check: $$name did not fail"; exit 1; }; \
 	  echo "test-floorplan-check: $$name fails as expected"; \
 	done

@@ -136,6 +136,19 @@ for bit in range(bus):
     cell(sink, "BUFx2_ASAP7_75t_R", zone_east + 2000 + x_step * 1080, y)
     connect(f"bus[{bit}]", f"{source} Y", f"{sink} A")
 
+# Load pin channel A's west column with 2,500 nets to channel C in the bad case, over the 55% of
+# its 4,293 free M5 tracks that the check allows. The nets only count tracks, so each joins the
+# same pin of two cells that stand one above the other.
+if bad:
+    for pair in range(500):
+        row, step = divmod(pair, 125)
+        x = 5000 + step * 1080
+        upper, lower = f"u_pin_load_a{pair}", f"u_pin_load_c{pair}"
+        cell(upper, "AO22x1_ASAP7_75t_R", x, channel_low["a"] + (row + 2) * ROW)
+        cell(lower, "AO22x1_ASAP7_75t_R", x, channel_low["c"] + (row + 24) * ROW)
+        for pin in ("A1", "A2", "B1", "B2", "Y"):
+            connect(f"pin_load{pair}_{pin}", f"{upper} {pin}", f"{lower} {pin}")
+
 # Build the clock trunk with its root in channel C, its centre and junction buffers in the spine
 # and a tap in each pin channel of each column
 trunk = {
