@@ -52,7 +52,8 @@ Outline and pins
 
 The outline below is derived in the *Luangwa-WGU specification*, section Unit outline, and
 ``flow/top/floorplan.tcl`` builds it by construction. The floorplan check measured it on the
-placed top of the second floorplan (``runs/top_route.rst``, "Second floorplan", commit b0fd406).
+placed top of the second floorplan (``runs/top_route.rst``, "Second floorplan", commit b0fd406,
+and "On the routed partition's views", commit 1eb4213).
 
 ==============  ==================================================================
 item            value
@@ -77,9 +78,10 @@ with the hand-off's LEF.
 edge   span (um)             layers  pins
 =====  ====================  ======  ============================================================
 south  x = 59.7 to 127.7     M5, M7  scan chains of partitions 0, 2, 4 and 6 (32 pins)
-south  x = 129.7 to 199.7    M5, M7  ``act_*`` and ``mask_*`` (311 pins)
+south  x = 129.7 to 154.7    M5, M7  ``mask_*`` (42 pins)
+south  x = 154.7 to 199.7    M5, M7  ``act_tdata[255:128]`` and the other ``act_*`` (141 pins)
 south  x = 199.7 to 239.7            none, crossing zone beside the spine
-south  x = 239.7 to 309.7    M5, M7  ``grad_*`` and ``drain_*`` (208 pins)
+south  x = 239.7 to 309.7    M5, M7  ``act_tdata[127:0]``, ``grad_*`` and ``drain_*`` (336 pins)
 south  x = 311.7 to 379.7    M5, M7  ``rst_n``, the other 19 scan chains (39 pins)
 west   y = 353.16 to 363.15  M4, M6  ``clk``, ``ring_*`` and ``scan_en`` (102 pins)
 =====  ====================  ======  ============================================================

@@ -669,7 +669,8 @@ spread over the four channels.
      - path
      - spine crossing
    * - activation
-     - skid buffer and framer in the south channel west of the spine, a south copy for each
+     - skid buffer and framer in the south channel, each data half under its own pins (bits 0 to
+       127 east of the spine, bits 128 to 255 and the control west of it), a south copy for each
        column (control and bits 0 to 127) and one for bits 128 to 255, then channel A's set of
        each column, which feeds channel B's set over rows 1 and 2 with repeaters in channel C
      - control and bits 0 to 127 in the south channel, bits 128 to 255 in channel A

@@ -302,6 +302,27 @@ runs that decided something are beside this file.
      -
      - 41,112 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - second floorplan on the routed partition's views, pins split and channels at 0.45
+       (``make top-route TOP_FLOW=build/topflow_v8``, commit 1eb4213), global route before repair
+     - global route
+     - -147.0 (global routes)
+     -
+     - -15.8 (global routes)
+     - 5,840 (FastRoute)
+     -
+     - 41,213 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - as above, after repair at global route, the detailed step's first pass
+     - detailed route, first pass
+     - -224.4 (fresh global routes)
+     - -16.8
+     - -6.2 (fresh global routes)
+     - 7,483 (FastRoute)
+     - 31,943 (router, first pass)
+     - 41,988 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
