@@ -314,13 +314,13 @@ runs that decided something are beside this file.
      - 41,213 cells
      - ``top_route.rst``
    * - ``wgu_top``
-     - as above, after repair at global route, the detailed step's first pass
-     - detailed route, first pass
+     - as above, after repair at global route, ten detailed-route iterations
+     - detailed route
      - -224.4 (fresh global routes)
      - -16.8
      - -6.2 (fresh global routes)
      - 7,483 (FastRoute)
-     - 31,943 (router, first pass)
+     - 755 (router; 31,943 after the first pass)
      - 41,988 cells
      - ``top_route.rst``
 

@@ -38,7 +38,8 @@ south and pin channels are packed at 0.45: the global route's overflow fell from
 views) to 5,840 before repair, with setup on the global routes -147.0 ps and the trunk at 259.8 to
 264.0 ps to the partition clock pins. Repair at global route reached +10.3 ps on its estimate, but
 the detailed step's fresh global route of the repaired top overflowed by 7,483 with setup -224.4
-ps, so the detailed route runs on a congested top. On the first floorplan the top was routed for
+ps. Ten detailed-route iterations brought the router's violations from 31,943 to 755, most of
+them beside the spine's crossing zone in the south channel and channel A. On the first floorplan the top was routed for
 one detailed-route iteration that left 594,101 violations, and its sign-off run failed routing,
 ir, drc and lvs. Every open item has a row in `signoff/pending`.
 
@@ -74,7 +75,7 @@ shrink it.
 | partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
 | partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
-| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views: trunk to the partition clock pins 259.8 to 264.0 ps placed; after the tree setup -18.0 ps, hold +14.6 ps (estimated wires); global route overflow 5,840 (early views 21,583, first floorplan 144,750), setup -147.0 ps and hold -15.8 ps on the global routes; after repair there, a fresh global route overflowed by 7,483 with setup -224.4 ps (open) | `make top-route TOP_FLOW=build/topflow_v8`, commit 1eb4213, `runs/top_route.rst` |
+| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views: trunk to the partition clock pins 259.8 to 264.0 ps placed; after the tree setup -18.0 ps, hold +14.6 ps (estimated wires); global route overflow 5,840 (early views 21,583, first floorplan 144,750), setup -147.0 ps and hold -15.8 ps on the global routes; after repair there, a fresh global route overflowed by 7,483 with setup -224.4 ps, and the detailed route left 755 violations (open) | `make top-route TOP_FLOW=build/topflow_v8`, commit 1eb4213, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
 | spine and south channel tracks | signals within the tracks at each cut | final database of the second routed top: spine row cuts 611, 697, 708 and 418 of 1,633; south channel west 338 and east 391 of 341 (open) | floorplan check in `make unit-checks`, `runs/top_route.rst` |
 | SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915), 1.2% on the first; top 0.8% (first floorplan, routed, 305 of 37,630) | `make check-vt`, `checks/vt_share.py`, commits 5b80915, 8d99789 and a63f299 |
