@@ -183,7 +183,9 @@ foreach name {clk clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3a clk_trunk_3b}
 set row0_top [expr {[lindex [lindex $row_spans 0] 1] / double($dbu)}]
 set south_feed [place_buffer clk_trunk_south $trunk_master $spine_x [expr {$row0_top - 2.0}]]
 [$south_feed findITerm A] connect [lindex $junction_nets 0]
-set south_net [clock_net clk_trunk_south]
+# Name the net apart from its buffer, since the SPEF's internal nodes of a net named like an
+# instance read as that instance's pins and OpenSTA then drops the net's parasitics
+set south_net [clock_net clk_trunk_south_feed]
 [$south_feed findITerm Y] connect $south_net
 set feeds [list $south_net [lindex $junction_nets 0] [$block findNet clk_trunk_2] [lindex $junction_nets 1]]
 set channel_pairs {0 0 {} 1}

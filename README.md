@@ -10,10 +10,11 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The second routed unit (`runs/top_route.rst`): eight partitions under the top's M7 power straps,
-with the top's M7 signal wires over the partitions beside the spine. The placement with a stream
-copy for each partition row is in `runs/pictures/wgu_top_place_row_copies.png`, the placed
-partition in `runs/pictures/wgu_partition_place.png` and the routed one in
+The routed unit on the second floorplan (`runs/top_route.rst`, "On the routed partition's
+views", commit 1eb4213): the eight partitions under the top's M7 straps and signal wires, with the
+channels between the rows and the spine between the columns. The routed top still holds 755
+router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
+placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
