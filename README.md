@@ -82,7 +82,7 @@ shrink it.
 | SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915), 1.2% on the first; top 0.8% (first floorplan, routed, 305 of 37,630) | `make check-vt`, `checks/vt_share.py`, commits 5b80915, 8d99789 and a63f299 |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | second routed top, flat at SS: 791.3 ps and 203.7 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 552.3 to 617.4 ps | `make unit-checks` on the second routed top, `runs/top_route.rst` |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | second floorplan, routed top (commit 1eb4213), finishing step at SS: partition clock pins 265.1 to 296.5 ps, top registers 464.5 to 627.2 ps, flat check not yet run (the south root's net lost its parasitics, renamed in de58c0a); first floorplan, second routed top, flat at SS: 791.3 ps and 203.7 ps of skew over 90,971 flops and 88 SRAMs (open); after the tree, before routing, the top's registers stood at 552.3 to 617.4 ps | `make unit-checks` on the second routed top, `runs/top_route.rst` |
 | flat timing of the unit | setup and hold met at SS and FF in both modes | second routed top, functional mode: setup -606.9 ps (SS) and -94.8 ps (FF), hold +5.0 ps (SS) and -25.2 ps (FF); shift mode: setup met, hold +6.3 ps (SS) and -25.3 ps (FF) (open) | `make unit-checks`, as above |
 | scan | 35 chains, none mixing clocks | partition on the second floorplan: 4 chains, 10,473 flops, pass (`make check-scan`, final database of commit 5b80915); unit on the first floorplan: all 35 chains of the routed unit shift a preload and a walking one (91,371 flops, Verilator) | `make check-scan`, `make unit-checks` on the second routed top |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915; 0.82% and 0.74% on the first); top, first floorplan, 54.9% (VDD) and 55.2% (VSS) in the spine, which has no M7 strap (open) | `signoff run`, partition at commit 8d99789, top as above |
