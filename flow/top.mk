@@ -202,6 +202,18 @@ TOP_GRT_HOLD_MARGIN ?= 5
 # runs between channels take M7 over the partitions (flow/top/route.tcl)
 TOP_GRT_SPINE_LAYERS ?= M2 M3 M4 M5 M6
 TOP_GRT_SPINE_ADJUSTMENT ?= 0.95
+# The detailed route starts from a database with the global routes as guides. With TOP_GUIDES = 1
+# those guides are mended first (flow/top/guides.py): nets that the global route jogs over a
+# partition on M1 to M6, and nets across a partition row (pins more than TOP_GUIDE_ROW_SPAN um apart
+# in y) whose guides run over TOP_GUIDE_DETOUR times their half perimeter, are guided over their
+# pins' bounding box widened by TOP_GUIDE_MARGIN um. On the third routed top of the second
+# floorplan that took 159 jogging nets and 510 detours. With those nets guided on every layer over
+# the whole box, the detailed router's first pass left 901,529 violations (27,388 without) and its
+# later passes stalled near 6,000, so the mending is off by default (runs/top_route.rst).
+TOP_GUIDES ?= 0
+TOP_GUIDE_MARGIN ?= 5
+TOP_GUIDE_ROW_SPAN ?= 150
+TOP_GUIDE_DETOUR ?= 1.2
 TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
   GRT_REPAIR=$(TOP_GRT_REPAIR) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) FLOW_SDC=$(TOP_FLOW_SDC) DESIGN=$(TOP) SDC_FILE=$(TOP_SDC) VIEWS_TCL=flow/top/read_views.tcl \
   LEGALISE_TCL=flow/top/legalise.tcl SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -214,7 +226,7 @@ TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/cha
 TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
   GRT_SPINE_LAYERS="$(TOP_GRT_SPINE_LAYERS)" GRT_SPINE_ADJUSTMENT=$(TOP_GRT_SPINE_ADJUSTMENT)
 TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)
-TOP_ROUTE_SETTINGS = $(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_GRT_HOLD_MARGIN)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)|$(TOP_GRT_SPINE_LAYERS)|$(TOP_GRT_SPINE_ADJUSTMENT)
+TOP_ROUTE_SETTINGS = $(TOP_GUIDES)|$(TOP_GUIDE_MARGIN)|$(TOP_GUIDE_ROW_SPAN)|$(TOP_GUIDE_DETOUR)|$(TOP_GRT_EXTRA_ARGS)|$(TOP_GRT_ITERATIONS)|$(TOP_GRT_REPAIR)|$(TOP_DROUTE_END_ITER)|$(TOP_GRT_HOLD_MARGIN)|$(TOP_GRT_CEILING)|$(TOP_GRT_ADJUSTMENTS)|$(TOP_GRT_SPINE_LAYERS)|$(TOP_GRT_SPINE_ADJUSTMENT)
 
 .PHONY: top-cts top-route top-eco top-finish top-handoff
 
@@ -259,11 +271,17 @@ top-route: $(TOP_FLOW)/route.odb
 
 $(TOP_STAMPS)/top.route.stamp: $(TOP_FLOW)/cts.odb FORCE
 	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_ROUTE_SETTINGS)" $(TOP_BACKEND_COMMON) \
-	  flow/top/route.tcl flow/backend/route_global.tcl flow/backend/route_detail.tcl flow/backend/detail_route.tcl $(TOP_FLOW)/cts.odb
+	  flow/top/route.tcl flow/top/guides.py flow/backend/route_global.tcl flow/backend/route_detail.tcl flow/backend/detail_route.tcl $(TOP_FLOW)/cts.odb
 
 $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
 	$(call top_route_step,route_global,flow/backend/route_global.tcl,$(TOP_FLOW)/cts.odb,$(TOP_FLOW)/tmp/route_global.odb,0)
-	$(call top_route_step,route_detail,flow/backend/route_detail.tcl,$(TOP_FLOW)/tmp/route_global.odb,$@,1)
+	$(call top_route_step,route_guides,flow/backend/route_detail.tcl,$(TOP_FLOW)/tmp/route_global.odb,$@,1,,GUIDES_DB=$(TOP_FLOW)/tmp/route_guides.odb)
+	$(if $(filter 1,$(TOP_GUIDES)),$(TOP_ENV) IN_DB=$(TOP_FLOW)/tmp/route_guides.odb OUT_DB=$(TOP_FLOW)/tmp/route_mended.odb \
+	  GUIDE_MARGIN=$(TOP_GUIDE_MARGIN) GUIDE_ROW_SPAN=$(TOP_GUIDE_ROW_SPAN) GUIDE_DETOUR=$(TOP_GUIDE_DETOUR) \
+	  GUIDE_LIST=$(TOP_FLOW)/reports/route/guided_nets.txt \
+	  $(OPENROAD) -no_splash -python -exit flow/top/guides.py 2>&1 | tee $(TOP_FLOW)/logs/route_mend.log,\
+	  cp $(TOP_FLOW)/tmp/route_guides.odb $(TOP_FLOW)/tmp/route_mended.odb)
+	$(call top_route_step,route_detail,flow/backend/route_detail.tcl,$(TOP_FLOW)/tmp/route_mended.odb,$@,1,detail,GRT_REPAIR=0)
 
 # Timing ECO on the routed database
 # TOP_ECO = 1 puts the partition's ECO between the top's routing and finishing: threshold-voltage
@@ -278,8 +296,9 @@ TOP_ECO ?= 1
 # maze routing of the touched nets, had not ended after 78 minutes, nor after 20 with the
 # congestion allowed and eight iterations, so the top's ECO makes the threshold-voltage swaps alone.
 TOP_ECO_BUFFERS ?= 0
-TOP_ROUTED_DB = $(if $(filter 1,$(TOP_ECO)),$(TOP_FLOW)/eco.odb,$(TOP_FLOW)/route.odb)
+TOP_ECO_DB = $(if $(filter 1,$(TOP_ECO)),$(TOP_FLOW)/eco.odb,$(TOP_FLOW)/route.odb)
 TOP_ECO_ENV = ECO_SPEF=$(TOP_FLOW)/tmp/eco_before.spef
+TOP_ROUTED_DB = $(TOP_ECO_DB)
 
 top-eco: $(TOP_FLOW)/eco.odb
 

@@ -188,6 +188,13 @@ set south_feed [place_buffer clk_trunk_south $trunk_master $spine_x [expr {$row0
 # instance read as that instance's pins and OpenSTA then drops the net's parasitics
 set south_net [clock_net clk_trunk_south_feed]
 [$south_feed findITerm Y] connect $south_net
+# The feed runs 169 um down the spine to the south channel's delay chain and is drawn in the
+# trunk's wide wire too. In the default width it took 85 ps at FF from the feed buffer's output
+# through the first delay buffer on the routed top of the second floorplan, where the channel A
+# feed took 26 ps through its first delay buffer, and the activation skid buffer's registers came
+# 56 ps after the mean of the port registers at SS (the port skew limit is 50 ps) and missed hold
+# at FF by 28.8 ps from act_tdata.
+assign_ndr -ndr clock_trunk -net clk_trunk_south_feed
 set feeds [list $south_net [lindex $junction_nets 0] [$block findNet clk_trunk_2] [lindex $junction_nets 1]]
 set channel_pairs {0 0 {} 1}
 # Each register root drives one buffer on either side of the crossing zone, and each side gets a

@@ -16,7 +16,7 @@ set ::env(SIGNAL_LAYERS) "$::route_bottom-$::env(GRT_CEILING_LAYER)"
 # Route the clock nets without non-default rules, except the trunk's wide wire
 # Under congestion FastRoute drops a clock net's rule one net at a time and starts its rip-up
 # rounds again after each, which on the twenty rule nets that the tree builder once gave would
-# repeat them twenty times. The trunk's six nets keep their rule, since its width is part of
+# repeat them twenty times. The trunk's seven nets keep their rule, since its width is part of
 # the clock budget.
 # The detailed step keeps the guides of the global step when no repair ran in between, since
 # the placement is then unchanged and a second global route took 20 minutes.
@@ -94,8 +94,15 @@ proc global_route {args} {
 }
 
 # Hold the detailed router to the signal layers, which it takes from set_routing_layers
+# With GUIDES_DB set, the step stops at the detailed route and writes the database with its global
+# routes as guides, which flow/top/guides.py then mends before a step of its own routes them.
 rename detailed_route stock_detailed_route
 proc detailed_route {args} {
+  if {[env_or GUIDES_DB ""] ne ""} {
+    write_db $::env(GUIDES_DB)
+    puts "route: guides written to $::env(GUIDES_DB), detailed route left to the next step"
+    exit
+  }
   set_routing_layers -signal $::route_bottom-$::route_top -clock $::clock_layers
   stock_detailed_route {*}$args
 }
