@@ -141,14 +141,18 @@ partition static drop                     VDD 0.842%, VSS 0.611% (limit 1.0%)  1
 ``wgu_top`` power at sign-off             683.6 mW                             2
 top static drop, spine without M7 straps  VDD 54.9%, VSS 55.2% (limit 2.0%)    2
 top static drop, spine's own M7 straps    VDD 3.42%, VSS 5.41%                 3
+``wgu_top`` power, second floorplan       698.6 mW                             4
+top static drop, second floorplan         VDD 2.14%, VSS 3.12% (limit 2.0%)    4
 ========================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second
 floorplan", commit 5b80915, (2) ``runs/top_route.rst``, "Second routed top", on the first
 floorplan, layout at commit 9492ded and sign-off at 31375af, and
 (3) a study in the same section on a copy of that layout, which was not committed. The current
-grid gives the spine its own M7 straps. No IR figure exists yet for the top on the second
-floorplan.
+grid gives the spine its own M7 straps. (4) is the top sign-off run without drc on the third
+routed top of the second floorplan (``runs/top_route.rst``, "Clock feed of the south channel and
+guide trials", commit 61dc603, ``build/signoff_top_v13c``): the VDD drop peaks inside ``u_part6``
+and the VSS drop in the south channel, about 44 um from the nearest row of VSS bumps.
 
 Clocking
 ========
@@ -183,11 +187,16 @@ partition, second floorplan, routed, SRAMs              172.0 to 239.1 ps, mean 
 trunk to the partition clock pins, second floorplan     263.8 to 267.9 ps, placed                4
 trunk to the partition clock pins, first floorplan      284.6 to 288.5 ps, before routing    2
 whole unit flat, first floorplan                        insertion 791.3 ps, skew 203.7 ps    3
+trunk to the partition clock pins, second floorplan     274.8 to 297.1 ps, routed            5
+top registers, second floorplan, routed                 489.9 to 553.5 ps                    5
+whole unit flat, second floorplan                       insertion 559.2 ps, skew 167.4 ps    5
+port registers' skew from their mean                    28.9 ps (limit 50)                   5
 ======================================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second floorplan", commit 5b80915, (2)
 ``runs/top_route.rst``, "Run with the drain buffers in the row channels", commit 92d4c88, and (3)
-``runs/top_route.rst``, "Second routed top", commit 9492ded, and (4) ``runs/top_route.rst``,
+``runs/top_route.rst``, "Second routed top", commit 9492ded, (5) ``runs/top_route.rst``, "Clock
+feed of the south channel and guide trials", commit 61dc603, and (4) ``runs/top_route.rst``,
 "Second floorplan", on early partition views at commit c3660ee. Until the top is routed on the
 second floorplan, use the budget for the whole unit. The first floorplan's figures missed it and are open (see
 `Open items`_).
@@ -402,25 +411,26 @@ figures of ``runs/top_route.rst``, "Second routed top" (layout at commit 9492ded
 ================  ==============================================================================
 item              state
 ================  ==============================================================================
-top routing       594,101 router violations after one iteration, global overflow 144,750
-routing rules     88,556 rule violations at sign-off
-LVS and DRC       1,046 shorts and 33,790 DRC markers, left by the route
+top routing       64 router violations (M6 jogs across partitions), global overflow 3,452
+routing rules     88 M6 shorts and 4 M6 spacing violations at sign-off
+LVS and DRC       1 short traced; drc not run on the second floorplan
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
-clock insertion   791.3 ps and 203.7 ps of skew, flat at SS
-flat timing       ``func`` setup -606.9 ps (SS) and hold -25.2 ps (FF), ``shift`` hold -25.3 ps (FF)
-slack             setup -450.9 ps at SS, outputs -570.1 ps, hold -6.0 ps at FF
-electrical        1,103 pins over the slew limit and 32 over capacitance
-IR                54.9% (VDD) and 55.2% (VSS) in the spine
+clock insertion   559.2 ps and 167.4 ps of skew, flat at SS
+flat timing       ``func`` hold -19.6 ps (FF, 39 endpoints), ``shift`` hold -24.1 ps (FF), setup met
+slack             setup +11.7 ps, hold -16.4 ps at FF on 28 stream inputs
+electrical        188 pins over the slew limit
+IR                2.14% (VDD) and 3.12% (VSS)
 ================  ==============================================================================
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
-Icarus", commit 717032c), and the netlists have not been checked again since.
+Icarus", commit 717032c), and in ``make unit-checks`` on the third routed top of the second
+floorplan it passed on the RTL and the final netlists of both levels (commit 61dc603).
 
 Outside that list:
 
-* The top on the second floorplan has been placed and routed globally only, with an overflow of
-  21,583 and setup -445.1 ps on the global routes, so its port timing, insertion and IR are
-  budgets only (``runs/top_route.rst``, "Second floorplan").
+* The figures in the list above are from the third routed top of the second floorplan and its
+  sign-off run without drc and the function and logic groups (``runs/top_route.rst``, "Clock feed
+  of the south channel and guide trials", commit 61dc603).
 * The top's M9 straps are its power pins (``flow/top/pdn.tcl``), and the bump table in its
   sign-off configuration was written for this outline at commit b0fd406. No top abstract with
   those pins has been built or read back yet.

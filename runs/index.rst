@@ -353,6 +353,16 @@ runs that decided something are beside this file.
      - 58 (router)
      - 40,776 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - south channel's clock feed in the trunk's wide wire, detailed route from the stored guides, swap ECO (351 swaps, commit 61dc603, ``build/topflow_v13c``)
+     - finished
+     - +3.3 (extracted)
+     - 0.0
+     - -9.5 (FF, extracted)
+     - 3,452 (FastRoute, detailed step)
+     - 64 (router; 27,388 after the first pass)
+     - 40,680 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

@@ -10,10 +10,10 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The routed unit on the second floorplan (`runs/top_route.rst`, "Spine, side trees and the swap
-ECO", commit 6091a46): the eight partitions under the top's M7 straps and signal wires, with the
-channels between the rows and the spine between the columns. The routed top still holds 58
-router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
+The routed unit on the second floorplan (`runs/top_route.rst`, "Clock feed of the south channel
+and guide trials", commit 61dc603, run `build/topflow_v13c`): the eight partitions under the top's
+M7 straps and signal wires, with the channels between the rows and the spine between the columns.
+The routed top still holds 64 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
 placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
@@ -35,13 +35,16 @@ VSS, power 83.35 mW, `make views` and `make signoff-partition` at commit 5b80915
 The unit is **not signed off**. On the second floorplan the top is placed, given its clock tree,
 routed and finished on the routed partition's views (`runs/top_route.rst`). The activation
 stream's lower half enters east of the spine, the south and pin channels are packed at 0.45, the
-spine beside the partition rows is kept free of signal wires below M7, and each side of the
-crossing zone has its own register tree. The global route's overflow before repair fell from
-21,583 (early views) to 3,158, and on the detailed step's global route setup was -9.8 ps and hold
-+2.2 ps. Sixteen detailed-route iterations left 58 violations, where the global route sent about
-26 nets across a partition on M6. After an ECO of threshold-voltage swaps the finishing step reads
-setup +7.3 ps and hold -31.0 ps at SS and FF, with 239 pins over the slew limit. The unit's flat
-clock insertion is 584.1 ps, within its 600 ps, and its skew 198.2 ps, over its 100 ps. On the
+spine beside the partition rows is kept free of signal wires below M7, each side of the crossing
+zone has its own register tree, and the south channel's clock feed is drawn in the trunk's wide
+wire. On the third routed top (commit 61dc603) the global route overflows by 3,452 on the detailed
+step's route with setup -2.7 ps and hold -2.1 ps, and sixteen detailed-route iterations left 64
+violations, all M6 where the global route sent nets across a partition. After an ECO of
+threshold-voltage swaps, a top sign-off run without drc and the function and logic groups passes
+placement, grid, macros, power, parasitics, corners, clocks (port skew 28.9 ps), exceptions,
+constrained and sdc, meets setup everywhere (+11.7 ps), and misses hold at FF by 16.4 ps on 28
+stream inputs, the slew limit on 188 pins, IR (2.14% VDD, 3.12% VSS), routing and lvs. The unit's
+flat clock insertion is 559.2 ps, within its 600 ps, and its skew 167.4 ps, over its 100 ps. On the
 first floorplan the top was routed for one detailed-route iteration that left 594,101 violations,
 and its sign-off run failed routing, ir, drc and lvs. Every open item has a row in
 `signoff/pending`.
@@ -78,17 +81,17 @@ shrink it.
 | partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
 | partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
-| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views: global route overflow 3,158 before repair (5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,312 with setup -9.8 ps and hold +2.2 ps; 58 router violations after sixteen iterations (open) | `make top-route TOP_FLOW=build/topflow_v12 TOP_VIEWS=build/views_5b80915 THREADS=10`, commit 6091a46, `runs/top_route.rst` |
-| top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (493 swaps), finishing step: setup +7.3 ps (SS), hold -31.0 ps at the stream inputs, 239 pins over the slew limit (open) | `make top-finish`, commit 892de3e on the routed top above, `runs/top_route.rst` |
+| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, third routed top: global route overflow 2,779 before repair (3,158 on the second, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,452 with setup -2.7 ps and hold -2.1 ps; 64 router violations after sixteen iterations (open) | `make top-route TOP_FLOW=build/topflow_v13c TOP_VIEWS=build/views_5b80915`, commit 61dc603, run `build/topflow_v13c`, `runs/top_route.rst` |
+| top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (351 swaps): sign-off run without drc, setup +11.7 ps, hold -16.4 ps at FF on 28 stream inputs, 188 pins over the slew limit, port skew 28.9 ps (limit 50, met) (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v13c`, commit 61dc603, run `build/topflow_v13c`, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
-| spine and south channel tracks | signals within the tracks at each cut | final database of the second routed top: spine row cuts 611, 697, 708 and 418 of 1,633; south channel west 338 and east 391 of 341 (open) | floorplan check in `make unit-checks`, `runs/top_route.rst` |
-| SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915), 1.2% on the first; top 0.8% (first floorplan, routed, 305 of 37,630) | `make check-vt`, `checks/vt_share.py`, commits 5b80915, 8d99789 and a63f299 |
+| spine and south channel tracks | signals within the tracks at each cut | third routed top of the second floorplan: routed spine crossings 64% (south), 60% (A), 52% (C) and 35% (B) against 55%; along-channel cuts 105% to 139% of their tracks (open) | floorplan check in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915); top 2.0% (825 cells, third routed top, commit 61dc603, run `build/topflow_v13c`) | `make check-vt`, `checks/vt_share.py` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | second floorplan, routed top after the ECO, flat at SS: insertion 584.1 ps (met), skew 198.2 ps (open); partition clock pins 267.6 to 279.0 ps, top registers 479.7 to 584.1 ps; the first routed top of the second floorplan measured 627.2 ps and 243.5 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion` with the unit's netlists, commit 892de3e, `runs/top_route.rst` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | second routed top, functional mode: setup -606.9 ps (SS) and -94.8 ps (FF), hold +5.0 ps (SS) and -25.2 ps (FF); shift mode: setup met, hold +6.3 ps (SS) and -25.3 ps (FF) (open) | `make unit-checks`, as above |
-| scan | 35 chains, none mixing clocks | partition on the second floorplan: 4 chains, 10,473 flops, pass (`make check-scan`, final database of commit 5b80915); unit on the first floorplan: all 35 chains of the routed unit shift a preload and a walking one (91,371 flops, Verilator) | `make check-scan`, `make unit-checks` on the second routed top |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915; 0.82% and 0.74% on the first); top, first floorplan, 54.9% (VDD) and 55.2% (VSS) in the spine, which has no M7 strap (open) | `signoff run`, partition at commit 8d99789, top as above |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | third routed top of the second floorplan, flat at SS: insertion 559.2 ps (met), skew 167.4 ps (open); partition clock pins 274.8 to 297.1 ps, top registers 489.9 to 553.5 ps; the second routed top measured 584.1 ps and 198.2 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | third routed top of the second floorplan: functional mode setup +18.6 ps (SS), +193.6 ps (FF), hold +24.1 ps (SS), -19.6 ps (FF, 39 endpoints); shift mode setup met, hold +18.3 ps (SS), -24.1 ps (FF, 128 endpoints) (open) | `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, third routed top of the second floorplan, 2.14% (VDD, at u_part6) and 3.12% (VSS, south channel) (open); first floorplan 54.9% and 55.2% | `signoff run`, partition at commit 5b80915, top commit 61dc603, run `build/topflow_v13c` |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
@@ -132,7 +135,9 @@ The back end runs by level: `make route finish views` for the partition (clock t
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
 top-handoff` for the top, which reads those views. `ECO=1` (the default) adds the partition's threshold-voltage ECO on the routed database
 (`flow/backend/eco.tcl` chooses the swaps, `flow/backend/eco_apply.py` makes them); `TOP_ECO=1`
-does the same at the top, where it has not been run.
+(the default) does the same at the top. The top's detailed route follows its global route after
+`flow/top/guides.py` has mended the guides of nets that jog over a partition or detour across a
+partition row.
 
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
 `make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
