@@ -19,8 +19,18 @@ CTS_EXTRA_ARGS ?=
 CTS_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 CTS_SRAM_BUFFER ?= BUFx16f_ASAP7_75t_SL
 CTS_SRAM_FEED_LEVELS ?= 2
-CTS_SETTINGS = $(CTS_ROOT_BUFFER)|$(CTS_BUFFERS)|$(CTS_CLUSTER_SIZE)|$(CTS_CLUSTER_DIAMETER)|$(CTS_EXTRA_ARGS)|$(CTS_GATE_CELL)|$(CTS_SRAM_BUFFER)|$(CTS_SRAM_FEED_LEVELS)|$(DONT_USE_CELLS)
+# CTS_BALANCE = 1 puts chains of delay buffers at the roots of the tree's early subtrees
+# (flow/backend/cts_balance.tcl), each buffer counted at CTS_BALANCE_BUFFER_PS, in up to
+# CTS_BALANCE_ROUNDS rounds. On the placed partition of the second floorplan the tree's arrivals
+# spread over 77.7 ps at SS (219.8 to 297.5 ps), and five rounds with 621 BUFx2 brought them to
+# 21.1 ps (277.5 to 298.6 ps) without moving the latest sink by more than 1.1 ps.
+CTS_BALANCE ?= 0
+CTS_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_SL
+CTS_BALANCE_BUFFER_PS ?= 20
+CTS_BALANCE_ROUNDS ?= 6
+CTS_SETTINGS = $(CTS_ROOT_BUFFER)|$(CTS_BUFFERS)|$(CTS_CLUSTER_SIZE)|$(CTS_CLUSTER_DIAMETER)|$(CTS_EXTRA_ARGS)|$(CTS_GATE_CELL)|$(CTS_SRAM_BUFFER)|$(CTS_SRAM_FEED_LEVELS)|$(DONT_USE_CELLS)$(if $(filter 1,$(CTS_BALANCE)),|balance|$(CTS_BALANCE_BUFFER)|$(CTS_BALANCE_BUFFER_PS)|$(CTS_BALANCE_ROUNDS))
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_EXTRA_ARGS CTS_GATE_CELL CTS_SRAM_BUFFER CTS_SRAM_FEED_LEVELS
+export CTS_BALANCE_BUFFER CTS_BALANCE_BUFFER_PS CTS_BALANCE_ROUNDS
 
 # Timing repair settings, slow and fast corners together
 REPAIR_CORNERS ?= slow fast
@@ -48,14 +58,16 @@ endef
 
 cts: $(PART)/cts.odb
 
-CTS_SCRIPTS := flow/backend/cts_tree.tcl flow/backend/cts_repair.tcl
+CTS_SCRIPTS := flow/backend/cts_tree.tcl $(if $(filter 1,$(CTS_BALANCE)),flow/backend/cts_balance.tcl) flow/backend/cts_repair.tcl
 
 $(STAMPS)/$(PARTITION).cts.stamp: $(PLACED_DB) FORCE
 	@$(STAMP) $@ --settings "$(CTS_SETTINGS)|$(REPAIR_SETTINGS)" $(BACKEND_COMMON) $(CTS_SCRIPTS) $(PLACED_DB) $(PARTITION_SDC)
 
 $(PART)/cts.odb: $(STAMPS)/$(PARTITION).cts.stamp | $(KIT)
 	$(call backend_step,cts,flow/backend/cts_tree.tcl,cts_tree,$(PLACED_DB),$(PART)/tmp/cts_tree.odb,slow)
-	$(call backend_step,cts,flow/backend/cts_repair.tcl,cts_repair,$(PART)/tmp/cts_tree.odb,$@,$(REPAIR_CORNERS))
+	$(if $(filter 1,$(CTS_BALANCE)),$(call backend_step,cts,flow/backend/cts_balance.tcl,cts_balance,$(PART)/tmp/cts_tree.odb,$(PART)/tmp/cts_balanced.odb,slow),\
+	  cp $(PART)/tmp/cts_tree.odb $(PART)/tmp/cts_balanced.odb)
+	$(call backend_step,cts,flow/backend/cts_repair.tcl,cts_repair,$(PART)/tmp/cts_balanced.odb,$@,$(REPAIR_CORNERS))
 
 # Routing settings
 GRT_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2
