@@ -13,7 +13,9 @@ set_false_path -from [get_ports scan_en]
 # (grad_tdata into the gradient skid buffer, -16.4 ps at FF). The port registers' delay chains and
 # trees are sized on placement estimates, and their routed clock comes later against the mean from
 # which the ports' delays count. A pin's hold uncertainty replaces the clock's, so this only
-# tightens the functional constraints.
+# tightens the functional constraints. Buffers and hold cells are not counted as cells, because
+# the repair steps add them: counted, they took the set from 1,080 registers after placement to
+# 124 at the global route's repair.
 set port_nets {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk ring_clk scan_en}} {
@@ -24,25 +26,32 @@ set port_registers [dict create]
 set visited [dict create]
 for {set level 0} {$level < 4 && [llength $port_nets]} {incr level} {
   set next {}
-  foreach load [get_pins -quiet -of_objects $port_nets -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set name [get_full_name $cell]
-    if {[dict exists $visited $name]} continue
-    dict set visited $name 1
-    if {[regexp {^(wgu_partition|fakeram|ICG)} [get_property $cell ref_name]]} continue
-    set clock_pin ""
-    set outputs {}
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin name] eq "CLK"} {
-        set clock_pin $pin
-      } elseif {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
+  while {[llength $port_nets]} {
+    set loads [get_pins -quiet -of_objects $port_nets -filter "direction == input"]
+    set port_nets {}
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $visited $name]} continue
+      dict set visited $name 1
+      set master [get_property $cell ref_name]
+      if {[regexp {^(wgu_partition|fakeram|ICG)} $master]} continue
+      set clock_pin ""
+      set outputs {}
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin name] eq "CLK"} {
+          set clock_pin $pin
+        } elseif {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
+        }
       }
-    }
-    if {$clock_pin ne ""} {
-      dict set port_registers $name $clock_pin
-    } elseif {[llength $outputs]} {
-      lappend next {*}[get_nets -quiet -of_objects $outputs]
+      if {$clock_pin ne ""} {
+        dict set port_registers $name $clock_pin
+      } elseif {[llength $outputs] && [regexp {^(BUF|HB)} $master]} {
+        lappend port_nets {*}[get_nets -quiet -of_objects $outputs]
+      } elseif {[llength $outputs]} {
+        lappend next {*}[get_nets -quiet -of_objects $outputs]
+      }
     }
   }
   set port_nets $next
