@@ -168,12 +168,17 @@ dict for {key pins} $pairs {
 
 # Draw the trunk in a wide wire
 # The layers' width tables allow 0.16 um on M6 and M7, which asks 0.072 um of spacing. The tap
-# nets are a few microns long and keep the default rule.
+# nets are about 10 um of M7 with a via stack at each end. In the default width, on the fourth
+# routed top of the second floorplan, the taps took 61.6 ps at SS against 50.9 ps on the
+# placement estimate, so they take the wide wire too.
 create_ndr -name clock_trunk \
   -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.16 M7 0.16} \
   -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.072 M7 0.072}
 foreach name {clk clk_trunk_0 clk_trunk_1 clk_trunk_2 clk_trunk_3a clk_trunk_3b} {
   assign_ndr -ndr clock_trunk -net $name
+}
+dict for {key net} $tap_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # A register root in each channel, outside the crossing zone, fed from the trunk
@@ -212,6 +217,10 @@ for {set channel 0} {$channel < 4} {incr channel} {
   [$register_root findITerm A] connect [lindex $feeds $channel]
   set register_net [clock_net clk_regs_$channel]
   [$register_root findITerm Y] connect $register_net
+  # Once the trees are built the side buffers stand up to 140 um along the channel from the root.
+  # In the default width on M6 that net took the routed top registers 54 ps past the placement
+  # estimate (fourth routed top of the second floorplan), so it is drawn in the wide wire.
+  assign_ndr -ndr clock_trunk -net [$register_net getName]
   lappend register_roots $register_root
   lappend register_nets $register_net
   foreach side {west east} x [list [expr {$zone_west - 4.0}] [expr {$zone_east + 2.0}]] {
