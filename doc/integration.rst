@@ -145,6 +145,8 @@ top static drop, spine's own M7 straps    VDD 3.42%, VSS 5.41%                 3
 ``wgu_top`` power, second floorplan       698.6 mW                             4
 top static drop, second floorplan         VDD 2.14%, VSS 3.12% (limit 2.0%)    4
 top grid with M8 and M9 at 5.4 um         VDD 1.48%, VSS 1.65% (partitions)    5
+top cells' power, fourth routed top       32.4 mW                              6
+top static drop, fourth routed top        VDD 1.49%, VSS 1.41% (limit 2.0%)    6
 ========================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second
@@ -157,8 +159,11 @@ guide trials", commit 61dc603, ``build/signoff_top_v13c``): the VDD drop peaks i
 and the VSS drop in the south channel, about 44 um from the nearest row of VSS bumps. (5) is a
 study with OpenROAD's ``analyze_power_grid`` on the early-views floorplan of commit ea87868, with
 each partition drawing 83.35 mW and the top's cells left out (``runs/top_route.rst``, "Port hold
-margin and a denser upper grid"). It is not a sign-off figure, and the current grid has not yet
-been measured by sign-off.
+margin and a denser upper grid"). It is not a sign-off figure. (6) is the top sign-off run without
+drc on the fourth routed top, which has the current grid and bumps (``runs/top_route.rst``,
+"Fourth top routed", commit ea87868, ``build/signoff_top_v14``): both rails peak at clock buffers
+in the south channel (x = 268 to 278 um), and the partitions draw their 83.35 mW each on top of
+the top cells' power.
 
 Clocking
 ========
@@ -197,14 +202,19 @@ trunk to the partition clock pins, second floorplan     274.8 to 297.1 ps, route
 top registers, second floorplan, routed                 489.9 to 553.5 ps                    5
 whole unit flat, second floorplan                       insertion 559.2 ps, skew 167.4 ps    5
 port registers' skew from their mean                    28.9 ps (limit 50)                   5
+trunk to the partition clock pins, fourth routed top    264.5 to 280.7 ps, routed            6
+top registers, fourth routed top                        472.2 to 548.7 ps                    6
+whole unit flat, fourth routed top                      insertion 548.7 ps, skew 165.6 ps    6
 ======================================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second floorplan", commit 5b80915, (2)
 ``runs/top_route.rst``, "Run with the drain buffers in the row channels", commit 92d4c88, and (3)
 ``runs/top_route.rst``, "Second routed top", commit 9492ded, (5) ``runs/top_route.rst``, "Clock
 feed of the south channel and guide trials", commit 61dc603, and (4) ``runs/top_route.rst``,
-"Second floorplan", on early partition views at commit c3660ee. Until the top is routed on the
-second floorplan, use the budget for the whole unit. The first floorplan's figures missed it and are open (see
+"Second floorplan", on early partition views at commit c3660ee, and (6) ``runs/top_route.rst``,
+"Fourth top routed", commit ea87868. On (6) the latest sink is a top register (``u_grad_framer``)
+and the earliest a partition's SRAM. Until the unit is signed off, use the budget for the whole
+unit. The first floorplan's figures missed it and are open (see
 `Open items`_).
 
 Port budgets
@@ -417,15 +427,14 @@ figures of ``runs/top_route.rst``, "Second routed top" (layout at commit 9492ded
 ================  ==============================================================================
 item              state
 ================  ==============================================================================
-top routing       64 router violations (M6 jogs across partitions), global overflow 3,452
-routing rules     88 M6 shorts and 4 M6 spacing violations at sign-off
-LVS and DRC       1 short traced; drc not run on the second floorplan
+top routing       53 router violations (M6 jogs across partitions), global overflow 3,583
+routing rules     62 M6 shorts, 4 M6 spacing, 5 more in the south channel at sign-off
+LVS and DRC       5 shorts traced; drc not run on the second floorplan
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
-clock insertion   559.2 ps and 167.4 ps of skew, flat at SS
-flat timing       ``func`` hold -19.6 ps (FF, 39 endpoints), ``shift`` hold -24.1 ps (FF), setup met
-slack             setup +11.7 ps, hold -16.4 ps at FF on 28 stream inputs
-electrical        188 pins over the slew limit
-IR                2.14% (VDD) and 3.12% (VSS)
+clock insertion   548.7 ps and 165.6 ps of skew, flat at SS
+flat timing       third routed top: ``func`` hold -19.6 ps (FF), ``shift`` -24.1 ps (FF), setup met
+slack             setup met, hold -19.5 ps at FF on 96 stream inputs
+electrical        196 pins over the slew limit
 ================  ==============================================================================
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
@@ -434,9 +443,9 @@ floorplan it passed on the RTL and the final netlists of both levels (commit 61d
 
 Outside that list:
 
-* The figures in the list above are from the third routed top of the second floorplan and its
-  sign-off run without drc and the function and logic groups (``runs/top_route.rst``, "Clock feed
-  of the south channel and guide trials", commit 61dc603).
+* The figures in the list above are from the fourth routed top of the second floorplan and its
+  sign-off run without drc and the function and logic groups (``runs/top_route.rst``, "Fourth top
+  routed", commit ea87868). That run met the top's IR limit.
 * The top's M9 straps are its power pins (``flow/top/pdn.tcl``), and the bump table in its
   sign-off configuration was written for this outline at commit b0fd406. No top abstract with
   those pins has been built or read back yet.

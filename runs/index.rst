@@ -373,6 +373,26 @@ runs that decided something are beside this file.
      -
      - 42,123 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - as above, routed in detail, swap ECO (518 swaps), finished (commit ea87868, ``build/topflow_v14``)
+     - finished
+     - +16.7 (extracted)
+     - 0.0
+     - -31.5 (FF, extracted, against the raised margin)
+     - 3,583 (FastRoute, detailed step)
+     - 53 (router; 28,129 after the first pass)
+     - 42,123 cells before fill
+     - ``top_route.rst``
+   * - ``wgu_partition``
+     - balanced clock tree (``CTS_BALANCE=1``, commit b202f79), post-tree repair
+     - tree and repair
+     - +7.0 (estimated wires)
+     - 0.0
+     - +4.8
+     - n/a
+     - n/a
+     - 70,817 cells
+     - ``partition_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

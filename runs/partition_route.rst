@@ -621,3 +621,73 @@ the sign-off above stand. The project's own checks on that final database:
      - PASS on both netlists, RTL not run in this step
    * - SLVT share (``make check-vt VT_DBS=build/wgu_partition/final.odb``)
      - 1,798 of 70,690 cells (2.5%), limit 25%
+
+Balanced clock tree
+-------------------
+
+The unit's skew (167.4 ps flat on the third routed top, against 100 ps) is the latest late
+arrival less the earliest early one over every sink, with 5% of derate on each side and no
+common-path credit. The partition alone spent most of it: behind its clock pin, the routed
+flip-flops arrived at 183.6 to 258.9 ps and the SRAMs at 172.0 to 239.3 ps at SS, so the late
+maximum less the early minimum was 110.7 ps inside one partition.
+
+Each sink's arrival on the routed partition was compared with its leaf buffer. The 10,484 sinks
+hang on 560 leaves, and the sinks on one leaf lie within 9.4 ps of each other (2.7 ps on
+average), while the leaves' mean arrivals run from 172.0 to 257.1 ps. The spread therefore lies
+between branches: the gated branches have one level more than the free ones (230.4 against
+211.4 ps on average), and the SRAMs' own feeds come first. The placement estimate of the tree,
+with clock wires as M5, tracked the routed arrivals per sink with a standard deviation of 7.5 ps,
+so the spread can be mended before routing.
+
+The new step (``flow/backend/cts_balance.tcl``, ``CTS_BALANCE=1``) runs between the tree and the
+post-tree repair. It measures every sink's late arrival, finds the latest sink below each tree
+cell, and walks the tree from the root, putting a chain of BUFx2 (SLVT) ahead of each cell whose
+whole subtree is early on the latest sink by at least one buffer, counted at 20 ps. A sink whose
+net also feeds later subtrees gets a chain of its own. Each round is legalised and measured
+again, and every round aims at the latest sink of the tree as built, so an overshoot does not
+raise the target. A first trial that counted a buffer at 10 ps overshot (one BUFx2 adds 16 to
+24 ps) and moved the latest sink from 297.5 to 396.7 ps over three rounds.
+
+On the placed partition of the second floorplan (the tree step's report, which counts the clock
+port's driving cell and reads about 40 ps later than the views)::
+
+   cts_balance: round 0, sinks 10484, late 219.8 to 297.5 ps, target 297.5 ps, 240 buffers in 232 chains
+   cts_balance: round 1, sinks 10484, late 263.0 to 296.2 ps, target 297.5 ps, 236 buffers in 236 chains
+   cts_balance: round 2, sinks 10484, late 272.0 to 298.6 ps, target 297.5 ps, 126 buffers in 126 chains
+   cts_balance: round 3, sinks 10484, late 273.5 to 298.6 ps, target 297.5 ps, 19 buffers in 19 chains
+   cts_balance: round 4, sinks 10484, late 277.5 to 298.6 ps, target 297.5 ps, 0 buffers in 0 chains
+
+.. list-table:: Partition tree at SS, estimated wires, before and after the balancing step
+   :header-rows: 1
+
+   * - figure
+     - tree as built
+     - balanced
+   * - flip-flops, late (ps)
+     - 235.0 to 297.5
+     - 277.5 to 298.6
+   * - SRAMs, late (ps)
+     - 219.8 to 284.7
+     - 279.1 to 294.7
+   * - earliest early arrival (ps)
+     - 190.5
+     - 236.6
+   * - late maximum less early minimum (ps)
+     - 107.0
+     - 62.0
+   * - post-tree repair: setup, hold (ps)
+     - -19.5, +6.7
+     - +7.0, +4.8
+   * - cells after the post-tree repair
+     - 70,393
+     - 70,817
+
+The step added 621 buffers. The partition's latest sink stays where it was, so the unit's
+insertion does not grow, and the post-tree repair met setup where the unbalanced tree left it
+19.5 ps short. The step is off by default (``CTS_BALANCE ?= 0``) until a partition built with it
+has passed its full sign-off.
+
+A partition with the balanced tree was then routed in a separate build folder (``make views
+CTS_BALANCE=1 THREADS=8``, commit b202f79). Its first detailed route was stopped by the host's
+memory limit while the fourth top was routed beside it, and was started again from its global
+route.

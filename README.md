@@ -10,10 +10,10 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The routed unit on the second floorplan (`runs/top_route.rst`, "Clock feed of the south channel
-and guide trials", commit 61dc603, run `build/topflow_v13c`): the eight partitions under the top's
-M7 straps and signal wires, with the channels between the rows and the spine between the columns.
-The routed top still holds 64 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
+The routed unit on the second floorplan (`runs/top_route.rst`, "Fourth top routed", commit
+ea87868, run `build/topflow_v14`): the eight partitions under the top's M7 straps and signal
+wires, with the channels between the rows and the spine between the columns. The routed top still
+holds 53 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
 placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
@@ -50,10 +50,17 @@ and its sign-off run failed routing, ir, drc and lvs. Every open item has a row 
 `signoff/pending`.
 
 Commit ea87868 raises the flow's hold margin at the registers behind the data input ports to
-35 ps and halves the pitch of the M8 and M9 straps, with both rails' bumps in the same rows. A
-fourth top with these changes was rebuilt from synthesis and taken to global route only
-(`build/topflow_v14`, `runs/top_route.rst`, "Port hold margin and a denser upper grid"), where
-it overflows by 3,655 before repair. It was not routed in detail or signed off.
+35 ps and halves the pitch of the M8 and M9 straps, with both rails' bumps in the same rows. The
+fourth top, rebuilt from synthesis with these changes, was routed in detail and finished
+(`build/topflow_v14`, `runs/top_route.rst`, "Fourth top routed"). Its sign-off run without drc
+and the function and logic groups now passes ir (1.49% on VDD, 1.41% on VSS), and still misses
+hold at FF by 19.5 ps on 96 stream inputs, the slew limit on 196 pins, routing (53 violations)
+and lvs (5 shorts). Two causes of the hold miss were traced on it and fixed in the flow after the
+run (commits 66e8914 and bdd6bc4): the port-register search lost most of its registers once repair
+had buffered the ports, and the register trees' roots ran in default-width M6 and came 54 ps later
+than the tree's estimate. Commit b202f79 adds a balancing step to the partition's clock tree,
+which on the placed partition narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the
+partition's share of the unit's skew. Neither change has been through a routed top yet.
 
 ![placed top, second floorplan](runs/pictures/wgu_top_place_routed_views.png)
 
@@ -87,8 +94,8 @@ shrink it.
 | partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
 | partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
-| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, third routed top: global route overflow 2,779 before repair (3,158 on the second, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,452 with setup -2.7 ps and hold -2.1 ps; 64 router violations after sixteen iterations (open) | `make top-route TOP_FLOW=build/topflow_v13c TOP_VIEWS=build/views_5b80915`, commit 61dc603, run `build/topflow_v13c`, `runs/top_route.rst` |
-| top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (351 swaps): sign-off run without drc, setup +11.7 ps, hold -16.4 ps at FF on 28 stream inputs, 188 pins over the slew limit, port skew 28.9 ps (limit 50, met) (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v13c`, commit 61dc603, run `build/topflow_v13c`, `runs/top_route.rst` |
+| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
+| top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
 | spine and south channel tracks | signals within the tracks at each cut | third routed top of the second floorplan: routed spine crossings 64% (south), 60% (A), 52% (C) and 35% (B) against 55%; along-channel cuts 105% to 139% of their tracks (open) | floorplan check in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915); top 2.0% (825 cells, third routed top, commit 61dc603, run `build/topflow_v13c`) | `make check-vt`, `checks/vt_share.py` |
@@ -97,7 +104,7 @@ shrink it.
 | clock insertion and skew | at most 600 ps and 100 ps, flat | third routed top of the second floorplan, flat at SS: insertion 559.2 ps (met), skew 167.4 ps (open); partition clock pins 274.8 to 297.1 ps, top registers 489.9 to 553.5 ps; the second routed top measured 584.1 ps and 198.2 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | flat timing of the unit | setup and hold met at SS and FF in both modes | third routed top of the second floorplan: functional mode setup +18.6 ps (SS), +193.6 ps (FF), hold +24.1 ps (SS), -19.6 ps (FF, 39 endpoints); shift mode setup met, hold +18.3 ps (SS), -24.1 ps (FF, 128 endpoints) (open) | `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, third routed top of the second floorplan, 2.14% (VDD, at u_part6) and 3.12% (VSS, south channel) (open); first floorplan 54.9% and 55.2% | `signoff run`, partition at commit 5b80915, top commit 61dc603, run `build/topflow_v13c` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
