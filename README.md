@@ -37,30 +37,25 @@ routed and finished on the routed partition's views (`runs/top_route.rst`). The 
 stream's lower half enters east of the spine, the south and pin channels are packed at 0.45, the
 spine beside the partition rows is kept free of signal wires below M7, each side of the crossing
 zone has its own register tree, and the south channel's clock feed is drawn in the trunk's wide
-wire. On the third routed top (commit 61dc603) the global route overflows by 3,452 on the detailed
-step's route with setup -2.7 ps and hold -2.1 ps, and sixteen detailed-route iterations left 64
-violations, all M6 where the global route sent nets across a partition. After an ECO of
-threshold-voltage swaps, a top sign-off run without drc and the function and logic groups passes
-placement, grid, macros, power, parasitics, corners, clocks (port skew 28.9 ps), exceptions,
-constrained and sdc, meets setup everywhere (+11.7 ps), and misses hold at FF by 16.4 ps on 28
-stream inputs, the slew limit on 188 pins, IR (2.14% VDD, 3.12% VSS), routing and lvs. The unit's
-flat clock insertion is 559.2 ps, within its 600 ps, and its skew 167.4 ps, over its 100 ps. On the
-first floorplan the top was routed for one detailed-route iteration that left 594,101 violations,
-and its sign-off run failed routing, ir, drc and lvs. Every open item has a row in
-`signoff/pending`.
+wire. On the fourth routed top (commit ea87868) the global route overflows by 3,583 on the
+detailed step's route with setup -12.0 ps and hold +0.4 ps, and sixteen detailed-route iterations
+left 53 violations, most of them M6 shorts where the global route sent nets across a partition.
+After an ECO of threshold-voltage swaps, a top sign-off run without drc and the function and
+logic groups passes placement, grid, macros, power, parasitics, corners, clocks (port skew),
+exceptions, constrained, sdc and ir (1.49% VDD, 1.41% VSS), meets setup everywhere, and misses
+hold at FF by 19.5 ps on 96 stream inputs, the slew limit on 196 pins, routing and lvs. The
+unit's flat clock insertion is 548.7 ps, within its 600 ps, and its skew 165.6 ps, over its
+100 ps. On the first floorplan the top was routed for one detailed-route iteration that left
+594,101 violations, and its sign-off run failed routing, ir, drc and lvs. Every open item has a
+row in `signoff/pending`.
 
-Commit ea87868 raises the flow's hold margin at the registers behind the data input ports to
-35 ps and halves the pitch of the M8 and M9 straps, with both rails' bumps in the same rows. The
-fourth top, rebuilt from synthesis with these changes, was routed in detail and finished
-(`build/topflow_v14`, `runs/top_route.rst`, "Fourth top routed"). Its sign-off run without drc
-and the function and logic groups now passes ir (1.49% on VDD, 1.41% on VSS), and still misses
-hold at FF by 19.5 ps on 96 stream inputs, the slew limit on 196 pins, routing (53 violations)
-and lvs (5 shorts). Two causes of the hold miss were traced on it and fixed in the flow after the
-run (commits 66e8914 and bdd6bc4): the port-register search lost most of its registers once repair
-had buffered the ports, and the register trees' roots ran in default-width M6 and came 54 ps later
-than the tree's estimate. Commit b202f79 adds a balancing step to the partition's clock tree,
-which on the placed partition narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the
-partition's share of the unit's skew. Neither change has been through a routed top yet.
+Two causes of the fourth top's hold miss were traced on it and fixed in the flow after the run
+(commits 66e8914 and bdd6bc4): the search for the registers behind the input ports, which get a
+raised hold margin in the flow, lost most of them once repair had buffered the ports, and the
+register trees' roots ran in default-width M6 and came 54 ps later than the tree's estimate.
+Commit b202f79 adds a balancing step to the partition's clock tree, which on the placed partition
+narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the partition's share of the unit's
+skew. None of the three has been through a routed top yet.
 
 ![placed top, second floorplan](runs/pictures/wgu_top_place_routed_views.png)
 
@@ -101,7 +96,7 @@ shrink it.
 | SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915); top 2.0% (825 cells, third routed top, commit 61dc603, run `build/topflow_v13c`) | `make check-vt`, `checks/vt_share.py` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | third routed top of the second floorplan, flat at SS: insertion 559.2 ps (met), skew 167.4 ps (open); partition clock pins 274.8 to 297.1 ps, top registers 489.9 to 553.5 ps; the second routed top measured 584.1 ps and 198.2 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | fourth routed top of the second floorplan, flat at SS: insertion 548.7 ps (met), skew 165.6 ps (open); partition clock pins 264.5 to 280.7 ps, top registers 472.2 to 548.7 ps; the third routed top measured 559.2 ps and 167.4 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion`, commit ea87868, run `build/topflow_v14` |
 | flat timing of the unit | setup and hold met at SS and FF in both modes | third routed top of the second floorplan: functional mode setup +18.6 ps (SS), +193.6 ps (FF), hold +24.1 ps (SS), -19.6 ps (FF, 39 endpoints); shift mode setup met, hold +18.3 ps (SS), -24.1 ps (FF, 128 endpoints) (open) | `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
