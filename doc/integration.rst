@@ -432,7 +432,7 @@ routing rules     62 M6 shorts, 4 M6 spacing, 5 more in the south channel at sig
 LVS and DRC       5 shorts traced; drc not run on the second floorplan
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
 clock insertion   548.7 ps and 165.6 ps of skew, flat at SS
-flat timing       third routed top: ``func`` hold -19.6 ps (FF), ``shift`` -24.1 ps (FF), setup met
+flat timing       ``func`` hold -22.5 ps (FF, 114 endpoints), ``shift`` -28.3 ps (FF), setup met
 slack             setup met, hold -19.5 ps at FF on 96 stream inputs
 electrical        196 pins over the slew limit
 ================  ==============================================================================

@@ -97,7 +97,7 @@ shrink it.
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
 | clock insertion and skew | at most 600 ps and 100 ps, flat | fourth routed top of the second floorplan, flat at SS: insertion 548.7 ps (met), skew 165.6 ps (open); partition clock pins 264.5 to 280.7 ps, top registers 472.2 to 548.7 ps; the third routed top measured 559.2 ps and 167.4 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion`, commit ea87868, run `build/topflow_v14` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | third routed top of the second floorplan: functional mode setup +18.6 ps (SS), +193.6 ps (FF), hold +24.1 ps (SS), -19.6 ps (FF, 39 endpoints); shift mode setup met, hold +18.3 ps (SS), -24.1 ps (FF, 128 endpoints) (open) | `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | fourth routed top of the second floorplan: functional mode setup +2.8 ps (SS), +210.6 ps (FF), hold +23.6 ps (SS), -22.5 ps (FF, 114 endpoints, the gradient stream inputs); shift mode setup met, hold +17.9 ps (SS), -28.3 ps (FF, 230 endpoints) (open) | `make check-flat`, commit ea87868, run `build/topflow_v14` |
 | scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
