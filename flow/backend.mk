@@ -24,7 +24,7 @@ CTS_SRAM_FEED_LEVELS ?= 2
 # CTS_BALANCE_ROUNDS rounds. On the placed partition of the second floorplan the tree's arrivals
 # spread over 77.7 ps at SS (219.8 to 297.5 ps), and five rounds with 621 BUFx2 brought them to
 # 21.1 ps (277.5 to 298.6 ps) without moving the latest sink by more than 1.1 ps.
-CTS_BALANCE ?= 0
+CTS_BALANCE ?= 1
 CTS_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_SL
 CTS_BALANCE_BUFFER_PS ?= 20
 CTS_BALANCE_ROUNDS ?= 6
@@ -103,14 +103,15 @@ ECO_CLOCK_SLEW_PS ?= 62
 ECO_BUFFERS ?= 1
 ECO_SPLIT_LOADS ?= 12
 ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_SL
+ECO_ROUTE_RETRIES ?= 6
 ECO_SPEF := $(PART)/tmp/eco_before.spef
-export ECO_SETUP_MARGIN ECO_SPEF ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS
+export ECO_SETUP_MARGIN ECO_SPEF ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_ROUTE_RETRIES
 ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 
 eco: $(PART)/eco.odb
 
 $(STAMPS)/$(PARTITION).eco.stamp: $(PART)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl flow/backend/detail_route.tcl $(PART)/route.odb $(PARTITION_SDC)
+	@$(STAMP) $@ --settings "$(ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_BUFFERS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)|$(ECO_ROUTE_RETRIES)" $(BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl flow/backend/detail_route.tcl $(PART)/route.odb $(PARTITION_SDC)
 
 $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))

@@ -303,7 +303,7 @@ TOP_ROUTED_DB = $(TOP_ECO_DB)
 top-eco: $(TOP_FLOW)/eco.odb
 
 $(TOP_STAMPS)/top.eco.stamp: $(TOP_FLOW)/route.odb FORCE
-	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)|$(TOP_ECO_BUFFERS)" \
+	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(ROUTE_SETTINGS)|$(TOP_ROUTE_SETTINGS)|$(RCX_RULES)|$(ECO_SETUP_MARGIN)|$(ECO_HOLD_MARGIN)|$(ECO_CLOCK_SLEW_PS)|$(ECO_SPLIT_LOADS)|$(ECO_SPLIT_BUFFER)|$(ECO_ROUTE_RETRIES)|$(TOP_ECO_BUFFERS)" \
 	  $(TOP_BACKEND_COMMON) flow/backend/eco.tcl flow/backend/eco_apply.py flow/backend/eco_buffers.tcl flow/backend/detail_route.tcl \
 	  flow/top/route.tcl $(TOP_FLOW)/route.odb
 

@@ -133,7 +133,30 @@ dict for {name net} $touched {
 global_route -end_incremental
 set report_dir $::env(BUILD_DIR)/reports/eco
 file mkdir $report_dir
-set markers [route_in_detail $report_dir]
+
+# Route, and unroute the nets of pins that the router finds without access
+# The router can stop in pin access with DRT-1231 on a net that the ECO did not touch, when a new
+# or moved cell beside it blocks the pin's access to its old wire. Such a net loses its wire and
+# the route is tried again, up to ECO_ROUTE_RETRIES times.
+set attempt 0
+while {[catch {tee -variable route_log [list route_in_detail $report_dir]} result]} {
+  if {![regexp {No access point for (\S+) \(} $route_log -> pin_name] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+    error "eco: detailed route failed with $result"
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route failed on $pin_name, whose instance is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr attempt
+  puts "eco: $pin_name has no access point, net [$net getName] unrouted, route attempt [expr {$attempt + 1}]"
+}
+set markers $result
 puts "eco: $markers router markers left"
 report_stage eco_buffers_after [list router_markers $markers new_cells [llength $changed]]
 
