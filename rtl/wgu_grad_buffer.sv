@@ -20,6 +20,7 @@ module wgu_grad_buffer (
   output logic         head_valid,
   output logic [3:0]   head_tag,
   output logic         head_slot,
+  output logic         head_discard,
   input  logic         pop,
   input  logic         release_valid,
   input  logic         release_slot,
@@ -42,7 +43,6 @@ module wgu_grad_buffer (
 
   logic packet_start;
   logic packet_end;
-  logic discard_free;
   logic [1:0] busy;
   logic [1:0] busy_set;
   logic [1:0] busy_clear;
@@ -58,7 +58,6 @@ module wgu_grad_buffer (
 
   assign packet_start = fill_valid & ~in_packet;
   assign packet_end = fill_end & (in_packet | fill_valid);
-  assign discard_free = packet_end & fill_discard;
 
   // track the packet, the scale beat and the beat pairs
   always_ff @(posedge clk) begin
@@ -122,9 +121,6 @@ module wgu_grad_buffer (
 
   always_comb begin
     busy_clear = 2'b00;
-    if (discard_free) begin
-      busy_clear[packet_slot] = 1'b1;
-    end
     if (release_valid) begin
       busy_clear[release_slot] = 1'b1;
     end
@@ -150,7 +146,7 @@ module wgu_grad_buffer (
   end
 
   // return one credit a cycle
-  assign credit_events = {1'b0, discard_free} + {1'b0, release_valid} + {1'b0, free_valid};
+  assign credit_events = {1'b0, release_valid} + {1'b0, free_valid};
   assign credit = credit_pending != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -161,17 +157,18 @@ module wgu_grad_buffer (
     end
   end
 
-  // queue the tags of complete packets
+  // A discarded packet goes in as a marker that keeps its slot and credit until the tag
+  // check settles it, so its tile is not left waiting for a later tile's gradient.
   wgu_queue #(
-    .WIDTH(5)
+    .WIDTH(6)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(packet_end & ~fill_discard),
-    .push_data({fill_valid ? fill_tag : packet_tag, packet_slot}),
+    .push(packet_end),
+    .push_data({fill_discard, fill_valid ? fill_tag : packet_tag, packet_slot}),
     .pop(pop),
     .head_valid(head_valid),
-    .head_data({head_tag, head_slot})
+    .head_data({head_discard, head_tag, head_slot})
   );
 
   // give reads the port and write the buffered word in a free cycle

@@ -213,6 +213,7 @@ module wgu_partition
   logic [31:0] grad_exponent;
   logic grad_head_valid;
   logic [3:0] grad_head_tag;
+  logic grad_head_discard;
   logic grad_head_slot;
   logic grad_pop;
   logic grad_free_valid;
@@ -240,6 +241,7 @@ module wgu_partition
     .head_valid(grad_head_valid),
     .head_tag(grad_head_tag),
     .head_slot(grad_head_slot),
+    .head_discard(grad_head_discard),
     .pop(grad_pop),
     .release_valid(tile_done),
     .release_slot(tile_grad_slot),
@@ -327,6 +329,7 @@ module wgu_partition
     .grad_valid(grad_head_valid),
     .grad_tag(grad_head_tag),
     .grad_slot(grad_head_slot),
+    .grad_discard(grad_head_discard),
     .grad_pop(grad_pop),
     .grad_free_valid(grad_free_valid),
     .grad_free_slot(grad_free_slot),

@@ -11,6 +11,7 @@ module wgu_tile_sequencer
   input  logic        grad_valid,
   input  logic [3:0]  grad_tag,
   input  logic        grad_slot,
+  input  logic        grad_discard,
   output logic        grad_pop,
   output logic        grad_free_valid,
   output logic        grad_free_slot,
@@ -105,11 +106,11 @@ module wgu_tile_sequencer
 
     case (state)
       STATE_TAG: begin
-        if (tile_valid && !shadow_busy && !tile_discard && grad_valid) begin
+        if (tile_valid && !shadow_busy && grad_valid) begin
           if (tag_match) begin
             grad_pop = 1'b1;
           end else if (tile_older) begin
-            tag_mismatch = 1'b1;
+            tag_mismatch = ~tile_discard;
           end else begin
             grad_pop = 1'b1;
             grad_free_valid = 1'b1;
@@ -169,12 +170,8 @@ module wgu_tile_sequencer
       case (state)
         STATE_TAG: begin
           if (tile_valid && !shadow_busy) begin
-            if (tile_discard) begin
-              discarded <= 1'b1;
-              paired <= 1'b0;
-              state <= STATE_JOB;
-            end else if (grad_valid && tag_match) begin
-              discarded <= 1'b0;
+            if (grad_valid && tag_match) begin
+              discarded <= tile_discard | grad_discard;
               paired <= 1'b1;
               paired_slot <= grad_slot;
               state <= STATE_JOB;
