@@ -8,6 +8,7 @@ module wgu_act_buffer (
   input  logic [255:0] fill_data,
   input  logic         fill_end,
   input  logic         fill_discard,
+  input  logic         fill_drop,
   input  logic [9:0]   fill_user,
   input  logic         read_enable,
   input  logic         read_half,
@@ -19,7 +20,7 @@ module wgu_act_buffer (
   output logic         scale_half,
   output logic [2:0]   scale_row,
   output logic         tile_push,
-  output logic [11:0]  tile_entry
+  output logic [12:0]  tile_entry
 );
 
   logic fill_half;
@@ -66,7 +67,7 @@ module wgu_act_buffer (
   assign scale_row = beat_count[2:0];
 
   assign tile_push = fill_end;
-  assign tile_entry = {fill_half, fill_discard, fill_valid ? fill_user : tile_user};
+  assign tile_entry = {fill_half, fill_drop, fill_discard, fill_valid ? fill_user : tile_user};
 
   // share each half's address pins between fill and read
   for (genvar half = 0; half < 2; half++) begin : g_half

@@ -8,6 +8,7 @@ module wgu_grad_buffer (
   input  logic [127:0] fill_data,
   input  logic         fill_end,
   input  logic         fill_discard,
+  input  logic         fill_drop,
   input  logic [3:0]   fill_tag,
   input  logic         read_enable,
   input  logic         read_slot,
@@ -43,6 +44,7 @@ module wgu_grad_buffer (
 
   logic packet_start;
   logic packet_end;
+  logic drop_free;
   logic [1:0] busy;
   logic [1:0] busy_set;
   logic [1:0] busy_clear;
@@ -58,6 +60,7 @@ module wgu_grad_buffer (
 
   assign packet_start = fill_valid & ~in_packet;
   assign packet_end = fill_end & (in_packet | fill_valid);
+  assign drop_free = packet_end & fill_drop;
 
   // track the packet, the scale beat and the beat pairs
   always_ff @(posedge clk) begin
@@ -121,6 +124,9 @@ module wgu_grad_buffer (
 
   always_comb begin
     busy_clear = 2'b00;
+    if (drop_free) begin
+      busy_clear[packet_slot] = 1'b1;
+    end
     if (release_valid) begin
       busy_clear[release_slot] = 1'b1;
     end
@@ -146,7 +152,7 @@ module wgu_grad_buffer (
   end
 
   // return one credit a cycle
-  assign credit_events = {1'b0, release_valid} + {1'b0, free_valid};
+  assign credit_events = {1'b0, drop_free} + {1'b0, release_valid} + {1'b0, free_valid};
   assign credit = credit_pending != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -157,14 +163,15 @@ module wgu_grad_buffer (
     end
   end
 
-  // A discarded packet goes in as a marker that keeps its slot and credit until the tag
-  // check settles it, so its tile is not left waiting for a later tile's gradient.
+  // Queue every packet that is not dropped. A discarded packet goes in as a marker that keeps
+  // its slot and credit until the tag check settles it, so its tile is not left waiting for a
+  // later tile's gradient.
   wgu_queue #(
     .WIDTH(6)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(packet_end),
+    .push(packet_end & ~fill_drop),
     .push_data({fill_discard, fill_valid ? fill_tag : packet_tag, packet_slot}),
     .pop(pop),
     .head_valid(head_valid),

@@ -8,6 +8,7 @@ module wgu_mask_store (
   input  logic [31:0] fill_data,
   input  logic        fill_end,
   input  logic        fill_discard,
+  input  logic        fill_drop,
   input  logic [3:0]  fill_slot,
   output logic [15:0] slot_valid,
   output logic [15:0] slot_bad,
@@ -95,7 +96,9 @@ module wgu_mask_store (
           slot_bad[slot] <= 1'b0;
           slot_in_use[slot] <= 1'b0;
         end
-        if (fill_end && fill_slot == slot[3:0]) begin
+        // Leave the slot alone at a dropped end. The words and outer mask that the dropped
+        // packet wrote are rewritten by the slot's next packet before any tile reads them.
+        if (fill_end && !fill_drop && fill_slot == slot[3:0]) begin
           slot_valid[slot] <= 1'b1;
           slot_bad[slot] <= fill_discard | check_failed;
         end

@@ -12,16 +12,19 @@ module wgu_partition
   input  logic [255:0] act_in_data,
   input  logic         act_in_end,
   input  logic         act_in_discard,
+  input  logic         act_in_drop,
   input  logic [9:0]   act_in_user,
   input  logic         grad_in_valid,
   input  logic [127:0] grad_in_data,
   input  logic         grad_in_end,
   input  logic         grad_in_discard,
+  input  logic         grad_in_drop,
   input  logic [3:0]   grad_in_tag,
   input  logic         mask_in_valid,
   input  logic [31:0]  mask_in_data,
   input  logic         mask_in_end,
   input  logic         mask_in_discard,
+  input  logic         mask_in_drop,
   input  logic [3:0]   mask_in_slot,
   output logic         act_credit,
   output logic         grad_credit,
@@ -50,16 +53,19 @@ module wgu_partition
   logic [255:0] act_data;
   logic act_end;
   logic act_discard;
+  logic act_drop;
   logic [9:0] act_user;
   logic grad_valid;
   logic [127:0] grad_data;
   logic grad_end;
   logic grad_discard;
+  logic grad_drop;
   logic [3:0] grad_tag;
   logic mask_valid;
   logic [31:0] mask_data;
   logic mask_end;
   logic mask_discard;
+  logic mask_drop;
   logic [3:0] mask_slot;
   logic drain_credit_in;
   logic act_data_clock;
@@ -71,28 +77,34 @@ module wgu_partition
       act_valid <= 1'b0;
       act_end <= 1'b0;
       act_discard <= 1'b0;
+      act_drop <= 1'b0;
       act_user <= '0;
       grad_valid <= 1'b0;
       grad_end <= 1'b0;
       grad_discard <= 1'b0;
+      grad_drop <= 1'b0;
       grad_tag <= '0;
       mask_valid <= 1'b0;
       mask_end <= 1'b0;
       mask_discard <= 1'b0;
+      mask_drop <= 1'b0;
       mask_slot <= '0;
       drain_credit_in <= 1'b0;
     end else begin
       act_valid <= act_in_valid;
       act_end <= act_in_end;
       act_discard <= act_in_discard;
+      act_drop <= act_in_drop;
       act_user <= act_in_user;
       grad_valid <= grad_in_valid;
       grad_end <= grad_in_end;
       grad_discard <= grad_in_discard;
+      grad_drop <= grad_in_drop;
       grad_tag <= grad_in_tag;
       mask_valid <= mask_in_valid;
       mask_end <= mask_in_end;
       mask_discard <= mask_in_discard;
+      mask_drop <= mask_in_drop;
       mask_slot <= mask_in_slot;
       drain_credit_in <= drain_credit;
     end
@@ -143,7 +155,7 @@ module wgu_partition
   logic scale_half;
   logic [2:0] scale_row;
   logic tile_push;
-  logic [11:0] tile_push_entry;
+  logic [12:0] tile_push_entry;
   logic [31:0] block_scale;
 
   logic tile_pending;
@@ -163,6 +175,7 @@ module wgu_partition
     .fill_data(act_data),
     .fill_end(act_end),
     .fill_discard(act_discard),
+    .fill_drop(act_drop),
     .fill_user(act_user),
     .read_enable(act_read_enable),
     .read_half(tile_half),
@@ -193,11 +206,11 @@ module wgu_partition
 
   // tile queue
   logic tile_valid;
-  logic [11:0] tile_entry;
+  logic [12:0] tile_entry;
   logic tile_pop;
 
   wgu_queue #(
-    .WIDTH(12)
+    .WIDTH(13)
   ) u_tile_queue (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -229,6 +242,7 @@ module wgu_partition
     .fill_data(grad_data),
     .fill_end(grad_end),
     .fill_discard(grad_discard),
+    .fill_drop(grad_drop),
     .fill_tag(grad_tag),
     .read_enable(act_read_enable),
     .read_slot(tile_grad_slot),
@@ -285,6 +299,7 @@ module wgu_partition
     .fill_data(mask_data),
     .fill_end(mask_end),
     .fill_discard(mask_discard),
+    .fill_drop(mask_drop),
     .fill_slot(mask_slot),
     .slot_valid(slot_valid),
     .slot_bad(slot_bad),

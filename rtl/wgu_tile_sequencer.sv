@@ -6,7 +6,7 @@ module wgu_tile_sequencer
   input  logic        clk,
   input  logic        rst_n,
   input  logic        tile_valid,
-  input  logic [11:0] tile_entry,
+  input  logic [12:0] tile_entry,
   output logic        tile_pop,
   input  logic        grad_valid,
   input  logic [3:0]  grad_tag,
@@ -48,6 +48,7 @@ module wgu_tile_sequencer
   state_t state;
 
   logic tile_half;
+  logic tile_drop;
   logic tile_discard;
   logic [3:0] tile_slot;
   logic tile_first;
@@ -71,7 +72,8 @@ module wgu_tile_sequencer
   logic claim_bad;
   logic compute;
 
-  assign tile_half = tile_entry[11];
+  assign tile_half = tile_entry[12];
+  assign tile_drop = tile_entry[11];
   assign tile_discard = tile_entry[10];
   assign tile_slot = tile_entry[USER_SLOT_LSB +: SLOT_W];
   assign tile_first = tile_entry[USER_FIRST];
@@ -106,7 +108,14 @@ module wgu_tile_sequencer
 
     case (state)
       STATE_TAG: begin
-        if (tile_valid && !shadow_busy && grad_valid) begin
+        // Free a dropped tile's half only once the tiles ahead are done, so the halves come
+        // back in fill order and act_free never meets tile_done.
+        if (tile_valid && !shadow_busy && tile_drop) begin
+          if (issue_idle) begin
+            act_free = 1'b1;
+            tile_pop = 1'b1;
+          end
+        end else if (tile_valid && !shadow_busy && grad_valid) begin
           if (tag_match) begin
             grad_pop = 1'b1;
           end else if (tile_older) begin
@@ -169,7 +178,7 @@ module wgu_tile_sequencer
     end else begin
       case (state)
         STATE_TAG: begin
-          if (tile_valid && !shadow_busy) begin
+          if (tile_valid && !shadow_busy && !tile_drop) begin
             if (grad_valid && tag_match) begin
               discarded <= tile_discard | grad_discard;
               paired <= 1'b1;

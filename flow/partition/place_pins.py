@@ -43,7 +43,7 @@ def ports(pattern, low=None, high=None):
 # outer side. The clock goes between the two halves, at the middle of the edge.
 channel_bits = 64
 spine_side = (ports(r"mask_in_.*")
-              + ports(r"act_in_(valid|end|discard|user.*)")
+              + ports(r"act_in_(valid|end|discard|drop|user.*)")
               + ports(r"act_in_data.*", 0, channel_bits - 1)
               + ports(r"act_in_data.*", channel_bits, 2 * channel_bits - 1))
 middle = ports(r"rst_n") + ports(r"clk") + ports(r"scan_en")
@@ -134,7 +134,7 @@ print(f"pins: {len(ordered)} pins on the south edge, layer {layer.getName()}, cl
 groups = {}
 for bterm in ordered:
     name = bit_order(bterm)[0]
-    key = re.sub(r"_(valid|end|discard|user|tag|slot|data|last|credit|id)$", "", name)
+    key = re.sub(r"_(valid|end|discard|drop|user|tag|slot|data|last|credit|id)$", "", name)
     if name.startswith("act_in_data"):
         key = f"act_in_data{bit_order(bterm)[1] // channel_bits}"
     groups.setdefault(key, []).append(bterm)
