@@ -211,4 +211,19 @@ module wgu_grad_buffer (
     end
   end
 
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A packet starts only on a credit, so its slot is free.
+  start_on_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !packet_start || !busy[packet_slot]);
+
 endmodule

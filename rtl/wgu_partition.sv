@@ -520,4 +520,25 @@ module wgu_partition
     end
   end
 
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A drop marks only a discarded end marker.
+  act_drop_discarded: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !(act_end && act_drop) || act_discard);
+
+  grad_drop_discarded: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !(grad_end && grad_drop) || grad_discard);
+
+  mask_drop_discarded: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !(mask_end && mask_drop) || mask_discard);
+
 endmodule

@@ -48,4 +48,22 @@ module wgu_queue #(
     end
   end
 
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Every entry holds a slot or a half of which there are two, so the queue never overflows.
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !push || pop || count != 2'd2);
+
+  queue_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !pop || head_valid);
+
 endmodule
