@@ -8,6 +8,7 @@ module wgu_grad_buffer (
   input  logic [127:0] fill_data,
   input  logic         fill_end,
   input  logic         fill_discard,
+  input  logic         fill_drop,
   input  logic [3:0]   fill_tag,
   input  logic         read_enable,
   input  logic         read_slot,
@@ -20,6 +21,7 @@ module wgu_grad_buffer (
   output logic         head_valid,
   output logic [3:0]   head_tag,
   output logic         head_slot,
+  output logic         head_discard,
   input  logic         pop,
   input  logic         release_valid,
   input  logic         release_slot,
@@ -42,7 +44,7 @@ module wgu_grad_buffer (
 
   logic packet_start;
   logic packet_end;
-  logic discard_free;
+  logic drop_free;
   logic [1:0] busy;
   logic [1:0] busy_set;
   logic [1:0] busy_clear;
@@ -58,7 +60,7 @@ module wgu_grad_buffer (
 
   assign packet_start = fill_valid & ~in_packet;
   assign packet_end = fill_end & (in_packet | fill_valid);
-  assign discard_free = packet_end & fill_discard;
+  assign drop_free = packet_end & fill_drop;
 
   // track the packet, the scale beat and the beat pairs
   always_ff @(posedge clk) begin
@@ -122,7 +124,7 @@ module wgu_grad_buffer (
 
   always_comb begin
     busy_clear = 2'b00;
-    if (discard_free) begin
+    if (drop_free) begin
       busy_clear[packet_slot] = 1'b1;
     end
     if (release_valid) begin
@@ -150,7 +152,7 @@ module wgu_grad_buffer (
   end
 
   // return one credit a cycle
-  assign credit_events = {1'b0, discard_free} + {1'b0, release_valid} + {1'b0, free_valid};
+  assign credit_events = {1'b0, drop_free} + {1'b0, release_valid} + {1'b0, free_valid};
   assign credit = credit_pending != 2'd0;
 
   always_ff @(posedge clk) begin
@@ -161,17 +163,19 @@ module wgu_grad_buffer (
     end
   end
 
-  // queue the tags of complete packets
+  // Queue every packet that is not dropped. A discarded packet goes in as a marker that keeps
+  // its slot and credit until the tag check settles it, so its tile is not left waiting for a
+  // later tile's gradient.
   wgu_queue #(
-    .WIDTH(5)
+    .WIDTH(6)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(packet_end & ~fill_discard),
-    .push_data({fill_valid ? fill_tag : packet_tag, packet_slot}),
+    .push(packet_end & ~fill_drop),
+    .push_data({fill_discard, fill_valid ? fill_tag : packet_tag, packet_slot}),
     .pop(pop),
     .head_valid(head_valid),
-    .head_data({head_tag, head_slot})
+    .head_data({head_discard, head_tag, head_slot})
   );
 
   // give reads the port and write the buffered word in a free cycle
@@ -206,5 +210,20 @@ module wgu_grad_buffer (
       grad_exponent[8*row +: 8] <= scale[lookup_slot][8*(4*row + int'(lookup_scale_block)) +: 8];
     end
   end
+
+  // Keep the checks off until a reset edge has cleared the registers they watch.
+  // The flag has an initial value because rst_n comes from a register and can
+  // start high. Only the assertions read it, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A packet starts only on a credit, so its slot is free.
+  start_on_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !packet_start || !busy[packet_slot]);
 
 endmodule
