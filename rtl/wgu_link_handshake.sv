@@ -31,14 +31,15 @@ module wgu_link_handshake (
     .q({other_req_seen, other_ack_seen})
   );
 
-  // Step the four-phase request. A reset that still sees the acknowledge of an
-  // earlier request finishes that release instead of raising a new request,
-  // because a new request could take the old acknowledge for its answer. The
-  // choice rests on the acknowledge, not on the state, so that a state that
-  // powers up unknown still resets.
+  // Step the four-phase request. In reset, a release that is still in
+  // progress runs on until the acknowledge drops, because a new request could
+  // take the old acknowledge for its answer. Otherwise the reset holds the
+  // request high for as long as it lasts, so that the other side's link stays
+  // down. A state that powers up unknown still resets to a request once the
+  // acknowledge is seen low, as it is while the other side is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (other_ack_seen) begin
+      if (other_ack_seen && state == RELEASE) begin
         state <= RELEASE;
         req <= 1'b0;
       end else begin
