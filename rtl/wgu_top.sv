@@ -41,10 +41,10 @@ module wgu_top
 );
 
   localparam int BEAT_W = DRAIN_W + 4;
-  localparam int ACT_CONTROL_W = 3 + ACT_USER_W;
+  localparam int ACT_CONTROL_W = 4 + ACT_USER_W;
   localparam int ACT_HALF_W = ACT_W / 2;
-  localparam int GRAD_CONTROL_W = 3 * 2 + TAG_W;
-  localparam int MASK_CONTROL_W = 3 * 2 + SLOT_W;
+  localparam int GRAD_CONTROL_W = 4 * 2 + TAG_W;
+  localparam int MASK_CONTROL_W = 4 * 2 + SLOT_W;
   localparam int MERGE_STAGES = PARTITIONS / 2;
 
   // Core reset pipeline
@@ -72,6 +72,7 @@ module wgu_top
   logic                  act_valid;
   logic                  act_end;
   logic                  act_discard;
+  logic                  act_drop;
   logic [ACT_USER_W-1:0] act_user;
   logic [ACT_W-1:0]      act_data;
   logic [ACT_HALF_W-1:0]              act_south_high;
@@ -98,6 +99,7 @@ module wgu_top
   logic                  grad_valid;
   logic                  grad_end;
   logic                  grad_discard;
+  logic                  grad_drop;
   logic [TAG_W-1:0]      grad_tag;
   logic [2:0]            grad_dest;
   logic [GRAD_W-1:0]     grad_data;
@@ -106,12 +108,14 @@ module wgu_top
   logic [1:0][PARTITIONS-1:0] grad_fork_valid;
   logic [1:0][PARTITIONS-1:0] grad_fork_end;
   logic [1:0][PARTITIONS-1:0] grad_fork_discard;
+  logic [1:0][PARTITIONS-1:0] grad_fork_drop;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][TAG_W-1:0]       grad_fork_tag;
   logic [1:0][GRAD_W-1:0]      grad_fork_data;
   logic [1:0][1:0][1:0]        grad_channel_valid;
   logic [1:0][1:0][1:0]        grad_channel_end;
   logic [1:0][1:0][1:0]        grad_channel_discard;
+  logic [1:0][1:0][1:0]        grad_channel_drop;
   logic [1:0][1:0][TAG_W-1:0]  grad_channel_tag;
   logic [1:0][1:0][GRAD_W-1:0] grad_channel_data;
 
@@ -129,6 +133,7 @@ module wgu_top
   logic                  mask_valid;
   logic                  mask_end;
   logic                  mask_discard;
+  logic                  mask_drop;
   logic [SLOT_W-1:0]     mask_slot;
   logic [2:0]            mask_dest;
   logic [MASK_W-1:0]     mask_data;
@@ -136,12 +141,14 @@ module wgu_top
   logic [1:0][PARTITIONS-1:0] mask_fork_valid;
   logic [1:0][PARTITIONS-1:0] mask_fork_end;
   logic [1:0][PARTITIONS-1:0] mask_fork_discard;
+  logic [1:0][PARTITIONS-1:0] mask_fork_drop;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][SLOT_W-1:0]      mask_fork_slot;
   logic [1:0][MASK_W-1:0]      mask_fork_data;
   logic [1:0][1:0][1:0]        mask_channel_valid;
   logic [1:0][1:0][1:0]        mask_channel_end;
   logic [1:0][1:0][1:0]        mask_channel_discard;
+  logic [1:0][1:0][1:0]        mask_channel_drop;
   logic [1:0][1:0][SLOT_W-1:0] mask_channel_slot;
   logic [1:0][1:0][MASK_W-1:0] mask_channel_data;
 
@@ -150,16 +157,19 @@ module wgu_top
   logic [PARTITIONS-1:0][ACT_W-1:0]      part_act_data;
   logic [PARTITIONS-1:0]                 part_act_end;
   logic [PARTITIONS-1:0]                 part_act_discard;
+  logic [PARTITIONS-1:0]                 part_act_drop;
   logic [PARTITIONS-1:0][ACT_USER_W-1:0] part_act_user;
   logic [PARTITIONS-1:0]                 part_grad_valid;
   logic [PARTITIONS-1:0][GRAD_W-1:0]     part_grad_data;
   logic [PARTITIONS-1:0]                 part_grad_end;
   logic [PARTITIONS-1:0]                 part_grad_discard;
+  logic [PARTITIONS-1:0]                 part_grad_drop;
   logic [PARTITIONS-1:0][TAG_W-1:0]      part_grad_tag;
   logic [PARTITIONS-1:0]                 part_mask_valid;
   logic [PARTITIONS-1:0][MASK_W-1:0]     part_mask_data;
   logic [PARTITIONS-1:0]                 part_mask_end;
   logic [PARTITIONS-1:0]                 part_mask_discard;
+  logic [PARTITIONS-1:0]                 part_mask_drop;
   logic [PARTITIONS-1:0][SLOT_W-1:0]     part_mask_slot;
   logic [PARTITIONS-1:0]                 part_drain_credit;
 
@@ -256,6 +266,7 @@ module wgu_top
     .out_valid(act_valid),
     .out_end(act_end),
     .out_discard(act_discard),
+    .out_drop(act_drop),
     .out_data(act_data),
     .out_head(act_user)
   );
@@ -294,6 +305,7 @@ module wgu_top
     .out_valid(grad_valid),
     .out_end(grad_end),
     .out_discard(grad_discard),
+    .out_drop(grad_drop),
     .out_data(grad_data),
     .out_head({grad_tag, grad_dest})
   );
@@ -324,6 +336,9 @@ module wgu_top
     .query_slot(mask_head_slot),
     .slot_free(mask_slot_free),
     .claim(mask_start),
+    .drop(mask_drop),
+    .drop_dest(mask_dest),
+    .drop_slot(mask_slot),
     .release_valid(slot_release_return),
     .release_slot(slot_release_id_return)
   );
@@ -343,6 +358,7 @@ module wgu_top
     .out_valid(mask_valid),
     .out_end(mask_end),
     .out_discard(mask_discard),
+    .out_drop(mask_drop),
     .out_data(mask_data),
     .out_head({mask_slot, mask_dest})
   );
@@ -381,7 +397,7 @@ module wgu_top
     ) u_act_south (
       .clk(clk),
       .rst_n(core_rst_n),
-      .in_control({act_valid, act_end, act_discard, act_user}),
+      .in_control({act_valid, act_end, act_discard, act_drop, act_user}),
       .in_data(act_data[ACT_HALF_W-1:0]),
       .out_control(act_south_control[c]),
       .out_data(act_south_low[c])
@@ -422,12 +438,14 @@ module wgu_top
       .in_valid(grad_valid),
       .in_end(grad_end),
       .in_discard(grad_discard),
+      .in_drop(grad_drop),
       .in_dest(grad_dest),
       .in_tag(grad_tag),
       .in_data(grad_data),
       .out_valid(grad_fork_valid[c]),
       .out_end(grad_fork_end[c]),
       .out_discard(grad_fork_discard[c]),
+      .out_drop(grad_fork_drop[c]),
       .out_tag(grad_fork_tag[c]),
       .out_data(grad_fork_data[c])
     );
@@ -441,10 +459,11 @@ module wgu_top
       .in_control({grad_fork_valid[c][c+2], grad_fork_valid[c][c],
                    grad_fork_end[c][c+2], grad_fork_end[c][c],
                    grad_fork_discard[c][c+2], grad_fork_discard[c][c],
+                   grad_fork_drop[c][c+2], grad_fork_drop[c][c],
                    grad_fork_tag[c]}),
       .in_data(grad_fork_data[c]),
       .out_control({grad_channel_valid[0][c], grad_channel_end[0][c], grad_channel_discard[0][c],
-                    grad_channel_tag[0][c]}),
+                    grad_channel_drop[0][c], grad_channel_tag[0][c]}),
       .out_data(grad_channel_data[0][c])
     );
 
@@ -457,10 +476,11 @@ module wgu_top
       .in_control({grad_fork_valid[c][c+6], grad_fork_valid[c][c+4],
                    grad_fork_end[c][c+6], grad_fork_end[c][c+4],
                    grad_fork_discard[c][c+6], grad_fork_discard[c][c+4],
+                   grad_fork_drop[c][c+6], grad_fork_drop[c][c+4],
                    grad_fork_tag[c]}),
       .in_data(grad_fork_data[c]),
       .out_control({grad_channel_valid[1][c], grad_channel_end[1][c], grad_channel_discard[1][c],
-                    grad_channel_tag[1][c]}),
+                    grad_channel_drop[1][c], grad_channel_tag[1][c]}),
       .out_data(grad_channel_data[1][c])
     );
 
@@ -474,12 +494,14 @@ module wgu_top
       .in_valid(mask_valid),
       .in_end(mask_end),
       .in_discard(mask_discard),
+      .in_drop(mask_drop),
       .in_dest(mask_dest),
       .in_tag(mask_slot),
       .in_data(mask_data),
       .out_valid(mask_fork_valid[c]),
       .out_end(mask_fork_end[c]),
       .out_discard(mask_fork_discard[c]),
+      .out_drop(mask_fork_drop[c]),
       .out_tag(mask_fork_slot[c]),
       .out_data(mask_fork_data[c])
     );
@@ -493,10 +515,11 @@ module wgu_top
       .in_control({mask_fork_valid[c][c+2], mask_fork_valid[c][c],
                    mask_fork_end[c][c+2], mask_fork_end[c][c],
                    mask_fork_discard[c][c+2], mask_fork_discard[c][c],
+                   mask_fork_drop[c][c+2], mask_fork_drop[c][c],
                    mask_fork_slot[c]}),
       .in_data(mask_fork_data[c]),
       .out_control({mask_channel_valid[0][c], mask_channel_end[0][c], mask_channel_discard[0][c],
-                    mask_channel_slot[0][c]}),
+                    mask_channel_drop[0][c], mask_channel_slot[0][c]}),
       .out_data(mask_channel_data[0][c])
     );
 
@@ -509,10 +532,11 @@ module wgu_top
       .in_control({mask_fork_valid[c][c+6], mask_fork_valid[c][c+4],
                    mask_fork_end[c][c+6], mask_fork_end[c][c+4],
                    mask_fork_discard[c][c+6], mask_fork_discard[c][c+4],
+                   mask_fork_drop[c][c+6], mask_fork_drop[c][c+4],
                    mask_fork_slot[c]}),
       .in_data(mask_fork_data[c]),
       .out_control({mask_channel_valid[1][c], mask_channel_end[1][c], mask_channel_discard[1][c],
-                    mask_channel_slot[1][c]}),
+                    mask_channel_drop[1][c], mask_channel_slot[1][c]}),
       .out_data(mask_channel_data[1][c])
     );
 
@@ -567,16 +591,19 @@ module wgu_top
   // Fan the streams out to the partitions, each from its channel's copies
   // Index the copies by channel (p/4), column (p%2) and row within the channel ((p/2)%2)
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_fan_out
-    assign {part_act_valid[p], part_act_end[p], part_act_discard[p], part_act_user[p]} = act_channel_control[p/4][p%2];
+    assign {part_act_valid[p], part_act_end[p], part_act_discard[p], part_act_drop[p], part_act_user[p]} =
+      act_channel_control[p/4][p%2];
     assign part_act_data[p] = act_channel_data[p/4][p%2];
     assign part_grad_valid[p] = grad_channel_valid[p/4][p%2][(p/2)%2];
     assign part_grad_end[p] = grad_channel_end[p/4][p%2][(p/2)%2];
     assign part_grad_discard[p] = grad_channel_discard[p/4][p%2][(p/2)%2];
+    assign part_grad_drop[p] = grad_channel_drop[p/4][p%2][(p/2)%2];
     assign part_grad_tag[p] = grad_channel_tag[p/4][p%2];
     assign part_grad_data[p] = grad_channel_data[p/4][p%2];
     assign part_mask_valid[p] = mask_channel_valid[p/4][p%2][(p/2)%2];
     assign part_mask_end[p] = mask_channel_end[p/4][p%2][(p/2)%2];
     assign part_mask_discard[p] = mask_channel_discard[p/4][p%2][(p/2)%2];
+    assign part_mask_drop[p] = mask_channel_drop[p/4][p%2][(p/2)%2];
     assign part_mask_slot[p] = mask_channel_slot[p/4][p%2];
     assign part_mask_data[p] = mask_channel_data[p/4][p%2];
   end
@@ -730,16 +757,19 @@ module wgu_top
     .act_in_data(part_act_data[0]),
     .act_in_end(part_act_end[0]),
     .act_in_discard(part_act_discard[0]),
+    .act_in_drop(part_act_drop[0]),
     .act_in_user(part_act_user[0]),
     .grad_in_valid(part_grad_valid[0]),
     .grad_in_data(part_grad_data[0]),
     .grad_in_end(part_grad_end[0]),
     .grad_in_discard(part_grad_discard[0]),
+    .grad_in_drop(part_grad_drop[0]),
     .grad_in_tag(part_grad_tag[0]),
     .mask_in_valid(part_mask_valid[0]),
     .mask_in_data(part_mask_data[0]),
     .mask_in_end(part_mask_end[0]),
     .mask_in_discard(part_mask_discard[0]),
+    .mask_in_drop(part_mask_drop[0]),
     .mask_in_slot(part_mask_slot[0]),
     .act_credit(part_act_credit[0]),
     .grad_credit(part_grad_credit[0]),
@@ -762,16 +792,19 @@ module wgu_top
     .act_in_data(part_act_data[1]),
     .act_in_end(part_act_end[1]),
     .act_in_discard(part_act_discard[1]),
+    .act_in_drop(part_act_drop[1]),
     .act_in_user(part_act_user[1]),
     .grad_in_valid(part_grad_valid[1]),
     .grad_in_data(part_grad_data[1]),
     .grad_in_end(part_grad_end[1]),
     .grad_in_discard(part_grad_discard[1]),
+    .grad_in_drop(part_grad_drop[1]),
     .grad_in_tag(part_grad_tag[1]),
     .mask_in_valid(part_mask_valid[1]),
     .mask_in_data(part_mask_data[1]),
     .mask_in_end(part_mask_end[1]),
     .mask_in_discard(part_mask_discard[1]),
+    .mask_in_drop(part_mask_drop[1]),
     .mask_in_slot(part_mask_slot[1]),
     .act_credit(part_act_credit[1]),
     .grad_credit(part_grad_credit[1]),
@@ -794,16 +827,19 @@ module wgu_top
     .act_in_data(part_act_data[2]),
     .act_in_end(part_act_end[2]),
     .act_in_discard(part_act_discard[2]),
+    .act_in_drop(part_act_drop[2]),
     .act_in_user(part_act_user[2]),
     .grad_in_valid(part_grad_valid[2]),
     .grad_in_data(part_grad_data[2]),
     .grad_in_end(part_grad_end[2]),
     .grad_in_discard(part_grad_discard[2]),
+    .grad_in_drop(part_grad_drop[2]),
     .grad_in_tag(part_grad_tag[2]),
     .mask_in_valid(part_mask_valid[2]),
     .mask_in_data(part_mask_data[2]),
     .mask_in_end(part_mask_end[2]),
     .mask_in_discard(part_mask_discard[2]),
+    .mask_in_drop(part_mask_drop[2]),
     .mask_in_slot(part_mask_slot[2]),
     .act_credit(part_act_credit[2]),
     .grad_credit(part_grad_credit[2]),
@@ -826,16 +862,19 @@ module wgu_top
     .act_in_data(part_act_data[3]),
     .act_in_end(part_act_end[3]),
     .act_in_discard(part_act_discard[3]),
+    .act_in_drop(part_act_drop[3]),
     .act_in_user(part_act_user[3]),
     .grad_in_valid(part_grad_valid[3]),
     .grad_in_data(part_grad_data[3]),
     .grad_in_end(part_grad_end[3]),
     .grad_in_discard(part_grad_discard[3]),
+    .grad_in_drop(part_grad_drop[3]),
     .grad_in_tag(part_grad_tag[3]),
     .mask_in_valid(part_mask_valid[3]),
     .mask_in_data(part_mask_data[3]),
     .mask_in_end(part_mask_end[3]),
     .mask_in_discard(part_mask_discard[3]),
+    .mask_in_drop(part_mask_drop[3]),
     .mask_in_slot(part_mask_slot[3]),
     .act_credit(part_act_credit[3]),
     .grad_credit(part_grad_credit[3]),
@@ -858,16 +897,19 @@ module wgu_top
     .act_in_data(part_act_data[4]),
     .act_in_end(part_act_end[4]),
     .act_in_discard(part_act_discard[4]),
+    .act_in_drop(part_act_drop[4]),
     .act_in_user(part_act_user[4]),
     .grad_in_valid(part_grad_valid[4]),
     .grad_in_data(part_grad_data[4]),
     .grad_in_end(part_grad_end[4]),
     .grad_in_discard(part_grad_discard[4]),
+    .grad_in_drop(part_grad_drop[4]),
     .grad_in_tag(part_grad_tag[4]),
     .mask_in_valid(part_mask_valid[4]),
     .mask_in_data(part_mask_data[4]),
     .mask_in_end(part_mask_end[4]),
     .mask_in_discard(part_mask_discard[4]),
+    .mask_in_drop(part_mask_drop[4]),
     .mask_in_slot(part_mask_slot[4]),
     .act_credit(part_act_credit[4]),
     .grad_credit(part_grad_credit[4]),
@@ -890,16 +932,19 @@ module wgu_top
     .act_in_data(part_act_data[5]),
     .act_in_end(part_act_end[5]),
     .act_in_discard(part_act_discard[5]),
+    .act_in_drop(part_act_drop[5]),
     .act_in_user(part_act_user[5]),
     .grad_in_valid(part_grad_valid[5]),
     .grad_in_data(part_grad_data[5]),
     .grad_in_end(part_grad_end[5]),
     .grad_in_discard(part_grad_discard[5]),
+    .grad_in_drop(part_grad_drop[5]),
     .grad_in_tag(part_grad_tag[5]),
     .mask_in_valid(part_mask_valid[5]),
     .mask_in_data(part_mask_data[5]),
     .mask_in_end(part_mask_end[5]),
     .mask_in_discard(part_mask_discard[5]),
+    .mask_in_drop(part_mask_drop[5]),
     .mask_in_slot(part_mask_slot[5]),
     .act_credit(part_act_credit[5]),
     .grad_credit(part_grad_credit[5]),
@@ -922,16 +967,19 @@ module wgu_top
     .act_in_data(part_act_data[6]),
     .act_in_end(part_act_end[6]),
     .act_in_discard(part_act_discard[6]),
+    .act_in_drop(part_act_drop[6]),
     .act_in_user(part_act_user[6]),
     .grad_in_valid(part_grad_valid[6]),
     .grad_in_data(part_grad_data[6]),
     .grad_in_end(part_grad_end[6]),
     .grad_in_discard(part_grad_discard[6]),
+    .grad_in_drop(part_grad_drop[6]),
     .grad_in_tag(part_grad_tag[6]),
     .mask_in_valid(part_mask_valid[6]),
     .mask_in_data(part_mask_data[6]),
     .mask_in_end(part_mask_end[6]),
     .mask_in_discard(part_mask_discard[6]),
+    .mask_in_drop(part_mask_drop[6]),
     .mask_in_slot(part_mask_slot[6]),
     .act_credit(part_act_credit[6]),
     .grad_credit(part_grad_credit[6]),
@@ -954,16 +1002,19 @@ module wgu_top
     .act_in_data(part_act_data[7]),
     .act_in_end(part_act_end[7]),
     .act_in_discard(part_act_discard[7]),
+    .act_in_drop(part_act_drop[7]),
     .act_in_user(part_act_user[7]),
     .grad_in_valid(part_grad_valid[7]),
     .grad_in_data(part_grad_data[7]),
     .grad_in_end(part_grad_end[7]),
     .grad_in_discard(part_grad_discard[7]),
+    .grad_in_drop(part_grad_drop[7]),
     .grad_in_tag(part_grad_tag[7]),
     .mask_in_valid(part_mask_valid[7]),
     .mask_in_data(part_mask_data[7]),
     .mask_in_end(part_mask_end[7]),
     .mask_in_discard(part_mask_discard[7]),
+    .mask_in_drop(part_mask_drop[7]),
     .mask_in_slot(part_mask_slot[7]),
     .act_credit(part_act_credit[7]),
     .grad_credit(part_grad_credit[7]),
