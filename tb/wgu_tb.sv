@@ -22,6 +22,12 @@ module wgu_tb;
   localparam int CORE_SWEEP_LAST = 47;
   localparam int RING_START_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 6;
+  localparam int LONG_CORE_RESET_CYCLES = 120;
+  localparam int LONG_RING_RESET_CYCLES = 50;
+  localparam int WRITE_SWEEP_FIRST = 22;
+  localparam int WRITE_SWEEP_LAST = 30;
+  localparam int WRITE_ROUNDS_BEFORE = 2;
+  localparam int WRITE_ROUNDS_AFTER = 3;
   localparam int SHORT_RESET_CYCLES = 2;
   localparam int CROSSING_WINDOW_CYCLES = 3;
   localparam int PARTITION_RESET_EDGES = 3;
@@ -206,6 +212,7 @@ module wgu_tb;
   bit ring_sampled_reset;
   realtime reset_fell_at;
   realtime reset_rose_at;
+  int resets_started;
 
   // outcome
   int errors;
@@ -761,6 +768,7 @@ module wgu_tb;
   // core reset edges
   always @(negedge rst_n) begin
     reset_fell_at = $realtime;
+    resets_started++;
   end
 
   always @(posedge rst_n) begin
@@ -1299,6 +1307,164 @@ module wgu_tb;
     end
     ring_expect_read(REG_SCRATCH, 32'h0);
     ring_expect_read(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // ring run: a SCRATCH write offered in every ring cycle until one is answered write ok, then a SCRATCH read in
+  // every ring cycle until one is answered read ok, over and over, before, through and after a core reset of
+  // core_cycles or a ring reset of ring_cycles. While the reset is held, every ring cycle carries a write. Each read
+  // answered ok must give the value of the last write answered ok. A reset that begins between the two may leave
+  // the reset value (core) or the value before the write (ring) instead. No access taken while rst_n is low may be
+  // answered ok, apart from those in the crossing window after the reset's first edge.
+  task automatic ring_writes_through_reset(input int core_cycles, input int ring_cycles, input logic [31:0] base);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [31:0] fallback;
+    logic [3:0] status;
+    bit reading;
+    bit started;
+    bit ended;
+    bit lost_allowed;
+    bit taken_low [64];
+    bit taken_in_ring_reset [64];
+    realtime taken_at [64];
+    int taken_resets [64];
+    int ok_resets;
+    bit ok_in_window;
+    int ring_left;
+    int done_before;
+    int rounds;
+    int rounds_after;
+    int attempts;
+    int writes_ok;
+    int k;
+
+    if (core_cycles > 0) begin
+      $display("ring: SCRATCH written and read back in every ring cycle through a %0d-cycle core reset", core_cycles);
+    end else begin
+      $display("ring: SCRATCH written and read back in every ring cycle through a %0d-cycle ring reset", ring_cycles);
+    end
+    value = base;
+    written = base;
+    previous = 32'h0;
+    reading = 1'b0;
+    started = 1'b0;
+    ended = 1'b0;
+    ring_left = 0;
+    done_before = core_resets_done;
+    rounds = 0;
+    rounds_after = 0;
+    attempts = 0;
+    writes_ok = 0;
+    ok_resets = resets_started;
+    ok_in_window = 1'b0;
+    lost_allowed = 1'b0;
+
+    for (int i = 0; i <= 4 * RETRY_LIMIT; i++) begin
+
+      // judge the answer to flit i - 1
+      if (i >= 1) begin
+        k = i - 1;
+        ring_response_valid[k % 32] = ring_out_valid;
+        ring_response[k % 32] = ring_out_data;
+        if (taken_in_ring_reset[k % 64]) begin
+          if (ring_out_valid) begin
+            report($sformatf("ring answered flit %h sent during a ring reset", ring_request[k % 32]));
+          end
+        end else begin
+          ring_status(k % 32, status);
+          if (status != RING_RETRY && taken_low[k % 64]
+              && taken_at[k % 64] > reset_fell_at + period_ns * 1ns + CROSSING_WINDOW_CYCLES * 4ns) begin
+            report($sformatf("%s of SCRATCH taken at %t answered %h while rst_n is low (core reset from %t)",
+                             (ring_request[k % 32][47:44] == RING_READ) ? "read" : "write", taken_at[k % 64], status,
+                             reset_fell_at));
+          end
+          if (ring_request[k % 32][47:44] == RING_WRITE && status == RING_WRITE_OK) begin
+            written = ring_request[k % 32][31:0];
+            ok_resets = taken_resets[k % 64];
+            ok_in_window = taken_low[k % 64];
+            lost_allowed = 1'b0;
+            reading = 1'b1;
+            writes_ok++;
+          end else if (ring_request[k % 32][47:44] == RING_READ && status == RING_READ_OK) begin
+            fallback = (core_cycles > 0) ? 32'h0 : previous;
+            lost_allowed = lost_allowed || ok_in_window || taken_resets[k % 64] != ok_resets;
+            if (ring_out_data[31:0] != written && !(lost_allowed && ring_out_data[31:0] == fallback)) begin
+              report($sformatf("SCRATCH read at %t gives %h, the write of %h was answered ok", taken_at[k % 64],
+                               ring_out_data[31:0], written));
+            end
+            previous = ring_out_data[31:0];
+            reading = 1'b0;
+            rounds++;
+            if (ended) begin
+              rounds_after++;
+            end
+            attempts = 0;
+          end else if (status == RING_RETRY) begin
+            attempts++;
+          end
+        end
+      end
+      if (rounds_after >= WRITE_ROUNDS_AFTER) begin
+        break;
+      end
+      if (i == 4 * RETRY_LIMIT || attempts >= RETRY_LIMIT) begin
+        stop($sformatf("SCRATCH writes and reads around a reset still incomplete after %0d ring cycles", i));
+        break;
+      end
+
+      // start the reset after a few rounds
+      if (!started && rounds >= WRITE_ROUNDS_BEFORE) begin
+        started = 1'b1;
+        if (core_cycles > 0) begin
+          core_reset_request = core_cycles;
+        end else begin
+          ring_rst_n = 1'b0;
+          ring_left = ring_cycles;
+          lost_allowed = reading;
+        end
+      end
+      if (started && !ended && core_cycles > 0 && core_resets_done > done_before) begin
+        ended = 1'b1;
+        $display("ring: core reset from %t to %t", reset_fell_at, reset_rose_at);
+      end
+      if (started && !ended && core_cycles == 0) begin
+        if (ring_left == 0) begin
+          ring_rst_n = 1'b1;
+          ended = 1'b1;
+          $display("ring: ring reset ends at %t", $realtime);
+        end else begin
+          ring_left--;
+        end
+      end
+
+      // send flit i, a write of a new value in every ring cycle of the reset
+      if (reading && (core_cycles > 0 ? rst_n : ring_rst_n)) begin
+        ring_request[i % 32] = flit(RING_READ, 4'h0, REG_SCRATCH, 32'h0);
+      end else begin
+        value++;
+        ring_request[i % 32] = flit(RING_WRITE, 4'h0, REG_SCRATCH, value);
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_request[i % 32];
+      taken_in_ring_reset[i % 64] = !ring_rst_n;
+      @(posedge ring_clk);
+      taken_low[i % 64] = !rst_n;
+      taken_at[i % 64] = $realtime;
+      taken_resets[i % 64] = resets_started;
+      @(negedge ring_clk);
+    end
+    ring_idle();
+    @(negedge ring_clk);
+    $display("ring: %0d writes answered ok and read back, %0d after the reset", rounds, rounds_after);
+  endtask
+
+  // ring run: SCRATCH writes through core resets of WRITE_SWEEP_FIRST to WRITE_SWEEP_LAST cycles, so that the
+  // resets end in each phase of a link handshake that a held reset might repeat
+  task automatic ring_write_sweep();
+    for (int length = WRITE_SWEEP_FIRST; length <= WRITE_SWEEP_LAST; length++) begin
+      ring_writes_through_reset(length, 0, 32'h7E57_0000 | (length << 8));
+    end
   endtask
 
   // ring run: a ring reset alone in mid-traffic while reads go on in every ring cycle
@@ -1882,6 +2048,9 @@ module wgu_tb;
       ring_registers();
       ring_domain_resets();
       ring_core_reset();
+      ring_writes_through_reset(LONG_CORE_RESET_CYCLES, 0, 32'h7E57_A000);
+      ring_writes_through_reset(0, LONG_RING_RESET_CYCLES, 32'h7E57_B000);
+      ring_write_sweep();
       ring_control_gates();
       ring_expect_write(REG_SCRATCH, 32'h600D_0003, RING_WRITE_OK);
       ring_expect_read(REG_SCRATCH, 32'h600D_0003);
@@ -1977,6 +2146,7 @@ module wgu_tb;
     tiles_sent = 0;
     tile_total = 0;
     ring_acted = 1'b0;
+    resets_started = 0;
     ring_sampled_valid = 1'b0;
     ring_sampled_reset = 1'b0;
     errors = 0;
