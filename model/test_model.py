@@ -257,10 +257,73 @@ def test_reset_cuts_three_streams():
     assert not result.hung
     assert result.error == (1 << model.ERR_ACT_LENGTH | 1 << model.ERR_GRAD_LENGTH
                             | 1 << model.ERR_MASK_LENGTH)
-    # the first job after the reset finds the bad remainder in slot 3 of partition 5
-    packets = [sum(last for _, last in result.drain[p]) for p in range(model.PARTITIONS)]
-    assert packets[5] == packets[0] - 1
-    assert all(count == packets[0] for p, count in enumerate(packets) if p != 5)
+    assert result.part_error == 0
+
+    # every job completes, and the two jobs on the remainder's slot drain their own lengths
+    packets = [cases.drain_packets(result.drain[p]) for p in range(model.PARTITIONS)]
+    assert all(len(job) == len(packets[0]) for job in packets)
+    assert [len(packet) for packet in packets[2][1:3]] == [64, 32]
+
+
+def job_pair(tag=0):
+    first = one_hot_job(tag=tag, slot=0)
+    second = one_hot_job(tag=tag + 1, slot=1)
+    return first, second
+
+
+def test_remainders_dropped():
+    act, grads, masks = one_hot_job(tag=1, slot=4)
+    expected = model.run([act], grads, masks)
+    stray_mask = Packet(cases.encode_mask(Mask(0, [[[0, 0]] * model.BLOCKS] * model.ROWS))[3:], 4, 2)
+    stray_tile = Packet(act.beats[40:], cases.act_user(4, True, True, 1))
+    stray_grad = Packet(grads[5].beats[20:], 1, 5)
+    result = model.run([stray_tile, act], [stray_grad] + grads, [stray_mask] + masks)
+    assert not result.hung
+    assert result.error == (1 << model.ERR_ACT_LENGTH | 1 << model.ERR_GRAD_LENGTH
+                            | 1 << model.ERR_MASK_LENGTH)
+    assert result.part_error == 0 and result.tile_count == 2
+    assert result.drain == expected.drain
+
+
+def test_long_first_packet_not_dropped():
+    act, grads, masks = one_hot_job()
+    long_mask = Packet(masks[3].beats + [0], 0, 3)
+    result = model.run([act], grads, [long_mask] + masks[:3] + masks[4:])
+    assert not result.hung
+    assert result.error == 1 << model.ERR_MASK_LENGTH
+    assert result.drain[3] == [] and result.packet_count == 7
+
+
+def test_discarded_gradient_pairs():
+    first, second = job_pair()
+    third = one_hot_job(tag=2, slot=2)
+    short = Packet(second[1][3].beats[:7], 1, 3)
+    grads = first[1] + second[1][:3] + [short] + second[1][4:] + third[1]
+    result = model.run([first[0], second[0], third[0]], grads, first[2] + second[2] + third[2])
+    assert not result.hung
+    assert result.error == 1 << model.ERR_GRAD_LENGTH and result.part_error == 0
+    assert [len(cases.drain_packets(result.drain[p])) for p in range(model.PARTITIONS)] == [3, 3, 3, 2, 3, 3, 3, 3]
+
+
+def test_discarded_tile_pairs():
+    first, second = job_pair()
+    third = one_hot_job(tag=2, slot=2)
+    second[0].beats = second[0].beats[:150]
+    grads = first[1] + second[1] + third[1]
+    result = model.run([first[0], second[0], third[0]], grads, first[2] + second[2] + third[2])
+    assert not result.hung
+    assert result.error == 1 << model.ERR_ACT_LENGTH and result.part_error == 0
+    assert result.packet_count == 16
+
+
+def test_discard_orders():
+    case = cases.case_discards()
+    result = model.run(case.phase.act, case.phase.grad, case.phase.mask)
+    assert not result.hung
+    assert result.error == 1 << model.ERR_ACT_LENGTH | 1 << model.ERR_GRAD_LENGTH
+    assert result.part_error == 0
+    packets = [len(cases.drain_packets(result.drain[p])) for p in range(model.PARTITIONS)]
+    assert packets == [4] + [6] * 7
 
 
 def test_wrong_input_detected():

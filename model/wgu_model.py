@@ -216,6 +216,7 @@ class Job:
 class GradEntry:
     tag: int
     gradient: Gradient
+    discard: bool = False
 
 
 @dataclass
@@ -228,6 +229,7 @@ class TileEntry:
     tile: Tile
     grad: GradEntry = None
     tag_done: bool = False
+    drop: bool = False
 
 
 class Partition:
@@ -278,23 +280,30 @@ class Partition:
         """Advance the head of the tile queue; return True when it is retired."""
         entry = self.tiles[0]
 
-        # pair with a gradient by tag
-        while not entry.discard and not entry.tag_done:
+        # free a dropped remainder in order
+        if entry.drop:
+            self.act_credit += 1
+            self.tiles.popleft()
+            return True
+
+        # Pair with a gradient by tag. A discarded gradient marker makes its tile
+        # discarded, and a tile the top discarded goes on without its gradient.
+        while not entry.tag_done:
             if not self.grads:
                 return False
             head = self.grads[0]
-            if head.tag == entry.tag:
-                entry.grad = self.grads.popleft()
-                entry.tag_done = True
-                break
-            # Flag a mismatch whichever side is dropped, so that a lost gradient packet
-            # never costs a job without an error.
             distance = (head.tag - entry.tag) % 16
-            self.event(ERR_TAG_MISMATCH)
-            if 1 <= distance <= 8:
+            if distance == 0:
+                entry.grad = self.grads.popleft()
+                entry.discard |= head.discard
+                entry.tag_done = True
+            elif distance <= 8:
+                if not entry.discard:
+                    self.event(ERR_TAG_MISMATCH)
                 entry.discard = True
                 entry.tag_done = True
             else:
+                self.event(ERR_TAG_MISMATCH)
                 self.grads.popleft()
                 self.grad_credit += 1
 
@@ -358,7 +367,11 @@ def check_length(packet, length):
 
 
 def run(act_packets, grad_packets, mask_packets):
-    """Run the three streams through the unit from reset and collect its outputs."""
+    """Run the three streams through the unit from reset and collect its outputs.
+
+    The first packet on each stream after the reset is dropped when it is short, because
+    it is taken for the remainder of a packet that the reset cut.
+    """
     parts = [Partition(p) for p in range(PARTITIONS)]
     busy = [[False] * SLOTS for _ in range(PARTITIONS)]
     error = 0
@@ -381,6 +394,7 @@ def run(act_packets, grad_packets, mask_packets):
             packet = act_packets[act_next]
             act_next += 1
             beats, discard = check_length(packet, ACT_BEATS)
+            drop = act_next == 1 and len(packet.beats) < ACT_BEATS
             tile = None if discard else decode_tile(beats)
             if discard:
                 error |= 1 << ERR_ACT_LENGTH
@@ -393,7 +407,8 @@ def run(act_packets, grad_packets, mask_packets):
                     first=bool(packet.user >> 4 & 1),
                     last=bool(packet.user >> 5 & 1),
                     tag=packet.user >> 6 & 0xF,
-                    tile=tile))
+                    tile=tile,
+                    drop=drop))
             progress = True
 
         # take a gradient packet
@@ -403,18 +418,24 @@ def run(act_packets, grad_packets, mask_packets):
             if part.grad_credit > 0:
                 grad_next += 1
                 beats, discard = check_length(packet, GRAD_BEATS)
+                drop = grad_next == 1 and len(packet.beats) < GRAD_BEATS
                 if discard:
                     error |= 1 << ERR_GRAD_LENGTH
-                else:
+                if not drop:
                     part.grad_credit -= 1
-                    part.grads.append(GradEntry(packet.user & 0xF, decode_gradient(beats)))
+                    gradient = None if discard else decode_gradient(beats)
+                    part.grads.append(GradEntry(packet.user & 0xF, gradient, discard))
                 progress = True
 
         # take a mask packet
         if mask_next < len(mask_packets):
             packet = mask_packets[mask_next]
             slot = packet.user & 0xF
-            if not busy[packet.dest][slot]:
+            if mask_next == 0 and len(packet.beats) < MASK_BEATS:
+                mask_next += 1
+                error |= 1 << ERR_MASK_LENGTH
+                progress = True
+            elif not busy[packet.dest][slot]:
                 mask_next += 1
                 busy[packet.dest][slot] = True
                 beats, discard = check_length(packet, MASK_BEATS)
