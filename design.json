@@ -90,6 +90,7 @@
       "+test=reset_grad",
       "+test=reset_mask",
       "+test=reset_alone",
+      "+test=discards",
       "+test=ring"
     ]
   },

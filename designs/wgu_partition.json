@@ -78,6 +78,7 @@
       "+test=reset_grad",
       "+test=reset_mask",
       "+test=reset_alone",
+      "+test=discards",
       "+test=ring"
     ],
     "instance": "dut.u_part0"

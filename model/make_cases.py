@@ -218,6 +218,11 @@ class Phase:
         self.mask = []
         self.cuts = []
 
+        # Source order across streams: a tile waits for this many gradient packets to be
+        # taken, and a gradient packet for this many tiles, both counted from the start.
+        self.act_gate = {}
+        self.grad_gate = {}
+
 
 class Case:
     def __init__(self, name, seed):
@@ -263,12 +268,43 @@ class Case:
         beats = resize(encode_gradient(gradient), length, self.rng, 128)
         self.phase.grad.append(Packet(beats, tag, partition))
 
-    def add_job(self, slot, tiles, density=4, masks=None):
+    def add_job(self, slot, tiles, density=4, masks=None, lengths=None, grad_lengths=None, order=None):
         masks = masks or [random_mask(self.rng, density) for _ in range(model.PARTITIONS)]
-        self.add_masks(slot, masks)
+        if order is None:
+            self.add_masks(slot, masks)
+        else:
+            for p in order:
+                self.add_mask(p, slot, masks[p])
+        lengths = lengths or {}
+        grad_lengths = grad_lengths or {}
         for n in range(tiles):
-            self.add_tile(slot, n == 0, n == tiles - 1)
+            self.add_tile(slot, n == 0, n == tiles - 1, length=lengths.get(n, model.ACT_BEATS),
+                          grad_lengths=grad_lengths.get(n))
         return masks
+
+    def gradients_after_tiles(self, first_tile):
+        """Hold each gradient packet of tile first_tile on until its tile has been taken."""
+        self.order_gradients(first_tile, strict=False)
+
+    def gradients_before_tiles(self, first_tile):
+        """Send each tile from first_tile on only once its gradient packets have been taken,
+        and those only once the tile before has been taken."""
+        self.order_gradients(first_tile, strict=True)
+
+    def order_gradients(self, first_tile, strict):
+        tags = [packet.user >> 6 & 0xF for packet in self.phase.act]
+        taken = 0
+        tile = 0
+        for n, packet in enumerate(self.phase.grad):
+            while tile < len(tags) and packet.user != tags[tile]:
+                tile += 1
+            if tile == len(tags):
+                raise ValueError(f"gradient packet {n} has no tile")
+            taken = n + 1
+            if tile >= first_tile:
+                self.phase.grad_gate[n] = tile if strict else tile + 1
+                if strict:
+                    self.phase.act_gate[tile] = taken
 
     def cut_last(self, stream, beat):
         """Mark the phase's last packet on stream to be cut by a core reset before beat."""
@@ -370,6 +406,11 @@ def write_case(case):
         (folder / f"mask{suffix}.hex").write_text(hex_lines(mask, 10))
         (folder / f"drain{suffix}.hex").write_text(hex_lines(drain, 17))
         (folder / f"meta{suffix}.hex").write_text(hex_lines(meta, 8))
+        if phase.act_gate or phase.grad_gate:
+            act_gate = [phase.act_gate.get(n, 0) for n in range(len(phase.act))]
+            grad_gate = [phase.grad_gate.get(n, 0) for n in range(len(phase.grad))]
+            (folder / f"act_gate{suffix}.hex").write_text(hex_lines(act_gate, 8))
+            (folder / f"grad_gate{suffix}.hex").write_text(hex_lines(grad_gate, 8))
         cut = "/".join(str(cut_beats.get(stream, 0)) for stream in STREAMS) if len(cut_beats) > 1 else str(cut_beat)
         summary.append((number + 1, len(phase.act), len(act), len(grad), len(mask), len(drain),
                         result.packet_count, result.error, result.part_error, cut))
@@ -377,6 +418,9 @@ def write_case(case):
 
 
 # cases
+
+SUSTAINED_TILES = 20
+
 
 def case_workload():
     case = Case("workload", 101)
@@ -386,6 +430,10 @@ def case_workload():
         case.add_job(slot, 1, density=4)
     for slot in range(5, 8):
         case.add_job(slot, 1, density=3)
+
+    # Sustain 2:4 tiles, so that the steady spacing of their first beats can be measured.
+    for n in range(SUSTAINED_TILES):
+        case.add_job(8 + n % 8, 1, density=2)
     return case
 
 
@@ -545,13 +593,14 @@ def case_framing():
 
 
 def case_reset_tile():
+    # The reset cuts the first tile of a job on slot 1, whose remainder the unit drops. The
+    # next job on slot 1 then sends its own eight mask packets and no extra one.
     case = Case("reset_tile", 606)
     case.add_job(0, 1, density=None)
     case.add_masks(1, [random_mask(case.rng, None) for _ in range(8)])
-    case.add_tile(1, True, False)
-    case.add_tile(1, False, True, with_gradients=False)
+    case.add_tile(1, True, False, with_gradients=False)
     case.cut_last("act", 100)
-    case.add_job(1, 1, density=None)
+    case.add_job(1, 2, density=None)
     case.add_job(2, 1, density=None)
     return case
 
@@ -577,21 +626,22 @@ def case_reset_grad():
 
 
 def case_reset_mask():
-    # The cut mask waits for job two to release slot 8 in partition 5. Its remainder
-    # refills that slot after the reset, so the next job on slot 8 computes nothing there,
-    # and the remainder's first beat is made to pass the kept-count check.
+    # The cut mask waits for job two to release slot 3 in partition 5, and the reset falls
+    # after its third beat. The unit drops the remainder, so a three-tile job on slot 3 that
+    # sends partition 5's mask first completes with its own masks. The remainder's first beat
+    # is made to pass the kept-count check, so that it raises no bad_mask if it is taken for
+    # a mask packet.
     case = Case("reset_mask", 808)
     case.add_job(7, 1, density=None)
-    case.add_job(8, 1, density=None)
-    cut = 4
+    case.add_job(3, 1, density=None)
+    cut = 3
     extra = random_mask(case.rng, None)
     for r in range(model.ROWS):
         extra.index[r][2 * (cut - 1)][0] = 3
-    case.add_mask(5, 8, extra)
+    case.add_mask(5, 3, extra)
     case.cut_last("mask", cut)
-    case.add_job(8, 1, density=None)
+    case.add_job(3, 3, density=None, order=(5, 0, 1, 2, 3, 4, 6, 7))
     case.add_job(9, 1, density=None)
-    case.add_job(10, 1, density=None)
     return case
 
 
@@ -599,7 +649,7 @@ def case_reset_alone():
     # One core reset cuts a tile, a gradient packet and a mask packet. The cut tile is J2's
     # second, so it starts only after J1's last read and is still streaming when its cut beat
     # is taken, while J2's first tile computes and J1 drains. The gradient packet of the cut
-    # tile (partition 7 only) and a mask packet for slot 3 of partition 5 reach their cut
+    # tile (partition 7 only) and a mask packet for slot 5 of partition 2 reach their cut
     # beats earlier and wait mid-packet.
     case = Case("reset_alone", 1010)
     case.add_job(0, 1, density=4)
@@ -608,23 +658,52 @@ def case_reset_alone():
     case.add_tile(2, True, False)
     tag = case.add_tile(2, False, True, with_gradients=False)
     case.add_gradient(7, tag)
-    cut_mask = 4
+    cut_mask = 3
     extra = random_mask(case.rng, None)
     for r in range(model.ROWS):
         extra.index[r][2 * (cut_mask - 1)][0] = 3
-    case.add_mask(5, 3, extra)
+    case.add_mask(2, 5, extra)
     case.cut_streams({"act": 140, "grad": 17, "mask": cut_mask})
 
-    # After the reset the cut tile is an orphan and slot 3 of partition 5 holds the bad
-    # remainder, so J3 sends no mask there and computes nothing in partition 5. The jobs
-    # behind it keep the streams busy while the ring resets run.
-    masks = [random_mask(case.rng, None) for _ in range(model.PARTITIONS)]
-    for p, mask in enumerate(masks):
-        if p != 5:
-            case.add_mask(p, 3, mask)
-    case.add_tile(3, True, True)
-    for n, slot in enumerate(range(4, 14)):
+    # The unit drops the three remainders. Two two-tile jobs on slot 5 then send partition
+    # 2's mask last, keeping 16 blocks there in the first and 8 in the second, so that each
+    # drains its own length. The jobs behind them keep the streams busy while the ring
+    # resets run.
+    case.add_job(3, 1, density=None)
+    for density in (4, 2):
+        masks = [random_mask(case.rng, None) for _ in range(model.PARTITIONS)]
+        masks[2] = random_mask(case.rng, density)
+        case.add_job(5, 2, masks=masks, order=(0, 1, 3, 4, 5, 6, 7, 2))
+    for n, slot in enumerate((4, 6, 7, 8, 9, 10, 11, 12)):
         case.add_job(slot, 1, density=(4, 3, None)[n % 3])
+    return case
+
+
+def case_discards():
+    # Three source orders, each with discarded packets in a row and a one-tile job behind
+    # it. A good job leads, so that no short packet is the first after the reset.
+    case = Case("discards", 1111)
+    rng = case.rng
+    case.add_job(0, 1, density=None)
+
+    # short gradient packets of partition 0 for tiles 0 to 4, gradients in tile order
+    short = {n: {0: rng.randint(1, model.GRAD_BEATS - 1)} for n in range(5)}
+    case.add_job(2, 6, density=None, grad_lengths=short)
+    case.add_job(6, 1, density=None)
+
+    # gradient packets after their tile, partition 0's short for tiles 0 and 1
+    first = len(case.phase.act)
+    short = {n: {0: rng.randint(1, model.GRAD_BEATS - 1)} for n in range(2)}
+    case.add_job(4, 4, density=None, grad_lengths=short)
+    case.add_job(7, 1, density=None)
+    case.gradients_after_tiles(first)
+
+    # gradient packets before their tile, tiles 1 and 2 short
+    first = len(case.phase.act)
+    lengths = {n: rng.randint(1, model.ACT_BEATS - 1) for n in (1, 2)}
+    case.add_job(4, 4, density=None, lengths=lengths)
+    case.add_job(8, 1, density=None)
+    case.gradients_before_tiles(first)
     return case
 
 
@@ -636,7 +715,7 @@ def case_ring():
 
 
 CASES = [case_workload, case_mixed, case_mask_order, case_bad_mask, case_framing,
-         case_reset_tile, case_reset_grad, case_reset_mask, case_reset_alone, case_ring]
+         case_reset_tile, case_reset_grad, case_reset_mask, case_reset_alone, case_discards, case_ring]
 
 
 def main():

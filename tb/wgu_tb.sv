@@ -10,6 +10,7 @@ module wgu_tb;
   localparam int DRAIN_DEPTH = 32768;
   localparam int PART_DEPTH = 8192;
   localparam int TILE_DEPTH = 512;
+  localparam int GRAD_PACKET_DEPTH = 512;
 
   // run constants
   localparam int START_RESET_CYCLES = 10;
@@ -38,6 +39,8 @@ module wgu_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int ORDER_SKIP = 32;
   localparam int ORDER_BEATS = 64;
+  localparam int SUSTAINED_SKIP = 4;
+  localparam int SUSTAINED_LIMIT = 264;
 
   // The core reset in the ring run lasts ten ring cycles, so the ring node has surely seen it
   // before it ends and a read in the first ring cycle afterwards can never be served from old copies.
@@ -196,6 +199,12 @@ module wgu_tb;
   logic [67:0] drain_stalled_beat;
   int tiles_sent;
   int tile_end_cycle [TILE_DEPTH];
+  int tile_start_cycle [TILE_DEPTH];
+  bit [2:0] packet_open;
+  int packets_done [3];
+  int act_gate [TILE_DEPTH];
+  int grad_gate [GRAD_PACKET_DEPTH];
+  bit gated;
 
   // tile classes for the throughput figures
   bit tile_dense [TILE_DEPTH];
@@ -551,6 +560,58 @@ module wgu_tb;
     end
   endtask
 
+  // A packet on a gated stream starts once the other stream has taken the packets its gate names.
+  function automatic bit gate_open(input int stream);
+    if (stream == ACT) begin
+      return packets_done[ACT] >= TILE_DEPTH || packets_done[GRAD] >= act_gate[packets_done[ACT]];
+    end
+    if (stream == GRAD) begin
+      return packets_done[GRAD] >= GRAD_PACKET_DEPTH || packets_done[ACT] >= grad_gate[packets_done[GRAD]];
+    end
+    return 1'b1;
+  endfunction
+
+  // Over the steady run of 2:4 tiles, the first beats of consecutive tiles may be at most SUSTAINED_LIMIT cycles
+  // apart on average.
+  task automatic print_sustained_figure(input string name);
+    int first;
+    int spacing;
+    int total;
+    int count;
+    int high;
+    first = -1;
+    for (int n = 1; n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
+      if (!tile_sparse[n]) begin
+        first = -1;
+      end else if (first < 0) begin
+        first = n;
+      end
+    end
+    total = 0;
+    count = 0;
+    high = 0;
+    for (int n = first + SUSTAINED_SKIP; first >= 0 && n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
+      spacing = tile_start_cycle[n] - tile_start_cycle[n - 1];
+      $display("tile %0d: first beat %0d cycles after tile %0d's", n, spacing, n - 1);
+      total += spacing;
+      count++;
+      if (spacing > high) begin
+        high = spacing;
+      end
+    end
+    if (count == 0) begin
+      report({"no steady run of 2:4 tiles for ", name});
+      return;
+    end
+    $display("%s over %0d tiles from tile %0d: mean %0d.%02d, max %0d cycles", name, count, first + SUSTAINED_SKIP,
+             total / count, (total % count) * 100 / count, high);
+    $display("FIGURE %s %0d", name, (total + count - 1) / count);
+    if (total > SUSTAINED_LIMIT * count) begin
+      report($sformatf("sustained 2:4 tiles start %0d.%02d cycles apart, above %0d", total / count,
+                       (total % count) * 100 / count, SUSTAINED_LIMIT));
+    end
+  endtask
+
   // core side: resets, sources, drain sink and port checks
   always @(posedge clk) begin
     bit judge;
@@ -648,6 +709,14 @@ module wgu_tb;
       end
       source_sent[s]++;
       source_taken[s]++;
+      if (s == ACT && !packet_open[ACT] && phase == 0 && tiles_sent < TILE_DEPTH) begin
+        tile_start_cycle[tiles_sent] = cycle;
+      end
+      packet_open[s] = !((s == ACT && source_beat[ACT][266]) || (s == GRAD && source_beat[GRAD][135])
+                         || (s == MASK && source_beat[MASK][39]));
+      if (!packet_open[s]) begin
+        packets_done[s]++;
+      end
       if (s == ACT && source_beat[ACT][266]) begin
         if (phase == 0 && tiles_sent < TILE_DEPTH) begin
           tile_end_cycle[tiles_sent] = cycle;
@@ -717,7 +786,8 @@ module wgu_tb;
       if (force_idle) begin
         source_valid[s] <= 1'b0;
       end else if (!source_valid[s] || fire[s]) begin
-        if (source_run[s] && source_sent[s] < limit && (source_no_gap[s] || !chance(source_gap))) begin
+        if (source_run[s] && source_sent[s] < limit && (source_no_gap[s] || !chance(source_gap))
+            && !(gated && !packet_open[s] && !gate_open(s))) begin
           beat = beat_of(phase, s, source_sent[s]);
           source_valid[s] <= 1'b1;
           source_beat[s] <= beat;
@@ -2097,6 +2167,7 @@ module wgu_tb;
 
     if (test_name == "workload") begin
       print_figure("tile_cycles", 1'b1);
+      print_sustained_figure("tile_cycles_2to4");
     end else if (test_name == "mixed") begin
       print_figure("tile_cycles_sparse", 1'b0);
     end
@@ -2145,6 +2216,17 @@ module wgu_tb;
     drain_stalled = 1'b0;
     tiles_sent = 0;
     tile_total = 0;
+    packet_open = 3'b000;
+    gated = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      packets_done[s] = 0;
+    end
+    for (int n = 0; n < TILE_DEPTH; n++) begin
+      act_gate[n] = 0;
+    end
+    for (int n = 0; n < GRAD_PACKET_DEPTH; n++) begin
+      grad_gate[n] = 0;
+    end
     ring_acted = 1'b0;
     resets_started = 0;
     ring_sampled_valid = 1'b0;
@@ -2174,6 +2256,10 @@ module wgu_tb;
     phases = 1;
     case (test_name)
       "workload", "mixed", "mask_order", "bad_mask", "framing", "ring": case_name = test_name;
+      "discards": begin
+        case_name = test_name;
+        gated = 1'b1;
+      end
       "backpressure": begin
         case_name = "mixed";
         source_gap = 30;
@@ -2193,6 +2279,7 @@ module wgu_tb;
         case_name = test_name;
         phases = 2;
         cut_streams = 3'b100;
+        cut_reset_cycles = SHORT_RESET_CYCLES;
       end
       "reset_alone": begin
         case_name = test_name;
@@ -2215,6 +2302,14 @@ module wgu_tb;
         if (cut_streams[s]) begin
           find_cut(s, ($countones(cut_streams) > 1) ? int'(meta[0][8 + s]) : int'(meta[0][7]));
         end
+      end
+    end
+    if (gated) begin
+      need_file({case_folder, "act_gate.hex"});
+      need_file({case_folder, "grad_gate.hex"});
+      if (!finished) begin
+        $readmemh({case_folder, "act_gate.hex"}, act_gate);
+        $readmemh({case_folder, "grad_gate.hex"}, grad_gate);
       end
     end
     if (finished) begin
