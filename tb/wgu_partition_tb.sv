@@ -24,13 +24,16 @@ module wgu_partition_tb;
   localparam int DRAIN_DEPTH = JOBS * BLOCKS * ROWS;
   localparam int FIRST_TAG = 14;
   localparam int SHORT_BEATS = 17;
+  localparam int DROPPED_TILE_BEATS = 30;
+  localparam int DROPPED_MASK_BEATS = 4;
+  localparam int DROPPED_TAG_STEP = 5;
   localparam int GAP_PERCENT = 10;
   localparam int RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 100;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int ERROR_LIMIT = 10;
 
-  // The discarded packets go first, while no tile can return a gradient credit, so every
+  // The dropped packets go first, while no tile can return a gradient credit, so every
   // credit seen in this window belongs to them.
   localparam int DISCARD_CREDIT_CYCLES = 8;
 
@@ -50,16 +53,19 @@ module wgu_partition_tb;
   logic [255:0] act_in_data;
   logic act_in_end;
   logic act_in_discard;
+  logic act_in_drop;
   logic [9:0] act_in_user;
   logic grad_in_valid;
   logic [127:0] grad_in_data;
   logic grad_in_end;
   logic grad_in_discard;
+  logic grad_in_drop;
   logic [3:0] grad_in_tag;
   logic mask_in_valid;
   logic [31:0] mask_in_data;
   logic mask_in_end;
   logic mask_in_discard;
+  logic mask_in_drop;
   logic [3:0] mask_in_slot;
   logic act_credit;
   logic grad_credit;
@@ -81,16 +87,19 @@ module wgu_partition_tb;
     .act_in_data(act_in_data),
     .act_in_end(act_in_end),
     .act_in_discard(act_in_discard),
+    .act_in_drop(act_in_drop),
     .act_in_user(act_in_user),
     .grad_in_valid(grad_in_valid),
     .grad_in_data(grad_in_data),
     .grad_in_end(grad_in_end),
     .grad_in_discard(grad_in_discard),
+    .grad_in_drop(grad_in_drop),
     .grad_in_tag(grad_in_tag),
     .mask_in_valid(mask_in_valid),
     .mask_in_data(mask_in_data),
     .mask_in_end(mask_in_end),
     .mask_in_discard(mask_in_discard),
+    .mask_in_drop(mask_in_drop),
     .mask_in_slot(mask_in_slot),
     .act_credit(act_credit),
     .grad_credit(grad_credit),
@@ -121,7 +130,7 @@ module wgu_partition_tb;
   logic [31:0] mask_beat [JOBS][MASK_BEATS];
   bit mask_end_alone [JOBS];
 
-  // gradient packets, the two discarded ones first
+  // gradient packets, the two dropped ones first
   int packet_tile [GRAD_PACKETS];
   int packet_beats [GRAD_PACKETS];
   bit packet_discard [GRAD_PACKETS];
@@ -157,6 +166,7 @@ module wgu_partition_tb;
   bit finished;
   event traffic_start;
   bit act_done;
+  int tiles_done;
   bit grad_done;
   bit mask_done;
   logic [31:0] random_state;
@@ -463,6 +473,7 @@ module wgu_partition_tb;
     act_in_valid = 1'b0;
     act_in_end = 1'b0;
     act_in_discard = 1'(next_random());
+    act_in_drop = 1'b0;
     act_in_data = {random_word(), random_word()};
     act_in_user = ~next_user;
   endtask
@@ -471,6 +482,7 @@ module wgu_partition_tb;
     grad_in_valid = 1'b0;
     grad_in_end = 1'b0;
     grad_in_discard = 1'(next_random());
+    grad_in_drop = 1'b0;
     grad_in_data = random_word();
     grad_in_tag = ~next_tag;
   endtask
@@ -479,6 +491,7 @@ module wgu_partition_tb;
     mask_in_valid = 1'b0;
     mask_in_end = 1'b0;
     mask_in_discard = 1'(next_random());
+    mask_in_drop = 1'b0;
     mask_in_data = 32'(next_random());
     mask_in_slot = ~next_slot;
   endtask
@@ -508,6 +521,7 @@ module wgu_partition_tb;
       act_in_data = act_beat(tile, beat);
       act_in_end = (beat == ACT_BEATS - 1) && !tile_end_alone[tile];
       act_in_discard = 1'b0;
+      act_in_drop = 1'b0;
       act_in_user = user;
     end
     if (tile_end_alone[tile]) begin
@@ -515,6 +529,28 @@ module wgu_partition_tb;
       act_in_valid = 1'b0;
       act_in_end = 1'b1;
       act_in_discard = 1'b0;
+      act_in_drop = 1'b0;
+    end
+  endtask
+
+  // Send the remainder of a tile cut by a reset: a short first tile of job 0's slot, with a tag that no gradient
+  // packet carries. It must return its credit and run no tag check or job step.
+  task automatic send_dropped_tile();
+    logic [9:0] user;
+
+    user = {4'((FIRST_TAG + DROPPED_TAG_STEP) % 16), 1'b1, 1'b1, job_slot[0]};
+    @(negedge clk);
+    act_idle(user);
+    act_started++;
+    $display("cycle %0d: dropped tile starts, tag %0d, %0d beats", cycle, user[9:6], DROPPED_TILE_BEATS);
+    for (int beat = 0; beat < DROPPED_TILE_BEATS; beat++) begin
+      @(negedge clk);
+      act_in_valid = 1'b1;
+      act_in_data = act_beat(0, beat);
+      act_in_end = beat == DROPPED_TILE_BEATS - 1;
+      act_in_discard = act_in_end;
+      act_in_drop = act_in_end;
+      act_in_user = user;
     end
   endtask
 
@@ -536,7 +572,7 @@ module wgu_partition_tb;
     grad_started++;
     notes = "";
     if (packet_discard[packet]) begin
-      notes = {notes, ", discarded"};
+      notes = {notes, ", dropped"};
     end
     if (packet_end_alone[packet]) begin
       notes = {notes, ", end marker alone"};
@@ -555,6 +591,7 @@ module wgu_partition_tb;
       grad_in_data = grad_beat(tile, beat);
       grad_in_end = (beat == packet_beats[packet] - 1) && !packet_end_alone[packet];
       grad_in_discard = packet_discard[packet];
+      grad_in_drop = packet_discard[packet] && grad_in_end;
       grad_in_tag = tag;
     end
     if (packet_end_alone[packet]) begin
@@ -562,6 +599,7 @@ module wgu_partition_tb;
       grad_in_valid = 1'b0;
       grad_in_end = 1'b1;
       grad_in_discard = packet_discard[packet];
+      grad_in_drop = packet_discard[packet];
     end
 
     @(negedge clk);
@@ -571,7 +609,7 @@ module wgu_partition_tb;
     end
   endtask
 
-  // A discarded packet returns its credit at its end marker.
+  // A dropped packet returns its credit at its end marker.
   task automatic check_discard_credit(input int packet);
     int waited;
 
@@ -581,7 +619,7 @@ module wgu_partition_tb;
       waited++;
     end
     if (grad_returned < packet + 1) begin
-      report($sformatf("discarded gradient packet %0d: no grad_credit within %0d cycles of its end marker", packet,
+      report($sformatf("dropped gradient packet %0d: no grad_credit within %0d cycles of its end marker", packet,
                        DISCARD_CREDIT_CYCLES));
     end
   endtask
@@ -611,6 +649,7 @@ module wgu_partition_tb;
       mask_in_data = mask_beat[job][beat];
       mask_in_end = (beat == MASK_BEATS - 1) && !mask_end_alone[job];
       mask_in_discard = 1'b0;
+      mask_in_drop = 1'b0;
       mask_in_slot = slot;
     end
     if (mask_end_alone[job]) begin
@@ -618,6 +657,24 @@ module wgu_partition_tb;
       mask_in_valid = 1'b0;
       mask_in_end = 1'b1;
       mask_in_discard = 1'b0;
+      mask_in_drop = 1'b0;
+    end
+  endtask
+
+  // Send the remainder of a mask packet cut by a reset to job 0's slot. It must leave the slot free for job 0's
+  // own mask packet, with no bad_mask and no release.
+  task automatic send_dropped_mask();
+    @(negedge clk);
+    mask_idle(job_slot[0]);
+    $display("cycle %0d: dropped mask packet starts, slot %0d, %0d beats", cycle, job_slot[0], DROPPED_MASK_BEATS);
+    for (int beat = 0; beat < DROPPED_MASK_BEATS; beat++) begin
+      @(negedge clk);
+      mask_in_valid = 1'b1;
+      mask_in_data = mask_beat[JOBS - 1][MASK_BEATS - DROPPED_MASK_BEATS + beat];
+      mask_in_end = beat == DROPPED_MASK_BEATS - 1;
+      mask_in_discard = mask_in_end;
+      mask_in_drop = mask_in_end;
+      mask_in_slot = job_slot[0];
     end
   endtask
 
@@ -711,8 +768,10 @@ module wgu_partition_tb;
   initial begin
     act_done = 1'b0;
     @(traffic_start);
+    send_dropped_tile();
     for (int tile = 0; tile < TILES; tile++) begin
       send_tile(tile);
+      tiles_done++;
     end
     @(negedge clk);
     act_idle(10'd0);
@@ -731,6 +790,10 @@ module wgu_partition_tb;
   initial begin
     mask_done = 1'b0;
     @(traffic_start);
+    send_dropped_mask();
+
+    // Hold job 0's mask packet until its tile is in, so that the tile finds the slot as the dropped packet left it.
+    wait (tiles_done >= 1);
     for (int job = 0; job < JOBS; job++) begin
       send_mask(job);
     end
@@ -751,6 +814,7 @@ module wgu_partition_tb;
     finished = 1'b0;
     act_started = 0;
     act_returned = 0;
+    tiles_done = 0;
     grad_started = 0;
     grad_returned = 0;
     releases = 0;
@@ -786,7 +850,7 @@ module wgu_partition_tb;
     wait (act_done && grad_done && mask_done);
 
     // wait for every credit, release and drain beat
-    while (act_returned < TILES || grad_returned < GRAD_PACKETS || releases < JOBS || drain_count < expected_total ||
+    while (act_returned < TILES + 1 || grad_returned < GRAD_PACKETS || releases < JOBS || drain_count < expected_total ||
            credits_returned < credits_scheduled) begin
       @(posedge clk);
     end
@@ -794,7 +858,7 @@ module wgu_partition_tb;
 
     // nothing more may come out
     repeat (SETTLE_CYCLES) @(posedge clk);
-    if (act_returned != TILES || grad_returned != GRAD_PACKETS || releases != JOBS || drain_count != expected_total) begin
+    if (act_returned != TILES + 1 || grad_returned != GRAD_PACKETS || releases != JOBS || drain_count != expected_total) begin
       report($sformatf("after settling: %0d act credits, %0d grad credits, %0d releases, %0d drain beats", act_returned,
                        grad_returned, releases, drain_count));
     end
