@@ -423,17 +423,17 @@ SUSTAINED_TILES = 20
 
 
 def case_workload():
+    # A run of one-tile 2:4 jobs leads, so that the spacing of their first beats settles
+    # from an idle unit as it would in a long 2:4 stream.
     case = Case("workload", 101)
+    for n in range(SUSTAINED_TILES):
+        case.add_job(8 + n % 8, 1, density=2)
     case.add_job(0, 4, density=4)
     case.add_job(1, 4, density=4)
     for slot in range(2, 5):
         case.add_job(slot, 1, density=4)
     for slot in range(5, 8):
         case.add_job(slot, 1, density=3)
-
-    # Sustain 2:4 tiles, so that the steady spacing of their first beats can be measured.
-    for n in range(SUSTAINED_TILES):
-        case.add_job(8 + n % 8, 1, density=2)
     return case
 
 

@@ -571,26 +571,29 @@ module wgu_tb;
     return 1'b1;
   endfunction
 
-  // Over the steady run of 2:4 tiles, the first beats of consecutive tiles may be at most SUSTAINED_LIMIT cycles
-  // apart on average.
+  // Over the leading run of 2:4 tiles, from its tile SUSTAINED_SKIP on, the first beats of consecutive tiles may be
+  // at most SUSTAINED_LIMIT cycles apart on average.
   task automatic print_sustained_figure(input string name);
     int first;
+    int last;
     int spacing;
     int total;
     int count;
     int high;
     first = -1;
-    for (int n = 1; n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
-      if (!tile_sparse[n]) begin
-        first = -1;
-      end else if (first < 0) begin
+    last = -1;
+    for (int n = 0; n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
+      if (tile_sparse[n] && first < 0) begin
         first = n;
+        last = n;
+      end else if (tile_sparse[n] && last == n - 1) begin
+        last = n;
       end
     end
     total = 0;
     count = 0;
     high = 0;
-    for (int n = first + SUSTAINED_SKIP; first >= 0 && n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
+    for (int n = first + SUSTAINED_SKIP; first >= 0 && n <= last; n++) begin
       spacing = tile_start_cycle[n] - tile_start_cycle[n - 1];
       $display("tile %0d: first beat %0d cycles after tile %0d's", n, spacing, n - 1);
       total += spacing;
