@@ -10,6 +10,7 @@ module wgu_tb;
   localparam int DRAIN_DEPTH = 32768;
   localparam int PART_DEPTH = 8192;
   localparam int TILE_DEPTH = 512;
+  localparam int GRAD_PACKET_DEPTH = 512;
 
   // run constants
   localparam int START_RESET_CYCLES = 10;
@@ -22,6 +23,12 @@ module wgu_tb;
   localparam int CORE_SWEEP_LAST = 47;
   localparam int RING_START_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 6;
+  localparam int LONG_CORE_RESET_CYCLES = 120;
+  localparam int LONG_RING_RESET_CYCLES = 50;
+  localparam int WRITE_SWEEP_FIRST = 22;
+  localparam int WRITE_SWEEP_LAST = 30;
+  localparam int WRITE_ROUNDS_BEFORE = 2;
+  localparam int WRITE_ROUNDS_AFTER = 3;
   localparam int SHORT_RESET_CYCLES = 2;
   localparam int CROSSING_WINDOW_CYCLES = 3;
   localparam int PARTITION_RESET_EDGES = 3;
@@ -32,6 +39,8 @@ module wgu_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int ORDER_SKIP = 32;
   localparam int ORDER_BEATS = 64;
+  localparam int SUSTAINED_SKIP = 4;
+  localparam int SUSTAINED_LIMIT = 264;
 
   // The core reset in the ring run lasts ten ring cycles, so the ring node has surely seen it
   // before it ends and a read in the first ring cycle afterwards can never be served from old copies.
@@ -190,6 +199,12 @@ module wgu_tb;
   logic [67:0] drain_stalled_beat;
   int tiles_sent;
   int tile_end_cycle [TILE_DEPTH];
+  int tile_start_cycle [TILE_DEPTH];
+  bit [2:0] packet_open;
+  int packets_done [3];
+  int act_gate [TILE_DEPTH];
+  int grad_gate [GRAD_PACKET_DEPTH];
+  bit gated;
 
   // tile classes for the throughput figures
   bit tile_dense [TILE_DEPTH];
@@ -206,6 +221,7 @@ module wgu_tb;
   bit ring_sampled_reset;
   realtime reset_fell_at;
   realtime reset_rose_at;
+  int resets_started;
 
   // outcome
   int errors;
@@ -544,6 +560,61 @@ module wgu_tb;
     end
   endtask
 
+  // A packet on a gated stream starts once the other stream has taken the packets its gate names.
+  function automatic bit gate_open(input int stream);
+    if (stream == ACT) begin
+      return packets_done[ACT] >= TILE_DEPTH || packets_done[GRAD] >= act_gate[packets_done[ACT]];
+    end
+    if (stream == GRAD) begin
+      return packets_done[GRAD] >= GRAD_PACKET_DEPTH || packets_done[ACT] >= grad_gate[packets_done[GRAD]];
+    end
+    return 1'b1;
+  endfunction
+
+  // Over the leading run of 2:4 tiles, from its tile SUSTAINED_SKIP on, the first beats of consecutive tiles may be
+  // at most SUSTAINED_LIMIT cycles apart on average.
+  task automatic print_sustained_figure(input string name);
+    int first;
+    int last;
+    int spacing;
+    int total;
+    int count;
+    int high;
+    first = -1;
+    last = -1;
+    for (int n = 0; n < tile_total && n < tiles_sent && n < TILE_DEPTH; n++) begin
+      if (tile_sparse[n] && first < 0) begin
+        first = n;
+        last = n;
+      end else if (tile_sparse[n] && last == n - 1) begin
+        last = n;
+      end
+    end
+    total = 0;
+    count = 0;
+    high = 0;
+    for (int n = first + SUSTAINED_SKIP; first >= 0 && n <= last; n++) begin
+      spacing = tile_start_cycle[n] - tile_start_cycle[n - 1];
+      $display("tile %0d: first beat %0d cycles after tile %0d's", n, spacing, n - 1);
+      total += spacing;
+      count++;
+      if (spacing > high) begin
+        high = spacing;
+      end
+    end
+    if (count == 0) begin
+      report({"no steady run of 2:4 tiles for ", name});
+      return;
+    end
+    $display("%s over %0d tiles from tile %0d: mean %0d.%02d, max %0d cycles", name, count, first + SUSTAINED_SKIP,
+             total / count, (total % count) * 100 / count, high);
+    $display("FIGURE %s %0d", name, (total + count - 1) / count);
+    if (total > SUSTAINED_LIMIT * count) begin
+      report($sformatf("sustained 2:4 tiles start %0d.%02d cycles apart, above %0d", total / count,
+                       (total % count) * 100 / count, SUSTAINED_LIMIT));
+    end
+  endtask
+
   // core side: resets, sources, drain sink and port checks
   always @(posedge clk) begin
     bit judge;
@@ -641,6 +712,14 @@ module wgu_tb;
       end
       source_sent[s]++;
       source_taken[s]++;
+      if (s == ACT && !packet_open[ACT] && phase == 0 && tiles_sent < TILE_DEPTH) begin
+        tile_start_cycle[tiles_sent] = cycle;
+      end
+      packet_open[s] = !((s == ACT && source_beat[ACT][266]) || (s == GRAD && source_beat[GRAD][135])
+                         || (s == MASK && source_beat[MASK][39]));
+      if (!packet_open[s]) begin
+        packets_done[s]++;
+      end
       if (s == ACT && source_beat[ACT][266]) begin
         if (phase == 0 && tiles_sent < TILE_DEPTH) begin
           tile_end_cycle[tiles_sent] = cycle;
@@ -710,7 +789,8 @@ module wgu_tb;
       if (force_idle) begin
         source_valid[s] <= 1'b0;
       end else if (!source_valid[s] || fire[s]) begin
-        if (source_run[s] && source_sent[s] < limit && (source_no_gap[s] || !chance(source_gap))) begin
+        if (source_run[s] && source_sent[s] < limit && (source_no_gap[s] || !chance(source_gap))
+            && !(gated && !packet_open[s] && !gate_open(s))) begin
           beat = beat_of(phase, s, source_sent[s]);
           source_valid[s] <= 1'b1;
           source_beat[s] <= beat;
@@ -761,6 +841,7 @@ module wgu_tb;
   // core reset edges
   always @(negedge rst_n) begin
     reset_fell_at = $realtime;
+    resets_started++;
   end
 
   always @(posedge rst_n) begin
@@ -1299,6 +1380,164 @@ module wgu_tb;
     end
     ring_expect_read(REG_SCRATCH, 32'h0);
     ring_expect_read(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // ring run: a SCRATCH write offered in every ring cycle until one is answered write ok, then a SCRATCH read in
+  // every ring cycle until one is answered read ok, over and over, before, through and after a core reset of
+  // core_cycles or a ring reset of ring_cycles. While the reset is held, every ring cycle carries a write. Each read
+  // answered ok must give the value of the last write answered ok. A reset that begins between the two may leave
+  // the reset value (core) or the value before the write (ring) instead. No access taken while rst_n is low may be
+  // answered ok, apart from those in the crossing window after the reset's first edge.
+  task automatic ring_writes_through_reset(input int core_cycles, input int ring_cycles, input logic [31:0] base);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [31:0] fallback;
+    logic [3:0] status;
+    bit reading;
+    bit started;
+    bit ended;
+    bit lost_allowed;
+    bit taken_low [64];
+    bit taken_in_ring_reset [64];
+    realtime taken_at [64];
+    int taken_resets [64];
+    int ok_resets;
+    bit ok_in_window;
+    int ring_left;
+    int done_before;
+    int rounds;
+    int rounds_after;
+    int attempts;
+    int writes_ok;
+    int k;
+
+    if (core_cycles > 0) begin
+      $display("ring: SCRATCH written and read back in every ring cycle through a %0d-cycle core reset", core_cycles);
+    end else begin
+      $display("ring: SCRATCH written and read back in every ring cycle through a %0d-cycle ring reset", ring_cycles);
+    end
+    value = base;
+    written = base;
+    previous = 32'h0;
+    reading = 1'b0;
+    started = 1'b0;
+    ended = 1'b0;
+    ring_left = 0;
+    done_before = core_resets_done;
+    rounds = 0;
+    rounds_after = 0;
+    attempts = 0;
+    writes_ok = 0;
+    ok_resets = resets_started;
+    ok_in_window = 1'b0;
+    lost_allowed = 1'b0;
+
+    for (int i = 0; i <= 4 * RETRY_LIMIT; i++) begin
+
+      // judge the answer to flit i - 1
+      if (i >= 1) begin
+        k = i - 1;
+        ring_response_valid[k % 32] = ring_out_valid;
+        ring_response[k % 32] = ring_out_data;
+        if (taken_in_ring_reset[k % 64]) begin
+          if (ring_out_valid) begin
+            report($sformatf("ring answered flit %h sent during a ring reset", ring_request[k % 32]));
+          end
+        end else begin
+          ring_status(k % 32, status);
+          if (status != RING_RETRY && taken_low[k % 64]
+              && taken_at[k % 64] > reset_fell_at + period_ns * 1ns + CROSSING_WINDOW_CYCLES * 4ns) begin
+            report($sformatf("%s of SCRATCH taken at %t answered %h while rst_n is low (core reset from %t)",
+                             (ring_request[k % 32][47:44] == RING_READ) ? "read" : "write", taken_at[k % 64], status,
+                             reset_fell_at));
+          end
+          if (ring_request[k % 32][47:44] == RING_WRITE && status == RING_WRITE_OK) begin
+            written = ring_request[k % 32][31:0];
+            ok_resets = taken_resets[k % 64];
+            ok_in_window = taken_low[k % 64];
+            lost_allowed = 1'b0;
+            reading = 1'b1;
+            writes_ok++;
+          end else if (ring_request[k % 32][47:44] == RING_READ && status == RING_READ_OK) begin
+            fallback = (core_cycles > 0) ? 32'h0 : previous;
+            lost_allowed = lost_allowed || ok_in_window || taken_resets[k % 64] != ok_resets;
+            if (ring_out_data[31:0] != written && !(lost_allowed && ring_out_data[31:0] == fallback)) begin
+              report($sformatf("SCRATCH read at %t gives %h, the write of %h was answered ok", taken_at[k % 64],
+                               ring_out_data[31:0], written));
+            end
+            previous = ring_out_data[31:0];
+            reading = 1'b0;
+            rounds++;
+            if (ended) begin
+              rounds_after++;
+            end
+            attempts = 0;
+          end else if (status == RING_RETRY) begin
+            attempts++;
+          end
+        end
+      end
+      if (rounds_after >= WRITE_ROUNDS_AFTER) begin
+        break;
+      end
+      if (i == 4 * RETRY_LIMIT || attempts >= RETRY_LIMIT) begin
+        stop($sformatf("SCRATCH writes and reads around a reset still incomplete after %0d ring cycles", i));
+        break;
+      end
+
+      // start the reset after a few rounds
+      if (!started && rounds >= WRITE_ROUNDS_BEFORE) begin
+        started = 1'b1;
+        if (core_cycles > 0) begin
+          core_reset_request = core_cycles;
+        end else begin
+          ring_rst_n = 1'b0;
+          ring_left = ring_cycles;
+          lost_allowed = reading;
+        end
+      end
+      if (started && !ended && core_cycles > 0 && core_resets_done > done_before) begin
+        ended = 1'b1;
+        $display("ring: core reset from %t to %t", reset_fell_at, reset_rose_at);
+      end
+      if (started && !ended && core_cycles == 0) begin
+        if (ring_left == 0) begin
+          ring_rst_n = 1'b1;
+          ended = 1'b1;
+          $display("ring: ring reset ends at %t", $realtime);
+        end else begin
+          ring_left--;
+        end
+      end
+
+      // send flit i, a write of a new value in every ring cycle of the reset
+      if (reading && (core_cycles > 0 ? rst_n : ring_rst_n)) begin
+        ring_request[i % 32] = flit(RING_READ, 4'h0, REG_SCRATCH, 32'h0);
+      end else begin
+        value++;
+        ring_request[i % 32] = flit(RING_WRITE, 4'h0, REG_SCRATCH, value);
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_request[i % 32];
+      taken_in_ring_reset[i % 64] = !ring_rst_n;
+      @(posedge ring_clk);
+      taken_low[i % 64] = !rst_n;
+      taken_at[i % 64] = $realtime;
+      taken_resets[i % 64] = resets_started;
+      @(negedge ring_clk);
+    end
+    ring_idle();
+    @(negedge ring_clk);
+    $display("ring: %0d writes answered ok and read back, %0d after the reset", rounds, rounds_after);
+  endtask
+
+  // ring run: SCRATCH writes through core resets of WRITE_SWEEP_FIRST to WRITE_SWEEP_LAST cycles, so that the
+  // resets end in each phase of a link handshake that a held reset might repeat
+  task automatic ring_write_sweep();
+    for (int length = WRITE_SWEEP_FIRST; length <= WRITE_SWEEP_LAST; length++) begin
+      ring_writes_through_reset(length, 0, 32'h7E57_0000 | (length << 8));
+    end
   endtask
 
   // ring run: a ring reset alone in mid-traffic while reads go on in every ring cycle
@@ -1882,6 +2121,9 @@ module wgu_tb;
       ring_registers();
       ring_domain_resets();
       ring_core_reset();
+      ring_writes_through_reset(LONG_CORE_RESET_CYCLES, 0, 32'h7E57_A000);
+      ring_writes_through_reset(0, LONG_RING_RESET_CYCLES, 32'h7E57_B000);
+      ring_write_sweep();
       ring_control_gates();
       ring_expect_write(REG_SCRATCH, 32'h600D_0003, RING_WRITE_OK);
       ring_expect_read(REG_SCRATCH, 32'h600D_0003);
@@ -1928,6 +2170,7 @@ module wgu_tb;
 
     if (test_name == "workload") begin
       print_figure("tile_cycles", 1'b1);
+      print_sustained_figure("tile_cycles_2to4");
     end else if (test_name == "mixed") begin
       print_figure("tile_cycles_sparse", 1'b0);
     end
@@ -1976,7 +2219,19 @@ module wgu_tb;
     drain_stalled = 1'b0;
     tiles_sent = 0;
     tile_total = 0;
+    packet_open = 3'b000;
+    gated = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      packets_done[s] = 0;
+    end
+    for (int n = 0; n < TILE_DEPTH; n++) begin
+      act_gate[n] = 0;
+    end
+    for (int n = 0; n < GRAD_PACKET_DEPTH; n++) begin
+      grad_gate[n] = 0;
+    end
     ring_acted = 1'b0;
+    resets_started = 0;
     ring_sampled_valid = 1'b0;
     ring_sampled_reset = 1'b0;
     errors = 0;
@@ -2004,6 +2259,10 @@ module wgu_tb;
     phases = 1;
     case (test_name)
       "workload", "mixed", "mask_order", "bad_mask", "framing", "ring": case_name = test_name;
+      "discards": begin
+        case_name = test_name;
+        gated = 1'b1;
+      end
       "backpressure": begin
         case_name = "mixed";
         source_gap = 30;
@@ -2023,6 +2282,7 @@ module wgu_tb;
         case_name = test_name;
         phases = 2;
         cut_streams = 3'b100;
+        cut_reset_cycles = SHORT_RESET_CYCLES;
       end
       "reset_alone": begin
         case_name = test_name;
@@ -2045,6 +2305,14 @@ module wgu_tb;
         if (cut_streams[s]) begin
           find_cut(s, ($countones(cut_streams) > 1) ? int'(meta[0][8 + s]) : int'(meta[0][7]));
         end
+      end
+    end
+    if (gated) begin
+      need_file({case_folder, "act_gate.hex"});
+      need_file({case_folder, "grad_gate.hex"});
+      if (!finished) begin
+        $readmemh({case_folder, "act_gate.hex"}, act_gate);
+        $readmemh({case_folder, "grad_gate.hex"}, grad_gate);
       end
     end
     if (finished) begin
