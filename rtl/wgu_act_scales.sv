@@ -8,6 +8,7 @@ module wgu_act_scales (
   input  logic         write_half,
   input  logic [2:0]   write_row,
   input  logic [255:0] write_data,
+  input  logic         lookup_enable,
   input  logic         lookup_half,
   input  logic [3:0]   lookup_block,
   input  logic [1:0]   lookup_scale_block,
@@ -18,6 +19,7 @@ module wgu_act_scales (
   logic [255:0] selected_row;
   logic [127:0] selected_block;
   logic [31:0] block_scale_next;
+  logic lookup_clock;
 
   // write one row a scale beat behind its own clock gate
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -51,7 +53,16 @@ module wgu_act_scales (
     assign block_scale_next[8*channel +: 8] = selected_block[32*channel + 8*lookup_scale_block +: 8];
   end
 
-  always_ff @(posedge clk) begin
+  // Load the scales only at the first op of each scale block, because the half's credit
+  // goes back before the block's last ops and the next tile may then rewrite the rows.
+  wgu_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_enable | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     block_scale <= block_scale_next;
   end
 

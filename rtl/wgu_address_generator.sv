@@ -23,6 +23,7 @@ module wgu_address_generator
   output logic         load,
   output logic         load_half,
   output logic         tile_done,
+  output logic         half_release,
   output logic         issue_idle,
   input  logic [31:0]  block_scale,
   input  logic [31:0]  grad_exponent,
@@ -69,6 +70,13 @@ module wgu_address_generator
   logic [15:0] read_stage_outer_mask;
   logic [15:0] read_stage_index;
 
+  // The half is freed this many ops ahead of the tile's last op, see wgu_partition.
+  localparam int RELEASE_LEAD = 8;
+  localparam int RELEASE_OP = 2 * GROUPS * PASSES - 1 - RELEASE_LEAD;
+  localparam int RELEASE_GROUP = RELEASE_OP / (2 * PASSES);
+  localparam int RELEASE_K = (RELEASE_OP / PASSES) % 2;
+  localparam int RELEASE_PASS = RELEASE_OP % PASSES;
+
   logic [1:0] credits;
   logic pass_last;
   logic block_end;
@@ -80,6 +88,8 @@ module wgu_address_generator
   assign block_start = ~in_block & block_ready & (credits != 2'd0);
 
   assign tile_done = block_end & issue_last_block;
+  assign half_release = issue_valid & issue_last_block & (issue_group == 4'(RELEASE_GROUP))
+                        & (issue_k == 1'(RELEASE_K)) & (issue_pass == PASS_W'(RELEASE_PASS));
   assign issue_idle = ~issue_valid & ~tile_pending;
 
   assign read_enable = issue_read;

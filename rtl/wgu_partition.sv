@@ -138,6 +138,7 @@ module wgu_partition
   logic [3:0] read_group;
   logic read_load;
   logic read_load_half;
+  logic scale_lookup;
   logic [255:0] act_word;
   logic scale_write;
   logic scale_half;
@@ -177,6 +178,9 @@ module wgu_partition
     .tile_entry(tile_push_entry)
   );
 
+  // read the scale file at the first op of each scale block
+  assign scale_lookup = act_read_enable & (read_group[1:0] == 2'd0);
+
   wgu_act_scales u_act_scales (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -185,6 +189,7 @@ module wgu_partition
     .write_half(scale_half),
     .write_row(scale_row),
     .write_data(act_data),
+    .lookup_enable(scale_lookup),
     .lookup_half(tile_half),
     .lookup_block(read_block),
     .lookup_scale_block(read_group[3:2]),
@@ -218,6 +223,7 @@ module wgu_partition
   logic grad_free_valid;
   logic grad_free_slot;
   logic tile_done;
+  logic half_release;
   logic grad_credit_event;
 
   wgu_grad_buffer u_grad_buffer (
@@ -434,6 +440,7 @@ module wgu_partition
     .load(read_load),
     .load_half(read_load_half),
     .tile_done(tile_done),
+    .half_release(half_release),
     .issue_idle(issue_idle),
     .block_scale(block_scale),
     .grad_exponent(grad_exponent),
@@ -483,7 +490,11 @@ module wgu_partition
     .drain_credit(drain_credit_in)
   );
 
-  // output registers
+  // The activation credit goes back 8 ops before a computing tile's last op. The tile's last
+  // scale-file read then comes in the credit cycle at the latest, and its last SRAM read at
+  // most 6 cycles after it. A source that answers the credit in the next cycle writes the
+  // next tile's first scale row 2 cycles after the credit and its first SRAM word 10 cycles
+  // after, so both land later. Through the top they land 7 and 15 cycles after the credit.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       act_credit <= 1'b0;
@@ -492,7 +503,7 @@ module wgu_partition
       slot_release_id <= 4'd0;
       error_event <= '0;
     end else begin
-      act_credit <= tile_done | act_free;
+      act_credit <= half_release | act_free;
       grad_credit <= grad_credit_event;
       slot_release <= release_valid;
       slot_release_id <= release_slot;
@@ -501,5 +512,55 @@ module wgu_partition
       error_event[EVENT_FRAMING] <= framing;
     end
   end
+
+  // Keep the check off until a reset edge has cleared the registers it watches.
+  // The flag has an initial value because rst_n can start high. Only the assertion
+  // reads these registers, and synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic act_filling;
+  logic act_data_written;
+  logic scale_touched;
+  logic sram_touched;
+  logic [1:0] half_tiles [2];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // count the tiles held in each half, from their end marker to their last op or free
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      act_filling <= 1'b0;
+      act_data_written <= 1'b0;
+      half_tiles[0] <= 2'd0;
+      half_tiles[1] <= 2'd0;
+    end else begin
+      if (act_end) begin
+        act_filling <= 1'b0;
+        act_data_written <= 1'b0;
+      end else if (act_valid) begin
+        act_filling <= 1'b1;
+        act_data_written <= act_data_written | ~scale_write;
+      end
+      for (int half = 0; half < 2; half++) begin
+        half_tiles[half] <= half_tiles[half] + 2'(act_end && scale_half == 1'(half))
+                            - 2'((tile_done && tile_half == 1'(half)) || (act_free && tile_entry[11] == 1'(half)));
+      end
+    end
+  end
+
+  // find whether the tile being filled has written its half's scale rows or SRAM yet
+  assign scale_touched = (act_valid | act_filling) & (scale_half == tile_half);
+  assign sram_touched = ((act_valid & ~scale_write) | act_data_written) & (scale_half == tile_half);
+
+  // A tile must make its last read of the scale rows and of the SRAM of its half before
+  // the next tile in that half writes them.
+  scale_read_before_refill: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !scale_lookup || (half_tiles[tile_half] == 2'd1 && !scale_touched));
+
+  sram_read_before_refill: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !act_read_enable || (half_tiles[tile_half] == 2'd1 && !sram_touched));
 
 endmodule
