@@ -12,12 +12,13 @@ module wgu_metadata_decoder (
   input  logic        prepare_acc_half,
   input  logic [3:0]  prepare_job_slot,
   output logic        shadow_busy,
+  input  logic        fill_valid,
+  input  logic [31:0] fill_data,
+  input  logic        fill_end,
+  input  logic [3:0]  fill_slot,
   output logic        fetch_request,
   output logic [7:0]  fetch_address,
   input  logic        fetch_grant,
-  output logic        first_request,
-  output logic [7:0]  first_address,
-  input  logic        first_grant,
   input  logic [31:0] read_data,
   output logic        block_ready,
   input  logic        block_start,
@@ -34,16 +35,7 @@ module wgu_metadata_decoder (
   output logic [3:0]  tile_job_slot
 );
 
-  typedef enum logic [2:0] {
-    SHADOW_EMPTY,
-    SHADOW_FIND,
-    SHADOW_READ,
-    SHADOW_CAPTURE,
-    SHADOW_FULL
-  } shadow_state_t;
-
-  shadow_state_t shadow_state;
-
+  logic shadow_full;
   logic shadow_half;
   logic shadow_grad_slot;
   logic [15:0] shadow_outer_mask;
@@ -55,6 +47,10 @@ module wgu_metadata_decoder (
   logic [15:0] shadow_remaining;
   logic [15:0] shadow_index;
 
+  logic [3:0] fill_beat;
+  logic [3:0] fill_first_block;
+  logic [15:0] first_index [16];
+
   logic [15:0] remaining;
   logic [3:0] next_block;
   logic [15:0] next_index;
@@ -62,7 +58,7 @@ module wgu_metadata_decoder (
   logic fetch_wait;
   logic fetch_pending;
 
-  logic [3:0] shadow_lowest;
+  logic [3:0] prepare_lowest;
   logic [3:0] remaining_lowest;
   logic [15:0] remaining_after;
 
@@ -95,40 +91,38 @@ module wgu_metadata_decoder (
     block_word = odd ? data[31:16] : data[15:0];
   endfunction
 
-  assign shadow_lowest = lowest_block(shadow_outer_mask);
+  assign prepare_lowest = lowest_block(prepare_outer_mask);
   assign remaining_lowest = lowest_block(remaining);
+
+  // Copy each slot's first kept block indices from its mask packet as it passes. A prepared
+  // tile then needs no mask SRAM read, which mask writes could hold off for 8 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_beat <= 4'd0;
+    end else if (fill_end) begin
+      fill_beat <= 4'd0;
+    end else if (fill_valid) begin
+      fill_beat <= fill_beat + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid && fill_beat == 4'd0) begin
+      fill_first_block <= lowest_block(fill_data[15:0]);
+    end
+    if (fill_valid && fill_beat == 4'd1 + 4'(fill_first_block[3:1])) begin
+      first_index[fill_slot] <= block_word(fill_data, fill_first_block[0]);
+    end
+  end
 
   // prepare the next tile while the current one runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_state <= SHADOW_EMPTY;
-    end else begin
-      case (shadow_state)
-        SHADOW_EMPTY: begin
-          if (prepare_valid) begin
-            shadow_state <= SHADOW_FIND;
-          end
-        end
-        SHADOW_FIND: begin
-          shadow_state <= SHADOW_READ;
-        end
-        SHADOW_READ: begin
-          if (first_grant) begin
-            shadow_state <= SHADOW_CAPTURE;
-          end
-        end
-        SHADOW_CAPTURE: begin
-          shadow_state <= SHADOW_FULL;
-        end
-        SHADOW_FULL: begin
-          if (block_start && !tile_pending) begin
-            shadow_state <= SHADOW_EMPTY;
-          end
-        end
-        default: begin
-          shadow_state <= SHADOW_EMPTY;
-        end
-      endcase
+      shadow_full <= 1'b0;
+    end else if (prepare_valid) begin
+      shadow_full <= 1'b1;
+    end else if (block_start && !tile_pending) begin
+      shadow_full <= 1'b0;
     end
   end
 
@@ -141,25 +135,19 @@ module wgu_metadata_decoder (
       shadow_job_last <= prepare_job_last;
       shadow_acc_half <= prepare_acc_half;
       shadow_job_slot <= prepare_job_slot;
-    end
-    if (shadow_state == SHADOW_FIND) begin
-      shadow_first_block <= shadow_lowest;
-      shadow_remaining <= shadow_outer_mask & ~(16'd1 << shadow_lowest);
-    end
-    if (shadow_state == SHADOW_CAPTURE) begin
-      shadow_index <= block_word(read_data, shadow_first_block[0]);
+      shadow_first_block <= prepare_lowest;
+      shadow_remaining <= prepare_outer_mask & ~(16'd1 << prepare_lowest);
+      shadow_index <= first_index[prepare_job_slot];
     end
   end
 
-  assign shadow_busy = shadow_state != SHADOW_EMPTY;
-  assign first_request = shadow_state == SHADOW_READ;
-  assign first_address = {shadow_job_slot, 1'b0, shadow_first_block[3:1]};
+  assign shadow_busy = shadow_full;
 
   // offer the next block of this tile, or the shadow tile's first block
   assign tile_pending = remaining != 16'd0;
   assign remaining_after = remaining & ~(16'd1 << next_block);
 
-  assign block_ready = tile_pending ? next_index_valid : (shadow_state == SHADOW_FULL);
+  assign block_ready = tile_pending ? next_index_valid : shadow_full;
   assign block_number = tile_pending ? next_block : shadow_first_block;
   assign block_index = tile_pending ? next_index : shadow_index;
   assign block_last = tile_pending ? (remaining_after == 16'd0) : (shadow_remaining == 16'd0);

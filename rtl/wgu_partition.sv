@@ -270,9 +270,6 @@ module wgu_partition
   logic fetch_request;
   logic [7:0] fetch_address;
   logic fetch_grant;
-  logic first_request;
-  logic [7:0] first_address;
-  logic first_grant;
   logic [31:0] mask_read_data;
   logic bad_mask;
 
@@ -302,9 +299,9 @@ module wgu_partition
     .fetch_request(fetch_request),
     .fetch_address(fetch_address),
     .fetch_grant(fetch_grant),
-    .first_request(first_request),
-    .first_address(first_address),
-    .first_grant(first_grant),
+    .first_request(1'b0),
+    .first_address(8'd0),
+    .first_grant(),
     .read_data(mask_read_data),
     .bad_mask(bad_mask)
   );
@@ -379,12 +376,13 @@ module wgu_partition
     .prepare_acc_half(prepare_acc_half),
     .prepare_job_slot(prepare_job_slot),
     .shadow_busy(shadow_busy),
+    .fill_valid(mask_valid),
+    .fill_data(mask_data),
+    .fill_end(mask_end),
+    .fill_slot(mask_slot),
     .fetch_request(fetch_request),
     .fetch_address(fetch_address),
     .fetch_grant(fetch_grant),
-    .first_request(first_request),
-    .first_address(first_address),
-    .first_grant(first_grant),
     .read_data(mask_read_data),
     .block_ready(block_ready),
     .block_start(block_start),
@@ -494,7 +492,7 @@ module wgu_partition
   // scale-file read then comes in the credit cycle at the latest, and its last SRAM read at
   // most 6 cycles after it. A source that answers the credit in the next cycle writes the
   // next tile's first scale row 2 cycles after the credit and its first SRAM word 10 cycles
-  // after, so both land later. Through the top they land 7 and 15 cycles after the credit.
+  // after, so both land later. Through the top they land 6 and 14 cycles after the credit.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       act_credit <= 1'b0;
