@@ -150,6 +150,7 @@ module wgu_partition
   logic [3:0] read_group;
   logic read_load;
   logic read_load_half;
+  logic scale_lookup;
   logic [255:0] act_word;
   logic scale_write;
   logic scale_half;
@@ -190,6 +191,9 @@ module wgu_partition
     .tile_entry(tile_push_entry)
   );
 
+  // read the scale file at the first op of each scale block
+  assign scale_lookup = act_read_enable & (read_group[1:0] == 2'd0);
+
   wgu_act_scales u_act_scales (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -198,6 +202,7 @@ module wgu_partition
     .write_half(scale_half),
     .write_row(scale_row),
     .write_data(act_data),
+    .lookup_enable(scale_lookup),
     .lookup_half(tile_half),
     .lookup_block(read_block),
     .lookup_scale_block(read_group[3:2]),
@@ -232,6 +237,7 @@ module wgu_partition
   logic grad_free_valid;
   logic grad_free_slot;
   logic tile_done;
+  logic half_release;
   logic grad_credit_event;
 
   wgu_grad_buffer u_grad_buffer (
@@ -280,9 +286,6 @@ module wgu_partition
   logic fetch_request;
   logic [7:0] fetch_address;
   logic fetch_grant;
-  logic first_request;
-  logic [7:0] first_address;
-  logic first_grant;
   logic [31:0] mask_read_data;
   logic bad_mask;
 
@@ -313,9 +316,9 @@ module wgu_partition
     .fetch_request(fetch_request),
     .fetch_address(fetch_address),
     .fetch_grant(fetch_grant),
-    .first_request(first_request),
-    .first_address(first_address),
-    .first_grant(first_grant),
+    .first_request(1'b0),
+    .first_address(8'd0),
+    .first_grant(),
     .read_data(mask_read_data),
     .bad_mask(bad_mask)
   );
@@ -391,12 +394,13 @@ module wgu_partition
     .prepare_acc_half(prepare_acc_half),
     .prepare_job_slot(prepare_job_slot),
     .shadow_busy(shadow_busy),
+    .fill_valid(mask_valid),
+    .fill_data(mask_data),
+    .fill_end(mask_end),
+    .fill_slot(mask_slot),
     .fetch_request(fetch_request),
     .fetch_address(fetch_address),
     .fetch_grant(fetch_grant),
-    .first_request(first_request),
-    .first_address(first_address),
-    .first_grant(first_grant),
     .read_data(mask_read_data),
     .block_ready(block_ready),
     .block_start(block_start),
@@ -452,6 +456,7 @@ module wgu_partition
     .load(read_load),
     .load_half(read_load_half),
     .tile_done(tile_done),
+    .half_release(half_release),
     .issue_idle(issue_idle),
     .block_scale(block_scale),
     .grad_exponent(grad_exponent),
@@ -501,7 +506,11 @@ module wgu_partition
     .drain_credit(drain_credit_in)
   );
 
-  // output registers
+  // The activation credit goes back 8 ops before a computing tile's last op. The tile's last
+  // scale-file read then comes in the credit cycle at the latest, and its last SRAM read at
+  // most 6 cycles after it. A source that answers the credit in the next cycle writes the
+  // next tile's first scale row 2 cycles after the credit and its first SRAM word 10 cycles
+  // after, so both land later. Through the top they land 6 and 14 cycles after the credit.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       act_credit <= 1'b0;
@@ -510,7 +519,7 @@ module wgu_partition
       slot_release_id <= 4'd0;
       error_event <= '0;
     end else begin
-      act_credit <= tile_done | act_free;
+      act_credit <= half_release | act_free;
       grad_credit <= grad_credit_event;
       slot_release <= release_valid;
       slot_release_id <= release_slot;
@@ -521,9 +530,14 @@ module wgu_partition
   end
 
   // Keep the checks off until a reset edge has cleared the registers they watch.
-  // The flag has an initial value because rst_n comes from a register and can
-  // start high. Only the assertions read it, and synthesis removes it.
+  // The flag has an initial value because rst_n can start high. Only the assertions
+  // read these registers, and synthesis removes them.
   logic reset_seen = 1'b0;
+  logic act_filling;
+  logic act_data_written;
+  logic scale_touched;
+  logic sram_touched;
+  logic [1:0] half_tiles [2];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -540,5 +554,39 @@ module wgu_partition
 
   mask_drop_discarded: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
     !(mask_end && mask_drop) || mask_discard);
+
+  // count the tiles held in each half, from their end marker to their last op or free
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      act_filling <= 1'b0;
+      act_data_written <= 1'b0;
+      half_tiles[0] <= 2'd0;
+      half_tiles[1] <= 2'd0;
+    end else begin
+      if (act_end) begin
+        act_filling <= 1'b0;
+        act_data_written <= 1'b0;
+      end else if (act_valid) begin
+        act_filling <= 1'b1;
+        act_data_written <= act_data_written | ~scale_write;
+      end
+      for (int half = 0; half < 2; half++) begin
+        half_tiles[half] <= half_tiles[half] + 2'(act_end && scale_half == 1'(half))
+                            - 2'((tile_done && tile_half == 1'(half)) || (act_free && tile_entry[12] == 1'(half)));
+      end
+    end
+  end
+
+  // find whether the tile being filled has written its half's scale rows or SRAM yet
+  assign scale_touched = (act_valid | act_filling) & (scale_half == tile_half);
+  assign sram_touched = ((act_valid & ~scale_write) | act_data_written) & (scale_half == tile_half);
+
+  // A tile must make its last read of the scale rows and of the SRAM of its half before
+  // the next tile in that half writes them.
+  scale_read_before_refill: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !scale_lookup || (half_tiles[tile_half] == 2'd1 && !scale_touched));
+
+  sram_read_before_refill: assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen)
+    !act_read_enable || (half_tiles[tile_half] == 2'd1 && !sram_touched));
 
 endmodule
