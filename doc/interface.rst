@@ -190,9 +190,10 @@ Bit ``4p+c`` of ``scan_in`` and ``scan_out`` is chain ``c`` of partition ``p`` (
 ``c`` 0 to 3). Bits 32 and 33 are the top's ``clk`` chains and bit 34 its ``ring_clk`` chain.
 Chains are stitched in layout, so in the RTL the top's own ``scan_out`` bits are tied low.
 
-Every stream input goes through a skid buffer at the port with a registered ``tready``. Every top
-output is driven straight from a flip-flop, and no combinational path runs from an input port to
-an output port.
+Every stream input goes through a skid buffer at the port with a registered ``tready``. Each skid
+buffer holds two beats, so a stream can take up to two beats of a packet that may not start yet
+(see `Flow control`_). Every top output is driven straight from a flip-flop, and no combinational
+path runs from an input port to an output port.
 
 Streams
 =======
@@ -273,8 +274,9 @@ Tags
 
 As the source, you number the tiles: each tile's tag is the previous tile's tag plus 1, modulo
 16, counting every tile sent on the activation stream. Every gradient packet of a tile carries the
-tile's tag. The tag pairs each partition's gradient with its tile, so that a lost packet on either
-stream does not pair every later tile with the wrong gradient.
+tile's tag. The tag pairs each partition's gradient with its tile, so that a discarded packet on
+either stream does not pair every later tile with the wrong gradient. A discarded packet keeps the
+tag of its first beat and is paired like any other (see `Jobs and slots`_).
 
 Mask packet
 -----------
@@ -319,7 +321,8 @@ Framing and discard
 The top counts the beats of every packet up to its ``tlast``. The lengths are 264 on the
 activation stream, 33 on the gradient stream and 9 on the mask stream. Beats past the length are
 not forwarded to the partitions. At the ``tlast`` beat the top forwards an end marker with
-``discard = (count != length)``:
+``discard = (count != length)``, and with ``drop`` high for a packet that is dropped after a core
+reset (see `Resets`_):
 
 * A packet of the right length is forwarded in full, and its last beat carries the end marker with
   discard low.
@@ -339,12 +342,19 @@ agree on a discarded activation tile. A discarded packet is taken at full rate u
    * - packet
      - outcome in the partition
    * - activation tile
-     - It enters the tile queue as a discarded tile. It computes nothing and frees its half, but
-       its first and last fields are applied (see `Jobs and slots`_).
+     - It enters the tile queue as a discarded tile and is paired in the tag check like any tile.
+       It computes nothing and frees its half, but its first and last fields are applied (see
+       `Jobs and slots`_).
    * - gradient packet
-     - Its slot is freed at once (``grad_credit``) and it never enters the gradient queue.
+     - It enters the gradient queue as a marker with its tag and keeps its slot until the tag check
+       settles it. The slot is freed when the marker's tile reaches step 4 of `Jobs and slots`_,
+       or when the tag check drops the marker as older.
    * - mask packet
      - The slot becomes valid and bad, so a job on it computes nothing and releases it.
+   * - dropped packet, any stream
+     - It claims, fills, holds and releases nothing and raises no partition error. A dropped tile
+       runs no tag check and no job step and frees its half, and a dropped gradient packet frees
+       its slot at its end marker.
 
 Flow control
 ============
@@ -363,20 +373,22 @@ the same stream.
        2). A tile starts (its first beat leaves the skid buffer) only when every partition holds a
        credit and ``CONTROL.stream_enable`` is 1, and the start takes one credit from each. Inside
        a tile there is no back-pressure toward the partitions. A partition returns a credit
-       (``act_credit``) after the last SRAM read of a tile. For a tile that computes nothing it
-       returns the credit when the tile reaches step 4 of `Jobs and slots`_.
+       (``act_credit``) at the op 8 ops before a tile's last op. For a tile that computes nothing it
+       returns the credit when the tile reaches step 4 of `Jobs and slots`_, and for a dropped tile
+       once every tile ahead of it has issued its last op.
    * - gradient
      - The top holds a gradient credit counter for each partition (two slots each, reset value 2).
        A packet starts only when the credit of its ``grad_tdest`` is above 0 and
        ``CONTROL.stream_enable`` is 1, and the start takes one credit. A partition returns a credit
-       (``grad_credit``) after the last SRAM read of the paired tile. It returns it at the
-       packet's end marker for a discarded packet, when the tag check drops the packet, and at
-       step 4 of `Jobs and slots`_ for a packet paired with a tile that computes nothing.
+       (``grad_credit``) after the last SRAM read of the paired tile. It returns it when the tag
+       check drops the packet, at step 4 of `Jobs and slots`_ for a packet paired with a tile that
+       computes nothing (a discarded packet's marker included), and at the end marker of a dropped
+       packet.
    * - mask
      - The top holds a busy bit for each partition and slot (reset value 0). A packet starts only
        when the busy bit of its ``mask_tdest`` and ``mask_tuser`` is 0 and
        ``CONTROL.stream_enable`` is 1. The start sets the bit, and the partition's
-       ``slot_release`` pulse clears it.
+       ``slot_release`` pulse clears it (the top itself clears it for a dropped packet).
    * - drain
      - Each partition starts with 4 drain credits for its 4-entry buffer in the top. It spends one
        for each beat it sends, and the top returns one ``drain_credit`` pulse for each beat it
@@ -396,20 +408,27 @@ packets from common streams and another order can deadlock them:
 The gradient packets of a tile may come before, during or after the activation tile, and a job's
 mask packets may come before or after its first tile.
 
+You must send every packet of a job. The unit recovers from a discarded packet, but not from one
+that never arrives. A first tile that never arrives, for example, leaves the job's masks in their
+slots, so every later job on that slot computes with the mask of the job before it, with no error.
+
 Jobs and slots
 ==============
 
 Each partition keeps three bits for every slot (valid, in use, bad) and one job state (open, bad,
 slot, accumulator half). A mask packet's end sets its slot valid, and bad if the packet was
-discarded or its check failed. The tile sequencer takes tiles from its tile queue in arrival
-order and applies the following steps to each tile ``T``.
+discarded or its check failed. The end of a dropped packet sets neither. The tile sequencer takes
+tiles from its tile queue in arrival order and applies the following steps to every tile ``T``
+except a dropped one, which only frees its half (see `Framing and discard`_).
 
-1. **Tag check**, only for a tile that is not discarded. ``T`` waits for the head ``G`` of the
-   gradient queue. If ``G.tag == T.tag`` they are paired. Otherwise let
+1. **Tag check**, for discarded tiles too. ``T`` waits for the head ``G`` of the gradient queue,
+   which may be the marker of a discarded packet. If ``G.tag == T.tag`` they are paired, and if
+   ``G`` is a discarded packet's marker ``T`` is treated as discarded. Otherwise let
    ``d = (G.tag - T.tag) mod 16``. For ``d`` from 1 to 8 the tile is the older and has lost its
    gradient, so ``T`` is treated as discarded and ``G`` stays at the head. For ``d`` from 9 to 15
    the gradient is the older, so ``G`` is dropped (its slot freed) and the check repeats with the
-   next ``G``. Each dropped packet and each tile treated as discarded raises ``tag_mismatch``.
+   next ``G``. Each dropped ``G`` raises ``tag_mismatch``, and so does a tile that the top did not
+   discard and that is treated as discarded because its gradient is missing.
 2. **First tile** (first set, discarded or not). If a job is open it is closed without a drain
    packet, its slot is released as in step 5, and ``framing`` is raised. ``T`` then waits until
    slot ``T.slot`` is valid and not in use, and claims it (in use set). The job opens on that
@@ -419,17 +438,13 @@ order and applies the following steps to each tile ``T``.
    ``T.slot`` differs from the job's slot, the job becomes bad and ``framing`` is raised. If ``T``
    is discarded the job becomes bad.
 4. **Compute.** A discarded tile, or any tile of a bad job, computes nothing. Its half is freed and
-   its paired gradient slot, if it has one, is freed too. A tile of a good job computes every kept
-   block of the job's outer mask.
+   its paired gradient slot, if it has one, is freed too (a discarded packet's marker included). A
+   tile of a good job computes every kept block of the job's outer mask.
 5. **Last tile** (last set, discarded or not). After the tile's compute the job closes. The job's
    slot has valid, in use and bad cleared, and ``slot_release`` pulses with the slot number. A good
    job's accumulator half is then drained. The last field of an orphan has no effect.
 
 A good job switches to the other accumulator half at its first tile and accumulates from +0 there.
-
-Note that a tile whose gradient packet was discarded waits in step 1 for the partition's next
-gradient packet, which belongs to a later tile. If it was the last tile sent, it completes only
-when the source sends another tile.
 
 Drain merge
 ===========
@@ -643,10 +658,11 @@ Errors
      - the top discards a mask packet (length other than 9)
    * - 3
      - bad_mask
-     - a partition's kept-count check of a mask packet fails
+     - a partition's kept-count check of a mask packet that was not discarded fails
    * - 4
      - tag_mismatch
-     - a partition drops a gradient packet or treats a tile as discarded in its tag check
+     - a partition drops a gradient packet in its tag check, or treats a tile that the top did not
+       discard as discarded because its gradient is missing
    * - 5
      - framing
      - a first tile closes an open job, an orphan tile that was not already discarded arrives,
@@ -664,7 +680,9 @@ be missed and neither domain can use a FIFO entry from before the other's reset.
 * Each domain has a request flag, set by its own reset, and an acknowledge flag. It sees the other
   domain's flags through two-flop synchronisers.
 * A domain acknowledges when it sees the other's request, and drops its acknowledge when the
-  request has dropped. A domain drops its own request when it sees the other's acknowledge.
+  request has dropped. A domain drops its own request when it sees the other's acknowledge, but
+  not while it is in reset: a domain in reset keeps its request high, so the link stays down in
+  both domains for as long as the reset lasts.
 * The link is up in a domain when its own request and acknowledge are low and it sees neither
   flag of the other domain high. While the link is down in a domain, it holds the FIFO pointers
   on its side at zero, the ring node answers retry to every request (ID included) and the core
@@ -683,34 +701,39 @@ be missed and neither domain can use a FIFO entry from before the other's reset.
    * - ``rst_n`` alone
      - Every ``tready`` and ``drain_tvalid`` is low from the first edge at which ``rst_n`` is
        sampled low, and every ``tready`` stays low after ``rst_n`` rises until the partitions have
-       left reset. Every mask slot is emptied, every busy bit is cleared, every open job is closed
-       without a drain packet, every credit returns to its reset value and the tile and gradient
-       queues are emptied. A drain packet in flight is abandoned without its ``drain_tlast``. Every
+       left reset, so it is low at the first five edges at which ``rst_n`` is sampled high. Every
+       mask slot is emptied, every busy bit is cleared, every open job is closed without a drain
+       packet, every credit returns to its reset value and the tile and gradient queues are
+       emptied. A drain packet in flight is abandoned without its ``drain_tlast``. Every
        register returns to its reset value. The link goes down, so the ring answers retry until
-       the handshake completes and reads retry until the copies are fresh. The ring domain learns
-       of the reset only through the handshake's synchronisers, so an access answered within three
-       ring cycles of the first core edge at which ``rst_n`` is low can still be answered from the
-       state before the reset. SRAM contents are kept but never used again without being
-       rewritten.
+       the handshake completes after the reset and reads retry until the copies are fresh, at
+       most 30 ring cycles after the first edge at which ``rst_n`` is sampled high. The ring domain
+       learns of the reset only through the handshake's synchronisers, so an access answered
+       within three ring cycles of the first core edge at which ``rst_n`` is low can still be
+       answered from the state before the reset. SRAM contents are kept but never used again
+       without being rewritten.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is 0 and flits are dropped while ``ring_rst_n`` is low. The link goes
        down. The core keeps its register values and its stream and drain traffic. After the reset
-       the ring answers retry until the link is up and reads retry until the copies are fresh.
+       the ring answers retry until the link is up and reads retry until the copies are fresh, at
+       most 26 ring cycles after the first edge at which ``ring_rst_n`` is sampled high.
    * - both
      - both outcomes
 
-After a core reset no job is open, so every tile is an orphan (step 3 of `Jobs and slots`_) until
-a job's first tile arrives. A packet cut by the reset
-arrives afterwards as a new packet of the wrong length, and the framing rules discard it. The
-outcome depends on the stream:
+The two times to fresh copies hold at the clock frequencies of `Ports of wgu_top`_ (a ratio of 4)
+and at any phase between the clocks. Each write answered write ok after the reset adds at most two
+ring cycles to them. They are derived in the *Luangwa-WGU integration notes*, section Register
+ring.
 
-* The remainder of a gradient packet frees its slot at once.
-* The remainder of a mask packet leaves its slot valid and bad, and its busy bit set. A job on that
-  slot computes nothing and releases it.
-* The remainder of an activation tile keeps the cut tile's fields. If the cut tile was not a first
-  tile it is an orphan. If it was a first tile it waits for its slot like any first tile and claims
-  the next mask packet sent there, so after such a reset you must send that slot one extra mask
-  packet in every partition before the next job.
+After a core reset no job is open, so every tile is an orphan (step 3 of `Jobs and slots`_) until
+a job's first tile arrives. A packet cut by the reset arrives afterwards as a packet that ends
+short. On each stream the first packet after a core reset that ends short (its ``tlast`` beat
+comes before the packet's length) is taken for such a remainder and dropped. It sets only its
+length error, and its end marker carries ``drop``, so the partitions treat it as in
+`Framing and discard`_. A first packet of the right length is a normal packet, and a
+long one is a normal discarded packet. A remainder's fields come from its own first beat and serve
+only to start it like any packet: it takes the credits or the busy bit that its first beat names
+and gives them back at its end marker.
 
 Requests that meet
 ==================
@@ -728,10 +751,13 @@ Requests that meet
      - The tile waits until the slot is valid and not in use. A later job that names the running
        job's slot therefore waits for that job to release it and for the new mask packet.
    * - activation fill against compute
-     - Never on one half, because a half is filled only after its credit has returned.
+     - Never on one word of a half. A half is filled only after its credit has returned, 8 ops
+       before the last op of the tile in it. By then the tile has read the half's scales, and its
+       last SRAM read of the half comes before the next tile's first write there.
    * - gradient fill against compute
-     - Never on one slot, for the same reason. On the gradient SRAM port a read goes first, and the
-       buffered write of the paired word takes the next free cycle.
+     - Never on one slot, because a slot is filled only after its credit has returned. On the
+       gradient SRAM port a read goes first, and the buffered write of the paired word takes the
+       next free cycle.
    * - mask fill against the metadata decoder
      - Never on one slot, because the decoder reads only a claimed slot. On the mask SRAM port the
        fill write goes first, and a decoder read waits at most 8 cycles, because beat 0 of every
@@ -744,24 +770,27 @@ Requests that meet
      - Interleaved by the merge weights. Each partition's beats keep their order, and the order
        between partitions is free.
    * - ring write against a core reset
-     - A write that arrives while the link is down is answered retry. A write answered before the
-       reset is applied or lost, and the order is free, because after the reset every register holds
-       its reset value in either case.
+     - The link is down from three ring cycles after the first core edge at which ``rst_n`` is low
+       until the handshake completes after the reset, however long the reset, so every write in
+       that time is answered retry. A write answered before the reset is applied or lost, and the
+       order is free, because after the reset every register holds its reset value in either case.
    * - ring read against a core reset
      - A read answered within three ring cycles of the first core edge at which ``rst_n`` is low
        may return the value from before the reset with an ok status, because the two clocks have
        no common edge to order the two events. Every later read is answered retry until the copies
        are fresh, and then returns the reset value.
    * - ring write against a ring reset
-     - A write answered before the reset is applied if the core took it from the FIFO before it saw
-       the ring's request, and lost otherwise. The order is free. A read after the copies are
-       fresh shows which happened.
+     - Flits are dropped during the reset, and the link stays down until the handshake completes
+       after it, so every write in that time is answered retry. A write answered before the reset
+       is applied if the core took it from the FIFO before it saw the ring's request, and lost
+       otherwise. The order is free. A read after the copies are fresh shows which happened.
    * - ring read against an outstanding write
      - The read is answered retry until every write answered before it has been applied and
        echoed.
    * - ring read against a core update (error bit, counter)
-     - The read returns the ring node's copy, which lags the core by at most one refresh loop. The
-       order is free.
+     - The read returns the ring node's copy, which lags the core by at most one refresh loop, 15
+       ring cycles at the clocks of `Ports of wgu_top`_. Each write answered write ok in that time
+       adds at most two ring cycles. The order is free.
    * - clearing write against an error event on one bit
      - In the same core cycle the event wins and the bit stays set.
    * - gradient packet of the next tile against the current tile
@@ -772,8 +801,9 @@ Ports of ``wgu_partition``
 
 Every input is registered at the partition boundary, and every output is driven from a flip-flop.
 An end marker may come with or without a valid beat. The top sends a marker without a beat only
-after a long packet, and then always with discard high. ``rst_n`` arrives pipelined by the top and
-is registered once more inside.
+after a long packet, and then always with discard high. A dropped packet is always short, so its
+marker always comes with its last beat. ``rst_n`` arrives pipelined by the top and is registered
+once more inside.
 
 .. list-table::
    :header-rows: 1
@@ -819,6 +849,10 @@ is registered once more inside.
      - in
      - 1
      - with the end marker, the tile is discarded
+   * - ``act_in_drop``
+     - in
+     - 1
+     - with the end marker, the tile is dropped (with discard high)
    * - ``act_in_user``
      - in
      - 10
@@ -839,6 +873,10 @@ is registered once more inside.
      - in
      - 1
      - with the end marker, the packet is discarded
+   * - ``grad_in_drop``
+     - in
+     - 1
+     - with the end marker, the packet is dropped (with discard high)
    * - ``grad_in_tag``
      - in
      - 4
@@ -859,6 +897,10 @@ is registered once more inside.
      - in
      - 1
      - with the end marker, the packet is discarded
+   * - ``mask_in_drop``
+     - in
+     - 1
+     - with the end marker, the packet is dropped (with discard high)
    * - ``mask_in_slot``
      - in
      - 4
