@@ -35,8 +35,10 @@ drain       out  4 a kept block, 32 to 64 a packet          ``drain_tid``, inter
 ==========  ===  =========================================  ==================================
 
 A tile at full outer density takes 512 cycles, and a 2:4 tile 264 cycles, where the input streams
-set the rate. The bench measured 512 and 264 on the current RTL (``runs/function.rst``, "Top after
-the second floorplan's stream sets", commit ca15429). For one-tile jobs at full rate the drain
+set the rate. The bench measured 512 on the RTL of commit ca15429 (``runs/function.rst``, "Top
+after the second floorplan's stream sets"). The 264 in that record is the rounded mean of a few
+intervals in the mixed-density jobs, and no run record yet gives a sustained 2:4 figure. For
+one-tile jobs at full rate the drain
 port has no spare cycle, so you should keep ``drain_tready`` high to sustain 512 cycles a tile.
 
 ``CONTROL`` resets to 0x00000003, so the streams and the drain run as soon as the resets end.
@@ -255,7 +257,8 @@ Resets
 
 Both resets are synchronous and active low, so each domain's clock must run while its reset is
 low. You can apply either reset alone. A four-phase handshake between the domains makes sure
-that neither misses the other's reset, and while it runs the link between them is down.
+that neither misses the other's reset. A domain in reset holds its request high, so the link
+between them is down for the whole reset and until the handshake completes after it.
 
 .. list-table:: One reset alone (*Luangwa-WGU interface*, Resets)
    :header-rows: 1
@@ -267,23 +270,32 @@ that neither misses the other's reset, and while it runs the link between them i
    * - ``rst_n``
      - Every ``tready`` and ``drain_tvalid`` is low from the first edge that samples ``rst_n``
        low. A drain packet in flight is abandoned without its ``drain_tlast``. The ring keeps
-       passing flits and answers retry to this unit's requests, except that an access within
-       three ring cycles of that edge can still be answered from the state before the reset.
+       passing flits and answers retry to this unit's requests, however long the reset, except
+       that an access within three ring cycles of that edge can still be answered from the state
+       before the reset.
      - Every ``tready`` stays low until the partitions have left reset. Registers, credits,
        slots and queues start from their reset values, and no job is open. The ring answers
-       retry until the handshake completes, and reads retry until the copies are fresh.
+       retry until the handshake completes, and reads retry until the copies are fresh, at most
+       30 ring cycles after the reset.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and every flit is dropped. The core keeps its registers and its
        stream and drain traffic.
-     - The ring answers retry until the link is up, and reads retry until the copies are fresh.
-       A write answered before the reset is either applied or lost.
+     - The ring answers retry until the link is up, and reads retry until the copies are fresh,
+       at most 26 ring cycles after the reset. A write answered before the reset is either
+       applied or lost.
 
-A packet cut by a core reset arrives afterwards as a packet of the wrong length, and the unit
-discards it. The remainder of a gradient packet frees its slot at once. The remainder of a mask
-packet leaves its slot valid, bad and busy, so a job on that slot computes nothing and releases
-it. If the reset cuts a job's first activation tile, its remainder claims the next mask packet
-sent to that slot, so you must send that slot one extra mask packet in every partition before the
-next job. SRAM contents survive a core reset but are never used again before being rewritten.
+A packet cut by a core reset arrives afterwards as a short packet. The unit drops the first short
+packet on each stream after a core reset with only its length error, so it holds no half, slot
+or job, and you need send nothing extra after the reset. SRAM contents survive a core reset but
+are never used again before being rewritten.
+
+``ring_clk`` may stop while ``ring_rst_n`` is high. The ring node then passes no flit and holds
+its state, and the core keeps its registers and its stream and drain traffic. Once ``ring_clk``
+runs again the ring answers as before, but a copy can hold a value from before the stop for up to
+15 ring cycles, as after any core update (see `Register ring`_). A core reset during the stop
+is seen by the ring node only after the restart, so treat it as starting there: an access in the
+first three ring cycles after the restart can still be answered from the state before the
+reset.
 
 The interface sets no minimum reset length. The bench's ``reset_alone`` run applied core resets
 of 16 to 47 cycles before traffic and of 20 cycles in mid-traffic, ring resets of 1 to 12 ring
@@ -323,10 +335,43 @@ a read while a write is outstanding or the copies are stale   retry
 any other read                                                read ok, with the value
 ============================================================  ========================
 
-A read never returns a value older than a write answered before it. The interface states no time
-to fresh copies. After the bench's ring resets the first ok read came after 16 to 21 retries
-(``runs/function.rst``, "Resets applied alone", commit 717032c). The seven registers are listed
-in the *Luangwa-WGU interface*, section Registers.
+A read never returns a value older than a write answered before it. The seven registers are
+listed in the *Luangwa-WGU interface*, section Registers.
+
+The interface bounds how far a copy lags the core and how long reads retry after a reset. Both
+bounds follow from the crossing at 1.0 GHz and 250 MHz, a ratio of 4, and hold at any phase
+between the clocks. The core pushes the refresh loop (seven registers and a marker) whenever the
+4-deep refresh FIFO has room, and the ring node takes an entry in every ring cycle in which it
+sees one. A pointer reaches the other domain through three flip-flops, the two-flop synchroniser
+and one register more. An entry that the ring node takes is therefore refilled and seen within
+four ring cycles, or five when the edges of the two clocks coincide, so the ring node takes an
+entry every ring cycle, or four in five ring cycles at coinciding edges.
+
+===============================  ==================================================  ===========
+bound                            made of                                             ring cycles
+===============================  ==================================================  ===========
+lag of a copy                    12 entries: a loop of 8 and the 4 in the FIFO       15
+fresh copies after a core reset  11 to the first entry, 18 to the 16th, 1 to read    30
+fresh copies after a ring reset  7 to the first entry, 18 to the 16th, 1 to read     26
+===============================  ==================================================  ===========
+
+A register is sampled once a loop, and its sample reaches the copy behind the three entries ahead
+of it in the FIFO, so 12 entries can pass between the last sample of a value and the copy's
+update. The copies are fresh at the second marker after the link is up, the 16th entry, which
+comes 18 ring cycles after the first at four in five. Before the first
+entry, the handshake completes through two synchronisers in each direction and the entry's
+pointer crosses. After a short core reset this takes longest, because the ring domain must first
+see and acknowledge the request, and the core's reset pipeline holds the register block four core
+cycles beyond ``rst_n``. Each write echoed in the meantime puts one entry ahead of the loop, which
+adds one ring cycle, or two at coinciding edges. At other phases the three bounds are 12, 26 and
+22 ring cycles.
+
+A simulation of the crossing RTL with a reset request held high (register block, both FIFOs and
+ring node, not committed) gave these figures at ring-clock phases in 50 ps steps, with core resets
+of 1 to 48 and 100 to 140 cycles and ring resets of 1 to 40 ring cycles: at most 57.0 ns of lag,
+and the last retry 116 ns and 100 ns after the two resets, with coinciding edges. After the
+bench's ring resets the first ok read came after 16 to 21 retries (``runs/function.rst``, "Resets
+applied alone", commit 717032c).
 
 Scan
 ====

@@ -90,7 +90,9 @@ which is 32 multiply-accumulates a cycle. A tile at full outer density keeps all
 
 In general a tile takes ``32 x K x PASSES`` cycles for ``K`` kept blocks, where
 ``PASSES = ceil(8 / COLUMNS)``. ``K`` lies between 8 and 16, because each group of four blocks
-keeps two to four.
+keeps two to four. A tile's time is the steady interval between the starts of consecutive tiles
+(their first beats leaving the activation skid buffer) while every input stream is offered every
+cycle and ``drain_tready`` is high.
 
 .. list-table:: Compute cycles a tile
    :header-rows: 1
@@ -114,7 +116,8 @@ keeps two to four.
 
 The streams carry one beat a cycle. An activation tile is 8 scale beats and 256 data beats, 264
 beats in all, and the eight gradient packets of a tile are ``8 x 33`` = 264 beats. At 2:4 the
-compute needs only 256 cycles, so the input streams set the rate at 264 cycles a tile. At full
+compute needs only 256 cycles, so the input streams set the rate at 264 cycles a tile, with the
+activation stream never idle, so each partition must reuse a half every 528 cycles. At full
 density the activation stream is busy 264 of 512 cycles (52%) and carries 32 GB/s while busy. A job
 needs ``8 x 9`` = 72 mask beats.
 
@@ -129,8 +132,9 @@ The accumulator SRAM has one port. A kept block takes 32 cycles and needs 4 writ
 loads, which leaves 24 cycles for drain reads. The drain needs 4 reads a kept block, so a
 one-tile job drains within the next tile's compute.
 
-The workload run of the testbench measures the tile time and prints ``FIGURE tile_cycles N``. The
-target is 512 at ``COLUMNS`` = 8.
+The workload run of the testbench measures the tile time and prints ``FIGURE tile_cycles N`` for
+full density and ``FIGURE tile_cycles_2to4 N`` for sustained one-tile 2:4 jobs. The targets at
+``COLUMNS`` = 8 are 512 and 264 cycles.
 
 Memories
 --------
@@ -206,9 +210,11 @@ Partition pipeline
        2-entry gradient queue by tag. It opens, checks and closes jobs and claims and releases mask
        slots by the rules of the *Luangwa-WGU interface*, section Jobs and slots.
    * - metadata decoder
-     - Reads the next tile's outer mask and first block's indices into shadow registers while the
-       current tile computes, so a tile change costs no cycle. At each kept block it reads the next
-       block's indices into per-row select registers, held in 4 copies for each row.
+     - Keeps each slot's first kept block indices in flip-flops, taken from the mask packet as it
+       is written. It loads the next tile's outer mask and first indices into shadow registers
+       when the tile is prepared, so a tile change costs no cycle. At each kept block it reads the
+       next block's indices from the mask SRAM into per-row select registers, held in 4 copies for
+       each row.
    * - address generator
      - A priority encoder over the remaining outer mask gives the next kept block. It starts one
        activation read and one gradient read every ``2 x PASSES`` cycles.
@@ -907,7 +913,7 @@ Targets
      - 1.0% partition, 2.0% top, each SRAM 2 mW
      - sign-off
    * - throughput
-     - 512 cycles a tile at ``COLUMNS`` = 8, full density
+     - 512 cycles a tile at ``COLUMNS`` = 8, full density, and 264 at 2:4
      - testbench, ``test=workload``
    * - scan
      - 35 chains, none mixing clocks
