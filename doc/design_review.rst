@@ -134,8 +134,9 @@ and the error registers with the reference model.
      - At 2:4 density the credit round trip adds about 2 cycles to the input-bound 264 cycles a
        tile.
      - minor
-     - Credits return after the last read of a half's words and scale file, not at the end of
-       the compute.
+     - The activation credit returns 8 ops before a tile's last op, not at the end of the
+       compute, and the next tile's first writes into the half still follow the tile's last reads
+       there.
      - ``test=workload``: its 2:4 jobs report their cycles a tile
    * - m5
      - The south channel is horizontal, so the 519 stream signals fit only if their pins are
@@ -184,8 +185,10 @@ and the error registers with the reference model.
        writes.
      - serious
      - A four-phase link handshake holds both FIFOs' pointers at zero until each domain has seen
-       the other's reset. Gray pointers pass one flip-flop more than the handshake flags.
-     - ``test=ring``: each reset alone in mid traffic
+       the other's reset. A domain in reset keeps its request high, so the link stays down for the
+       whole reset, however long. Gray pointers pass one flip-flop more than the handshake flags.
+     - ``test=ring``: each reset alone in mid traffic, and a write offered in every ring cycle
+       through long resets of each domain, each write answered ok read back
    * - S6
      - A ring read in the slot after a write ok, or just after a core reset, returns the old
        value of the ring's copy as read ok.

@@ -484,7 +484,9 @@ electrical        196 pins over the slew limit
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
 Icarus", commit 717032c), and in ``make unit-checks`` on the third routed top of the second
-floorplan it passed on the RTL and the final netlists of both levels (commit 61dc603).
+floorplan it passed on the RTL and the final netlists of both levels (commit 61dc603). With the
+handshake that holds its request through a reset it passes on the RTL of both levels, and it has
+not been run on netlists of that RTL (``runs/xcheck.rst``, "Handshake held in reset").
 
 Outside that list:
 

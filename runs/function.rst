@@ -244,6 +244,9 @@ the top alone and follows each with an access in the first cycle after it ends:
   once and the writes that follow were answered write ok, and the first ok read gave the last of
   them, as the *Luangwa-WGU interface*, section Requests that meet, requires.
 
+From commit 75ca778 the handshake no longer repeats while the core is held in reset. It holds the
+request high until the reset ends, so the first list item's phases no longer exist.
+
 Every run now also checks that every ``tready`` is low at the three edges after ``rst_n`` rises,
 while the partitions are still in reset. Each new check was seen to fail on a hand-edited copy of
 the RTL (not committed): with the port reset taken from ``rst_n`` alone the run stops with
@@ -292,6 +295,14 @@ Both survivors remain, and neither changes anything that the ports can show unde
   the link is briefly up, but the link then goes down again, which clears the markers and the
   outstanding count, and the loop rewrites every copy before they are fresh. The interface states
   no refresh rate and no time to fresh, so no check drawn from it can catch the slower refresh.
+
+  From commit 75ca778 the link stays down for the whole of a core reset, so the mutant can no
+  longer take an entry during one. From commit ab5bbbe the interface bounds the lag of a copy
+  (15 ring cycles) and the time to fresh copies (30 and 26 ring cycles after a core and a ring
+  reset). The unmutated crossing reaches these bounds at coinciding clock edges, where it takes
+  four entries in five ring cycles as well. A model of the mutant in a simulation of the crossing
+  alone (not committed) stayed within them at every phase (57.9 ns of lag, last retries 108 ns
+  and 100 ns after the resets), so a check drawn from the bounds still cannot catch it.
 
 The merge-stage survivor is the equivalent one described above. Not run on this bench: coverage,
 gatesim and the partition's mutants.

@@ -65,6 +65,24 @@ port in RTL. The netlists were not re-run in this session.
 A drain FIFO count without its reset (``tests/faults/drain_fifo_count_reset.patch``) fails the
 check on the partition's RTL and netlist and on the top's netlist.
 
+Handshake held in reset
+-----------------------
+
+From commit 75ca778 the reset branch keeps releasing only while an earlier release is still in
+progress (state RELEASE and the acknowledge still seen), and otherwise holds the request high for
+as long as the reset lasts. The branch of commit c056de7 ran the whole handshake and started it
+again during a long reset, which let the other domain's link come up between rounds. An unknown
+state still resolves in reset, because the other side's acknowledge is seen low once its own reset
+has cleared it, and the branch then raises the request whatever the state.
+
+The RTL legs were run on commit 0d52ea4 with the handshake of commit 75ca778 applied
+(``python3 checks/xcheck/run.py --rtl-only --patch`` with the difference of that file)::
+
+    wgu_top RTL              XCHECK PASS
+    wgu_partition RTL        XCHECK PASS
+
+The netlists have not been run with this handshake.
+
 Not covered
 -----------
 
