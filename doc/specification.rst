@@ -714,9 +714,9 @@ in channel C (5 tracks) come off the budget, which allows 55% of the rest.
      - tracks
      - share
    * - south
-     - activation bits 0 to 127 and control (valid, end, discard, 10 user bits) to the east
+     - activation bits 0 to 127 and control (valid, end, discard, drop, 10 user bits) to the east
        column's copy, about 5 enables and resets
-     - 146
+     - 147
      - 338
      - 43%
    * - A
@@ -725,15 +725,15 @@ in channel C (5 tracks) come off the budget, which allows 55% of the rest.
      - 338
      - 44%
    * - C
-     - gradient 128 data, valid, end, discard, 3 destination and 4 tag bits to the west router,
-       register settings
-     - 143
+     - gradient 128 data, valid, end, discard, drop, 3 destination and 4 tag bits to the west
+       router, register settings
+     - 144
      - 333
      - 43%
    * - B
      - drain beat (64 data, 3 identifier, last), valid and ready; mask 32 data, valid, end,
-       discard, 3 destination and 4 slot bits to the east router
-     - 112
+       discard, drop, 3 destination and 4 slot bits to the east router
+     - 113
      - 338
      - 33%
 

@@ -72,10 +72,10 @@ From commit 75ca778 the reset branch keeps releasing only while an earlier relea
 progress (state RELEASE and the acknowledge still seen), and otherwise holds the request high for
 as long as the reset lasts. The branch of commit c056de7 ran the whole handshake and started it
 again during a long reset, which let the other domain's link come up between rounds. An unknown
-state still resolves in reset, because the other side's acknowledge is seen low once its own reset
-has cleared it, and the branch then raises the request whatever the state.
+state still resolves in reset, because the other side's acknowledge is seen low once that side's
+reset has cleared it, and the branch then raises the request whatever the state.
 
-The RTL legs were run on commit 0d52ea4 with the handshake of commit 75ca778 applied
+The RTL legs were run on the RTL of commit 9187453 with the handshake of commit 75ca778 applied
 (``python3 checks/xcheck/run.py --rtl-only --patch`` with the difference of that file)::
 
     wgu_top RTL              XCHECK PASS
