@@ -276,12 +276,12 @@ between them is down for the whole reset and until the handshake completes after
      - Every ``tready`` stays low until the partitions have left reset. Registers, credits,
        slots and queues start from their reset values, and no job is open. The ring answers
        retry until the handshake completes, and reads retry until the copies are fresh, at most
-       30 ring cycles after the reset.
+       30 ring cycles after the reset ends.
    * - ``ring_rst_n``
      - ``ring_out_valid`` is 0 and every flit is dropped. The core keeps its registers and its
        stream and drain traffic.
      - The ring answers retry until the link is up, and reads retry until the copies are fresh,
-       at most 26 ring cycles after the reset. A write answered before the reset is either
+       at most 26 ring cycles after the reset ends. A write answered before the reset is either
        applied or lost.
 
 A packet cut by a core reset arrives afterwards as a short packet. The unit drops the first short
@@ -358,9 +358,8 @@ fresh copies after a ring reset  7 to the first entry, 18 to the 16th, 1 to read
 A register is sampled once a loop, and its sample reaches the copy behind the three entries ahead
 of it in the FIFO, so 12 entries can pass between the last sample of a value and the copy's
 update. The copies are fresh at the second marker after the link is up, the 16th entry, which
-comes 18 ring cycles after the first at four in five. Before the first
-entry, the handshake completes through two synchronisers in each direction and the entry's
-pointer crosses. After a short core reset this takes longest, because the ring domain must first
+comes 18 ring cycles after the first at four in five. Before the first entry, the handshake
+completes through two synchronisers in each direction and the entry's pointer crosses. After a short core reset this takes longest, because the ring domain must first
 see and acknowledge the request, and the core's reset pipeline holds the register block four core
 cycles beyond ``rst_n``. Each write echoed in the meantime puts one entry ahead of the loop, which
 adds one ring cycle, or two at coinciding edges. At other phases the three bounds are 12, 26 and
