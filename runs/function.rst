@@ -306,3 +306,84 @@ Both survivors remain, and neither changes anything that the ports can show unde
 
 The merge-stage survivor is the equivalent one described above. Not run on this bench: coverage,
 gatesim and the partition's mutants.
+
+Repairs of four port faults
+---------------------------
+
+Four faults were traced to the RTL from stimulus at the ports of ``wgu_top``, and each was
+repaired at its cause:
+
+* A core reset of about 22 cycles or more let the link handshake run to completion and start
+  again while the reset was held, so the ring link came up between rounds and a write answered
+  write ok could be lost with the core side of the write FIFO still held. The handshake now keeps
+  its request high for as long as its own reset lasts (commit 75ca778), on both sides.
+* The remainder of a packet cut by a core reset arrived as a new packet and took a mask slot, a
+  busy bit or a job step, so a later job stopped or ran one mask behind. The first packet on each
+  stream after a core reset that ends short is now dropped with only its length error, and its
+  end marker carries a new ``drop`` bit to the partitions (commits 5970209 and 7ce8f44).
+* A tile whose gradient packet was discarded waited in the tag check for a later tile's packet,
+  and a discarded tile left its gradient packets queued, so two to five discarded packets in a row
+  could stop the unit for good. A discarded gradient packet now queues a marker with its tag and
+  keeps its slot until its tile pairs with it, and a discarded tile runs the tag check (commit
+  27583de).
+* At 2:4 a half came back every 534 cycles, against 528 for 264 cycles a tile. The partition now
+  returns the activation credit 8 ops before a tile's last op, loads the scale file once a scale
+  block, and keeps each slot's first-block indices from its mask packet, so the first block starts
+  4 cycles after the end marker. The half comes back every 522 cycles (commits 2d3c43c and
+  12a4145), and two assertions (``scale_read_before_refill``, ``sram_read_before_refill``) fail if
+  a refill ever overtakes the last read of a half.
+
+The bench gained a test for each fault. The ``ring`` run writes SCRATCH in every ring cycle
+through a 120-cycle core reset, core resets of 22 to 30 cycles and a 50-cycle ring reset, and
+checks each write answered ok by a read-back. ``reset_mask``, ``reset_alone`` and ``reset_tile``
+now cut a mask packet and a first tile and then send jobs without extra mask packets, and check
+that each job drains its own length. A new ``discards`` run sends the three discard orders that
+stopped the unit, each followed by a job that must complete. The ``workload`` run begins with 20
+one-tile jobs at 2:4 and fails above 264 cycles a tile (figure ``tile_cycles_2to4``). The
+partition's port bench drives the three new drop inputs.
+
+On the RTL before the repairs (commit 9187453 with the new tests) the bench passed 10 of its 16
+items. ``ring`` saw a write answered ok 30 ns into a held core reset and a read-back of
+``00000000`` after a 29-cycle reset, ``reset_mask``, ``reset_tile`` and ``discards`` stopped at
+their watchdogs, ``reset_alone`` drained the second job with the first job's mask, and
+``workload`` measured 268.18 cycles a tile at 2:4. The 50-cycle ring reset in ``ring`` passed on
+that RTL as well, so it does not show the ring-side half of the handshake fault. A stand-alone
+simulation of the handshake (not committed) saw the core's link come up during ring resets of 100
+and 300 ring cycles on that RTL, and not on the repaired one.
+
+On the repaired RTL (commit 28b41d3, unchanged since), ``signoff run --only lock,design,bench,coverage,mutants -j
+2`` at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the repairs
+     - after
+   * - top bench items
+     - 10 of 16
+     - 16 of 16
+   * - tile cycles at full density, at 2:4 (``tile_cycles``, ``tile_cycles_2to4``)
+     - 512, 268.18
+     - 512, 264
+   * - top lines and branches covered
+     - not run
+     - 99.3%, 99.1%
+   * - top mutants (bars 26 of 30 and 14 of 20)
+     - not run
+     - 27 of 30, 20 of 20
+   * - partition lines and branches covered
+     - not run
+     - 99.1%, 98.7%
+   * - partition mutants with its port bench
+     - not run
+     - 26 of 30, 19 of 20
+
+The top's survivors are the three described above (the read gate's reset term, the merge stage's
+equivalent count bit and the synchroniser's reset value). The partition's are the cache update,
+the read gate, the falling-edge macro, survivor 31 (the dropped-tile branch of the tag check held
+true in the logic of the gradient queue's pop) and survivor 97 (the gradient buffer's word-pending
+condition held true). ``make check-assertions`` passed all 12 runs, ``make test-assertions``
+still fails on its early hand-off, and the four-state reset check passed on both levels' RTL and
+synthesised netlists (``make synth-top`` and the partition netlist of the layout run, both on the
+RTL of commit 28b41d3). Gate-level simulation was not run.

@@ -76,7 +76,7 @@ shrink it.
 | target | specification | measured | run |
 |---|---|---|---|
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
-| tile at 2:4 outer density | input bound, 264 beats | 264 cycles | bench `test=mixed` |
+| tile at 2:4 outer density | input bound, 264 beats | 264 cycles over 16 one-tile jobs in a row (`tile_cycles_2to4`) | bench `test=workload`, commit 28b41d3 |
 | core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +21.9 ps, hold +11.8 ps (ideal clocks) | `make place`, commit d074bf9 |
 | core clock, partition, routed | as above, SS and FF | SIGNOFF PASS: setup +10.1 ps (SS), hold +3.2 ps (FF), clock slew 54.7 ps at TT, data slew within 320 ps; 0 router violations | `make views` at commit 8d99789, `make signoff-partition` at commit 4cf0201, `runs/partition_route.rst` |
 | core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
@@ -100,7 +100,7 @@ shrink it.
 | flat timing of the unit | setup and hold met at SS and FF in both modes | fourth routed top of the second floorplan: functional mode setup +2.8 ps (SS), +210.6 ps (FF), hold +23.6 ps (SS), -22.5 ps (FF, 114 endpoints, the gradient stream inputs); shift mode setup met, hold +17.9 ps (SS), -28.3 ps (FF, 230 endpoints) (open) | `make check-flat`, commit ea87868, run `build/topflow_v14` |
 | scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
-| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes, coverage 99%, mutants top 28 and 20 (commit 04d40ca), partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts) | `make ci`, `runs/function.rst` |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes (16 items), coverage 99.3% of lines at the top and 99.1% in the partition, mutants top 27 and 20, partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts), commit 28b41d3 | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
 port and register (`interface.rst`), the bank map (`bank_map.rst`), the review of the plan
@@ -117,8 +117,13 @@ latencies unchanged, and the bench, coverage and mutant checks were run again on
 global routing, `runs/top_route.rst`): stage register sets by column and pin channel and a chain
 of drain merge stages, with the ports' behaviour unchanged and the activation path one cycle
 longer. The bench, coverage and mutants were run again (14 of 14 tests, 99.2% of lines, 27 of 30
-mutants, `runs/function.rst`). The freeze now stands at ca15429. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+mutants, `runs/function.rst`). Commit 28b41d3 repaired four faults at the ports, each shown by a test that failed on the
+frozen RTL (`runs/function.rst`, "Repairs of four port faults"): the link handshake now holds its
+request through a reset, the first short packet after a core reset is dropped (new partition
+inputs `act_in_drop`, `grad_in_drop` and `mask_in_drop`), discarded packets are paired in the tag
+check, and the partition returns the activation credit 8 ops early so that 2:4 tiles take 264
+cycles. The freeze now stands at 28b41d3. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 ## Test command
 
