@@ -704,6 +704,16 @@ def case_discards():
     case.add_job(4, 4, density=None, lengths=lengths)
     case.add_job(8, 1, density=None)
     case.gradients_before_tiles(first)
+
+    # A second packet with the tag of its tile waits behind that tile's own gradient in
+    # partition 0 while the tile takes its job steps. Only the next tile's tag check may drop
+    # it, with tag_mismatch and its slot freed.
+    first = len(case.phase.act)
+    case.add_masks(9, [random_mask(rng, None) for _ in range(model.PARTITIONS)])
+    tag = case.add_tile(9, True, True)
+    case.add_gradient(0, tag)
+    case.add_job(10, 1, density=None)
+    case.gradients_before_tiles(first)
     return case
 
 
