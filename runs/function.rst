@@ -306,3 +306,59 @@ Both survivors remain, and neither changes anything that the ports can show unde
 
 The merge-stage survivor is the equivalent one described above. Not run on this bench: coverage,
 gatesim and the partition's mutants.
+
+Gradient pops outside the tag check
+-----------------------------------
+
+The partition's mutant run on the RTL with the drop and discard repairs
+(``signoff run signoff/wgu_partition.toml --only lock,design,bench,coverage,mutants -j 2``) met
+both bars at 25 of 30 and 19 of 20 with five survivors. Three are the cache update, the read gate
+and the falling-edge macro of `Survivors`_ above. The other two lie in code that the repairs
+changed, and a port trace of both partition bench runs (not committed) was the same with and
+without each of them.
+
+Mutant 31 takes the state term out of the gradient queue's pop in the tile sequencer, so a pop can
+also come in the job and decide steps whenever the head packet pairs with the tile in progress or
+is older than it. In every run the head at that time carried the next tile's tag (distance 1), so
+nothing changed. The discards case now ends with a one-tile job whose tile has a second packet
+with its own tag behind its gradient in partition 0, and the tile is sent only once that packet
+has been taken. The next tile's tag check must drop the packet with ``tag_mismatch`` and free its
+slot, so the case expects ERROR 0x13 and PART_ERROR 0x1. The mutant pops the packet in the first
+tile's job step with no error and never frees its slot::
+
+    CHECK FAILED at 11001.3 ns: ERROR reads 00000003, expected 00000013
+    CHECK FAILED at 11009.3 ns: PART_ERROR reads 00000000, expected 00000001
+
+A hand-edited copy of the RTL (not committed) that lets every partition pop outside the tag check
+fails the discards run with the same two lines, and the framing run still passes with it, because
+its stale packet comes ahead of the tile's own.
+
+Mutant 97 remains. It keeps ``word_pending`` set through a gap after the first beat of a pair, so
+the gradient buffer writes its word register again, but that register always holds the last pair
+formed at that pair's own address, so the write repeats one already made or still due. The one
+exception is a gap before the first pair after a reset, which writes an old pair into a slot that
+the next complete packet in it rewrites in full, and a tile reads a slot only after such a packet.
+
+Both benches pass with the new case (``signoff run signoff/wgu_top.toml --only design,bench -j 2``,
+16 of 16 items, and the same with ``signoff/wgu_partition.toml``, 15 of 15 items), and all runs
+together take 2.9 s of simulation. The after column comes from the partition's mutant run above,
+repeated with the new case. Gatesim and the top's mutants were not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants over all modules (bar 26 of 30)
+     - 25 of 30
+     - 26 of 30
+   * - control mutants (bar 14 of 20)
+     - 19 of 20
+     - 19 of 20
+   * - lines, branches
+     - 99.1%, 98.7%
+     - 99.1%, 98.7%
+   * - survivors
+     - 3, 15, 20, 31, 97
+     - 3, 15, 20, 97
