@@ -4,7 +4,8 @@ Function sign-off: bench, coverage and mutants
 These runs judge the RTL with the sign-off tool's function group at both levels:
 ``signoff run signoff/wgu_top.toml --only design,bench,coverage,mutants`` and the same with
 ``signoff/wgu_partition.toml``, where the partition is tested in place as ``dut.u_part0`` to
-``dut.u_part7`` by the top's bench. The bench has ten runs, about 3.4 s of simulation together.
+``dut.u_part7`` by the top's bench. The bench now has twelve runs, about 3 s of simulation
+together (ten in the first runs below).
 
 First runs
 ----------
@@ -393,7 +394,8 @@ Gradient pops outside the tag check
 
 The partition's mutant run on the RTL with the drop and discard repairs
 (``signoff run signoff/wgu_partition.toml --only lock,design,bench,coverage,mutants -j 2``) met
-both bars at 26 of 30 (25 with the top bench alone) and 19 of 20 with five survivors. Three are the cache update, the read gate
+both bars at 26 of 30 (25 with the top bench alone) and 19 of 20 with five survivors. Three
+are the cache update, the read gate
 and the falling-edge macro of `Survivors`_ above. The other two lie in code that the repairs
 changed, and a port trace of both partition bench runs (not committed) was the same with and
 without each of them.

@@ -100,7 +100,7 @@ shrink it.
 | flat timing of the unit | setup and hold met at SS and FF in both modes | fourth routed top of the second floorplan: functional mode setup +2.8 ps (SS), +210.6 ps (FF), hold +23.6 ps (SS), -22.5 ps (FF, 114 endpoints, the gradient stream inputs); shift mode setup met, hold +17.9 ps (SS), -28.3 ps (FF, 230 endpoints) (open) | `make check-flat`, commit ea87868, run `build/topflow_v14` |
 | scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
-| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes (16 items), coverage 99.3% of lines at the top and 99.1% in the partition, mutants top 27 and 20, partition 26 and 19 with its port bench (25 with the top bench alone, which a release counts), commit 28b41d3 | `make ci`, `runs/function.rst` |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes (16 items), coverage 99.3% of lines at the top and 99.1% in the partition, mutants top 27 and 20, partition 27 and 19 with its port bench (26 with the top bench alone, which a release counts), commit c2e338d | `make ci`, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
 port and register (`interface.rst`), the bank map (`bank_map.rst`), the review of the plan
