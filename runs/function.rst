@@ -395,8 +395,7 @@ Gradient pops outside the tag check
 The partition's mutant run on the RTL with the drop and discard repairs
 (``signoff run signoff/wgu_partition.toml --only lock,design,bench,coverage,mutants -j 2``) met
 both bars at 26 of 30 (25 with the top bench alone) and 19 of 20 with five survivors. Three
-are the cache update, the read gate
-and the falling-edge macro of `Survivors`_ above. The other two lie in code that the repairs
+are the cache update, the read gate and the falling-edge macro of `Survivors`_ above. The other two lie in code that the repairs
 changed, and a port trace of both partition bench runs (not committed) was the same with and
 without each of them.
 
