@@ -35,11 +35,9 @@ drain       out  4 a kept block, 32 to 64 a packet          ``drain_tid``, inter
 ==========  ===  =========================================  ==================================
 
 A tile at full outer density takes 512 cycles, and a 2:4 tile 264 cycles, where the input streams
-set the rate. The bench measured 512 on the RTL of commit ca15429 (``runs/function.rst``, "Top
-after the second floorplan's stream sets"). The 264 in that record is the rounded mean of a few
-intervals in the mixed-density jobs, and no run record yet gives a sustained 2:4 figure. For
-one-tile jobs at full rate the drain
-port has no spare cycle, so you should keep ``drain_tready`` high to sustain 512 cycles a tile.
+set the rate. The bench measured 512 and, over 16 one-tile 2:4 jobs in a row, 264 on the RTL of
+commit 28b41d3 (``runs/function.rst``, "Repairs of four port faults"). For one-tile jobs at full
+rate the drain port has no spare cycle, so you should keep ``drain_tready`` high to sustain 512 cycles a tile.
 
 ``CONTROL`` resets to 0x00000003, so the streams and the drain run as soon as the resets end.
 Keep the source order of the *Luangwa-WGU interface*, section Source ordering, because the eight
@@ -484,8 +482,8 @@ electrical        196 pins over the slew limit
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
 Icarus", commit 717032c), and in ``make unit-checks`` on the third routed top of the second
 floorplan it passed on the RTL and the final netlists of both levels (commit 61dc603). With the
-handshake that holds its request through a reset it passes on the RTL of both levels, and it has
-not been run on netlists of that RTL (``runs/xcheck.rst``, "Handshake held in reset").
+handshake that holds its request through a reset it passes on the RTL and the synthesised
+netlists of both levels (``runs/xcheck.rst``, "Handshake held in reset", commit 28b41d3).
 
 Outside that list:
 

@@ -81,7 +81,16 @@ The RTL legs were run on the RTL of commit 9187453 with the handshake of commit 
     wgu_top RTL              XCHECK PASS
     wgu_partition RTL        XCHECK PASS
 
-The netlists have not been run with this handshake.
+On the merged RTL of commit 28b41d3, which also carries the drop inputs and the partition's
+earlier activation credit, ``python3 checks/xcheck/run.py`` ran all four legs on the synthesised
+netlists (``make synth-top`` and the partition netlist of that commit's layout run)::
+
+    wgu_top RTL              XCHECK PASS
+    wgu_partition RTL        XCHECK PASS
+    wgu_partition netlist    XCHECK PASS
+    wgu_top netlist          XCHECK PASS
+
+The final netlists of that RTL have not been run yet.
 
 Not covered
 -----------
