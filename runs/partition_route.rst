@@ -684,10 +684,86 @@ port's driving cell and reads about 40 ps later than the views)::
 
 The step added 621 buffers. The partition's latest sink stays where it was, so the unit's
 insertion does not grow, and the post-tree repair met setup where the unbalanced tree left it
-19.5 ps short. The step is off by default (``CTS_BALANCE ?= 0``) until a partition built with it
-has passed its full sign-off.
+19.5 ps short. The step was off by default (``CTS_BALANCE ?= 0``) at first, and is on from
+commit 1a41afa.
 
 A partition with the balanced tree was then routed in a separate build folder (``make views
 CTS_BALANCE=1 THREADS=8``, commit b202f79). Its first detailed route was stopped by the host's
 memory limit while the fourth top was routed beside it, and was started again from its global
 route.
+
+Repaired RTL with the balanced tree
+-----------------------------------
+
+The partition was built again from synthesis on the RTL of commit 28b41d3, which carries the
+repairs of four port faults (*Luangwa-WGU function runs*, "Repairs of four port faults"): three
+drop inputs on the south edge beside their streams, a marker bit in the gradient queue, the
+earlier activation credit and 256 flip-flops of first-block indices in the metadata decoder. The
+run is ``make views THREADS=12`` with ``CTS_BALANCE=1`` as the new default. The ECO's buffer step
+now unroutes the net of any pin that the detailed router finds without access (DRT-1231) and
+routes again (``ECO_ROUTE_RETRIES``, commit 1a41afa). In this run its route met no such pin, so
+that retry has not yet been exercised.
+
+The balancing step ran six rounds on the placed tree::
+
+   cts_balance: round 0, sinks 10753, late 226.5 to 301.4 ps, target 301.4 ps, 241 buffers in 233 chains
+   cts_balance: round 1, sinks 10753, late 256.5 to 297.5 ps, target 301.4 ps, 515 buffers in 515 chains
+   cts_balance: round 5, sinks 10753, late 281.3 to 302.1 ps, target 301.4 ps, 4 buffers in 4 chains
+
+Global routing ended without overflow on 701,977 um. The detailed route took 55 minutes at 12
+threads and ended with 0 violations after nine iterations (21,896, 3,880, 3,064, 100, 7, 6, 4,
+4, 0). The ECO chose 177 threshold-voltage swaps and then added or resized 101 cells (21 slow
+nets split), whose incremental detailed route also ended clean.
+
+.. list-table:: Partition on the repaired RTL, slow corner unless noted
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps, FF)
+     - cells
+   * - synthesis
+     -
+     -
+     - 63,257 (10,742 flip-flops)
+   * - placement, after repair
+     - +17.1
+     -
+     -
+   * - tree as built, balanced, before repair
+     - -263.7
+     - -290.8
+     - 66,803
+   * - post-tree repair
+     - +11.1
+     - +7.7
+     - 72,695
+   * - global route, before and after repair
+     - -83.0, +19.6
+     - -14.5, +7.7
+     - 72,946
+   * - extracted before the ECO
+     - -100.5
+     - -7.8
+     - 72,946
+   * - after the swaps, after the buffers
+     - +19.6, +16.6
+     - +7.7, +10.1
+     - 73,045
+   * - finishing (extracted)
+     - +16.7
+     - +9.6
+     - 569,123 with fill
+
+The clock arrivals behind the clock pin, on the extracted routed database at the finishing step::
+
+   slow   flops  sinks 10742  late_ps min  259.8 mean  279.0 max  306.5  spread  46.7  early_min_ps  222.9
+   fast   flops  sinks 10742  late_ps min  170.3 mean  184.8 max  213.6  spread  43.3  early_min_ps  146.8
+   slow   macros sinks    11  late_ps min  260.3 mean  272.9 max  283.6  spread  23.3  early_min_ps  225.0
+
+The route stage's own report (global-route wires) gave a spread of 43.0 ps at SS (284.7 to
+327.7 ps), against 54.9 ps for the first balanced build of commit b202f79 and about 70 ps for the
+partition built without balancing. The layout pictures
+``runs/pictures/wgu_partition_place.png`` and ``runs/pictures/wgu_partition_route.png`` are of
+this run.
+
