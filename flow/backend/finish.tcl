@@ -8,6 +8,24 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# Rename the nets that carry a port's name but are not on that port
+# Scan stitching takes a scan_out port off its tie net, and where synthesis let other constant
+# loads share that net it keeps the port's name. The netlist writer would then join those loads to
+# the port.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set number 0
+    while {[$block findNet "${name}_shared$number"] ne "NULL"} {
+      incr number
+    }
+    $net rename "${name}_shared$number"
+    puts "finish: net $name renamed ${name}_shared$number, its port is on [[$bterm getNet] getName]"
+  }
+}
+
 # Write the database, DEF and netlist before extraction
 # extract_parasitics drops the router's patches from the block it works on.
 write_db $::env(OUT_DB)
