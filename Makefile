@@ -94,7 +94,9 @@ $(TOP_BUILD)/synth.v: $(STAMPS)/$(TOP).synth.stamp | $(KIT)
 
 # Partition floorplan settings
 
-CORE_UTILIZATION ?= 53
+# The die must stay within 35,800 um2. The repaired RTL of commit 28b41d3 added 262 flip-flops,
+# and at 53% its die came to 35,853 um2, so the core is sized at 53.3%.
+CORE_UTILIZATION ?= 53.3
 CORE_ASPECT ?= 1.3
 # Scan swap, taps, buffering and repair grow the synthesised cell area by about
 # a third before routing, so the core is sized for the placed area.
