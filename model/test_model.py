@@ -320,10 +320,13 @@ def test_discard_orders():
     case = cases.case_discards()
     result = model.run(case.phase.act, case.phase.grad, case.phase.mask)
     assert not result.hung
-    assert result.error == 1 << model.ERR_ACT_LENGTH | 1 << model.ERR_GRAD_LENGTH
-    assert result.part_error == 0
+    # The last two jobs leave a second packet with the tile's tag in partition 0, which the
+    # next tile's tag check drops with tag_mismatch
+    assert result.error == (1 << model.ERR_ACT_LENGTH | 1 << model.ERR_GRAD_LENGTH
+                            | 1 << model.ERR_TAG_MISMATCH)
+    assert result.part_error == 1
     packets = [len(cases.drain_packets(result.drain[p])) for p in range(model.PARTITIONS)]
-    assert packets == [4] + [6] * 7
+    assert packets == [6] + [8] * 7
 
 
 def test_wrong_input_detected():
