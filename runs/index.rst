@@ -393,6 +393,27 @@ runs that decided something are beside this file.
      - n/a
      - 70,817 cells
      - ``partition_route.rst``
+   * - ``wgu_partition``
+     - repaired RTL, balanced tree, core at 53.3% (``make views`` and ``make signoff-partition``,
+       commit e29d9cb), SIGNOFF PASS
+     - signed off
+     - +28.7
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 73,123 cells before fill
+     - ``partition_route.rst``
+   * - ``wgu_top``
+     - repaired RTL on the partition views of the 53% build (commit 5b4543f), global route only
+     - global route
+     - -146.6 (before repair)
+     -
+     - -39.7
+     - 4,854
+     -
+     -
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

@@ -763,7 +763,108 @@ The clock arrivals behind the clock pin, on the extracted routed database at the
 
 The route stage's own report (global-route wires) gave a spread of 43.0 ps at SS (284.7 to
 327.7 ps), against 54.9 ps for the first balanced build of commit b202f79 and about 70 ps for the
-partition built without balancing. The layout pictures
+partition built without balancing.
+
+Its full sign-off run (``make signoff-partition SIGNOFF_RUN_JOBS=6``) failed two ways. First,
+structure found two drivers on ``scan_out[0]``, equiv and rtl found 9 mask SRAM inputs that
+differ from the synthesised netlist, and the four-state check could not compile the netlist.
+Synthesis had let the mask store's new constant inputs (the first-block request that the rate
+repair ties off) share the tie net of ``scan_out[0]``. Scan stitching moved the port to the
+chain's end and left that net with the port's name, so ``final.v`` joined eleven mask-store inputs
+to the port. The database and the GDS were right, and lvs passed. The finishing step now renames
+such a net (``scan_out[0]_shared0``, commit 33e3556), and with that the second run passed every
+item but one: the die area goal, 35,853 um² against 35,800 (setup +11.9 ps, hold +9.6 ps, power
+87.0 mW). The core is sized from the synthesised cell area at 53%, and the RTL had gained 262
+flip-flops. That run's figures are the ones written to ``runs/signoff.csv`` by commit e29d9cb.
+
+Second build at 53.3%
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is now sized at 53.3% (commit e29d9cb), which gives the die of the signed-off partition
+of commit 5b80915 again, 214.704 x 166.320 um (35,710 um²). The partition was built again from
+its floorplan with ``make views THREADS=12``; the detailed route ran beside the CI check of the
+same commit and took longer for it.
+
+.. list-table:: Partition on the repaired RTL at 53.3%, slow corner unless noted
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps, FF)
+     - cells
+   * - placement, after repair
+     - +20.2
+     -
+     -
+   * - post-tree repair
+     - +7.0
+     - +13.0
+     -
+   * - global route, before and after repair
+     - -54.5, +29.0
+     - -2.4, +12.8
+     -
+   * - detailed route (global-route wires)
+     - -35.3
+     - +4.3
+     -
+   * - extracted before the ECO
+     - -95.7
+     - -3.6
+     -
+   * - after the swaps (108 cells), after the buffers (18 cells)
+     - +28.6, +28.6
+     - -0.4, +10.1
+     - 73,123
+   * - finishing (extracted)
+     - +28.6
+     - +9.7
+     - 564,728 with fill
+
+The balancing step added 1,469 buffers over six rounds (sinks 226.3 to 301.6 ps before, 281.6 to
+304.2 ps after). Global routing ended without overflow on 701,437 um, and the detailed route with
+0 violations after eight iterations (21,265, 4,108, 3,274, 82, 14, 5, 5, 0). The ECO's own
+detailed route also ended clean without a pin-access retry. The clock arrivals on the extracted
+database at the finishing step::
+
+   slow   flops  sinks 10742  late_ps min  261.6 mean  280.3 max  314.1  spread  52.6  early_min_ps  221.8
+   fast   flops  sinks 10742  late_ps min  170.7 mean  184.8 max  213.7  spread  43.0  early_min_ps  146.7
+   slow   macros sinks    11  late_ps min  263.4 mean  275.4 max  287.8  spread  24.4  early_min_ps  227.5
+
+Its full sign-off run (``make signoff-partition SIGNOFF_RUN_JOBS=12``, 16 minutes, figures
+recorded in ``runs/signoff.csv``) passed every item::
+
+   SIGNOFF PASS wgu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of the partition on the repaired RTL
+   :header-rows: 1
+
+   * - figure
+     - commit 5b80915 (RTL before the repairs)
+     - this build
+   * - setup at SS, hold at FF (ps)
+     - +3.9, +6.9
+     - +28.7, +9.7
+   * - clock slew (ps), clock skew (ps)
+     - 42.3, not recorded
+     - 49.1, 49.0
+   * - IR drop
+     - 0.84%
+     - 0.83%
+   * - power (mW)
+     - 83.35
+     - 87.10
+   * - die area (um²)
+     - 35,708
+     - 35,710
+   * - mutants with the port bench, control mutants
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The project's own checks on this final database pass: scan shift (``make check-scan``, 4 chains,
+10,742 flops), the four-state reset check on its final netlist beside the top's synthesised one
+(``python3 checks/xcheck/run.py``, all four legs), the SLVT share (3.5% of 73,123 cells) and the
+floorplan check (28 items, utilisation 55.6%). The layout pictures
 ``runs/pictures/wgu_partition_place.png`` and ``runs/pictures/wgu_partition_route.png`` are of
-this run.
+this build.
 

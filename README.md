@@ -17,6 +17,17 @@ holds 53 router violations. The placed top is in `runs/pictures/wgu_top_place_ro
 placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
+Commit 28b41d3 repaired four faults at the ports: a ring write answered ok and then lost after a
+long core reset, stops after two to five discarded packets and after a packet cut by a core reset,
+and 2:4 tiles at 268 cycles in place of 264 (`runs/function.rst`, "Repairs of four port faults").
+The routed top and the figures of earlier commits below are of the RTL before the repairs. On the
+repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps
+at SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit
+e29d9cb, `runs/partition_route.rst`, "Repaired RTL with the balanced tree"), and the top was placed, given
+its clock tree and globally routed, but not routed in detail (`runs/top_route.rst`, "On the
+repaired RTL"). No ECO script or metal patch of the earlier layouts is left outside the flow: the
+ECO steps are stages of the make flow and run on every build.
+
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
 Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
 M5, and the top flips rows 0 and 2 so that two partitions' pin edges face each other across pin
@@ -32,8 +43,9 @@ then passed every item: the partition is **signed off** on the second floorplan 
 setup +3.9 ps at SS, hold +6.9 ps at FF, clock slew 42.3 ps at TT, IR drop 0.84% VDD and 0.61%
 VSS, power 83.35 mW, `make views` and `make signoff-partition` at commit 5b80915, `runs/partition_route.rst`).
 
-The unit is **not signed off**. On the second floorplan the top is placed, given its clock tree,
-routed and finished on the routed partition's views (`runs/top_route.rst`). The activation
+The unit is **not signed off**. On the second floorplan and the RTL before the repairs, the top
+is placed, given its clock tree, routed and finished on the routed partition's views
+(`runs/top_route.rst`). The activation
 stream's lower half enters east of the spine, the south and pin channels are packed at 0.45, the
 spine beside the partition rows is kept free of signal wires below M7, each side of the crossing
 zone has its own register tree, and the south channel's clock feed is drawn in the trunk's wide
@@ -55,7 +67,11 @@ raised hold margin in the flow, lost most of them once repair had buffered the p
 register trees' roots ran in default-width M6 and came 54 ps later than the tree's estimate.
 Commit b202f79 adds a balancing step to the partition's clock tree, which on the placed partition
 narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the partition's share of the unit's
-skew. None of the three has been through a routed top yet.
+skew. The balanced tree is now the default, and the partition built with it on the repaired RTL
+kept its routed clock arrivals within about 47 ps at SS. The two top changes have reached only
+the global route on the repaired RTL, where the overflow rose to 4,854 (80% of it in pin channel
+A and the middle channel) and the core reset's fanout to the upper rows' return registers missed
+setup by 161 ps after the tree.
 
 ![placed top, second floorplan](runs/pictures/wgu_top_place_routed_views.png)
 
@@ -88,6 +104,7 @@ shrink it.
 | partition outline | about 1.3:1 at 53%, at most 35,800 um2 | 1.29, 52.2% placed (214.70 x 166.32 um, 35,708 um2), pins on the south edge on M5 | `make partition-check`, commit 2fcf40a |
 | partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
 | partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
+| partition, repaired RTL, routed | as the partition above | balanced tree, core at 53.3%: 0 router violations; SIGNOFF PASS: setup +28.7 ps (SS), hold +9.7 ps (FF), clock slew 49.1 ps, IR 0.83%, power 87.10 mW, die 35,710 um2 | `make views` and `make signoff-partition`, commit e29d9cb, `runs/partition_route.rst` |
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
 | top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
 | top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
