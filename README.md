@@ -68,7 +68,7 @@ register trees' roots ran in default-width M6 and came 54 ps later than the tree
 Commit b202f79 adds a balancing step to the partition's clock tree, which on the placed partition
 narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the partition's share of the unit's
 skew. The balanced tree is now the default, and the partition built with it on the repaired RTL
-kept its routed clock arrivals within about 47 ps at SS. The two top changes have reached only
+kept its routed clock arrivals within 52.6 ps at SS. The two top changes have reached only
 the global route on the repaired RTL, where the overflow rose to 4,854 (80% of it in pin channel
 A and the middle channel) and the core reset's fanout to the upper rows' return registers missed
 setup by 161 ps after the tree.
