@@ -301,6 +301,18 @@ for unit in ("u_mask_skid", "u_mask_framer", "u_mask_slots"):
     fixed_homes[f"{unit}/"] = part("south", 0)
 for unit in ("u_grad_skid", "u_grad_framer", "u_drain_port"):
     fixed_homes[f"{unit}/"] = part("south", 1)
+# Registers that drive the whole unit from one place stand in channel A, a third of the way up
+# from the south ports to channel B. The core reset register takes rst_n, whose input delay
+# leaves half a cycle, and drives the synchronous reset of every top register with a full cycle;
+# in the south channel its paths to the return registers in channel B ran about 520 um through
+# three partition rows and missed setup by 135 ps after the tree's repair. The register block's
+# enables, homed with the block in channel C, ran to the south ports' logic (-75 ps at the drain
+# port).
+relay_homes = {
+    "core_rst_n_reg": part("channel_a", 0) + part("channel_a", 1),
+    "u_registers/stream_enable_reg": part("channel_a", 0) + part("channel_a", 1),
+    "u_registers/drain_enable_reg": part("channel_a", 0) + part("channel_a", 1),
+}
 permitted = np.ones((count, len(channels)), dtype=bool)
 homed = np.zeros(count, dtype=bool)
 homed_groups = {}
@@ -316,6 +328,9 @@ def home_cell(number, numbers, group):
 for inst in cells:
     name = inst.getName().replace("\\", "")
     number = index[inst.getName()]
+    if name in relay_homes:
+        home_cell(number, relay_homes[name], "unit-wide registers in channel A")
+        continue
     match = column_unit.match(name)
     if match:
         column, unit, place_name = int(match.group(1)), match.group(2), match.group(3)
@@ -393,6 +408,9 @@ for bterm in block.getBTerms():
 for number, reached in slice_sides.items():
     if len(reached) == 1:
         home_cell(number, part("south", reached.pop()), "activation slices on their pin's side")
+missing = [name for name in relay_homes if name not in {inst.getName().replace("\\", "") for inst in cells}]
+if missing:
+    raise SystemExit(f"place: no register {', '.join(missing)} to home in channel A")
 for group, members in sorted(homed_groups.items()):
     print(f"place: {members} cells homed as {group}")
 
@@ -511,9 +529,11 @@ for number, channel in enumerate(channels):
 print(f"place: movable wire length {wire_length(x, y):.0f} um, {time.time() - start_time:.0f} s")
 
 # Rebuild the buffer trees of the large nets by location
-# Each group of at most 12 loads, cut at the spine and then in halves across
-# its longer side, gets a buffer at its centre, and the buffers are grouped
-# again up to the driver.
+# Each group of at most 12 loads, cut first by channel part (which also cuts at the spine) and
+# then in halves across its longer side, gets a buffer at its centre, and the buffers are grouped
+# again up to the driver. Cut only at the spine, the core reset's tree joined loads of channels B
+# and the south channel under buffers at their centres, over the partitions between them, and its
+# path to channel B ran 1,100 ps through 13 buffers.
 # repair_design alone chains its buffers on such nets (drain_tready reached
 # 136 enables through 15 buffers in series).
 leaf = 12
@@ -530,13 +550,22 @@ def pin_place(iterm):
     return pin_x, pin_y
 
 
+def channel_part_of(x, y):
+    def distance(channel):
+        x_low, y_low, x_high, y_high = channel["box"]
+        return max(x_low - x, 0, x - x_high) + max(y_low - y, 0, y - y_high)
+    return min(range(len(channels)), key=lambda number: distance(channels[number]))
+
+
 def groups_of(sinks, first=False):
     if len(sinks) <= leaf:
         return [sinks]
-    west = [sink for sink in sinks if sink[1] < (spine_west + spine_east) / 2]
-    if first and 0 < len(west) < len(sinks):
-        east = [sink for sink in sinks if sink[1] >= (spine_west + spine_east) / 2]
-        return groups_of(west) + groups_of(east)
+    if first:
+        parts = {}
+        for sink in sinks:
+            parts.setdefault(channel_part_of(sink[1], sink[2]), []).append(sink)
+        if len(parts) > 1:
+            return [group for number in sorted(parts) for group in groups_of(parts[number])]
     xs = [sink[1] for sink in sinks]
     ys = [sink[2] for sink in sinks]
     axis = 1 if max(xs) - min(xs) >= max(ys) - min(ys) else 2
