@@ -414,6 +414,17 @@ runs that decided something are beside this file.
      -
      -
      - ``top_route.rst``
+   * - ``wgu_top``
+     - repaired RTL on the final partition views, core reset and enables in channel A, trees cut
+       by channel (``make top-route THREADS=12``, commit cad7074, ``build/topflow``)
+     - global route of the detailed step
+     - -4.7
+     - 0.0
+     - -0.2
+     - 5,310
+     -
+     - 42,404 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
