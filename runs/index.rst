@@ -417,12 +417,12 @@ runs that decided something are beside this file.
    * - ``wgu_top``
      - repaired RTL on the final partition views, core reset and enables in channel A, trees cut
        by channel (``make top-route THREADS=12``, commit cad7074, ``build/topflow``)
-     - global route of the detailed step; detailed route at its last iteration
+     - detailed route (router only)
      - -4.7
      - 0.0
      - -0.2
      - 5,310
-     - 1,451 (router, after 15 of 16 iterations)
+     - 1,430 (router, after 16 iterations)
      - 42,404 cells
      - ``top_route.rst``
 
