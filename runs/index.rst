@@ -417,12 +417,12 @@ runs that decided something are beside this file.
    * - ``wgu_top``
      - repaired RTL on the final partition views, core reset and enables in channel A, trees cut
        by channel (``make top-route THREADS=12``, commit cad7074, ``build/topflow``)
-     - detailed route (router only)
+     - detailed route, 16 of its 17 iterations
      - -4.7
      - 0.0
      - -0.2
      - 5,310
-     - 1,430 (router, after 16 iterations)
+     - 1,430 (router, last iteration running)
      - 42,404 cells
      - ``top_route.rst``
 

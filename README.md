@@ -27,11 +27,11 @@ e29d9cb and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, 
 the balanced tree"). On its final views the top was placed with the core reset and the register
 block's enables in channel A, given its clock tree and globally routed (setup -4.7 ps and hold -0.2
 ps at SS and FF together, and overflow 5,310, on the detailed step's global route, `make top-route
-THREADS=12`, commit cad7074, run `build/topflow`), and its detailed route left 1,430 violations
-after its 16 iterations, about half of them shorts on M6, M4 and M2 (the fourth top left 53). That
-route was not finished or signed off (`runs/top_route.rst`, "Core reset from channel A"). No ECO
-script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of
-the make flow and run on every build.
+THREADS=12`, commit cad7074, run `build/topflow`), and its detailed route had 1,430 violations
+after 16 of its 17 iterations, about half of them shorts on M6, M4 and M2 (the fourth top left 53).
+That route was not finished or signed off (`runs/top_route.rst`, "Core reset from channel A"). No
+ECO script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages
+of the make flow and run on every build.
 
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
 Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
