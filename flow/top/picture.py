@@ -46,6 +46,21 @@ for inst in block.getInsts():
     fill(inst.getBBox(), colour)
 print("picture: " + ", ".join(f"{count} cells in rgb{colour}" for colour, count in counts.items()))
 
+# Mark the overflowing gcells of a global route's congestion report in red
+report = os.environ.get("CONGESTION_REPORT", "")
+if report:
+    gcell = re.compile(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    microns = block.getDbUnitsPerMicron()
+    marked = 0
+    with open(report) as text:
+        for overflow, *corners in gcell.findall(text.read()):
+            x1, y1, x2, y2 = (int(float(value) * microns) for value in corners)
+            fill(odb.Rect(x1 - microns // 2, y1 - microns // 2, x2 + microns // 2, y2 + microns // 2), (220, 30, 30))
+            marked += 1
+    if not marked:
+        raise SystemExit(f"picture: no overflowing gcells read from {report}")
+    print(f"picture: {marked} overflowing gcells marked from {report}")
+
 
 # Write the PNG
 def chunk(kind, data):
