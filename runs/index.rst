@@ -425,6 +425,28 @@ runs that decided something are beside this file.
      - 1,430 (router, last iteration running)
      - 42,404 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - register roots in the default width (``make top-route THREADS=12``, commit 99dfdcb,
+       ``build/topflow``), stopped after two detailed-route iterations
+     - detailed route, stopped
+     - -1.4
+     - 0.0
+     - -1.3
+     - 5,571
+     - 9,535 (router, second iteration)
+     - 42,411 cells
+     - ``top_route.rst``
+   * - ``wgu_top``
+     - port hold margin on the input delays (``make top-route THREADS=12``, commit 17de7bc,
+       ``build/topflow``)
+     - detailed route, 17 iterations
+     - -15.0
+     - -0.1
+     - +4.3
+     - 3,713
+     - 778 (router, 703 in one spot of the south channel)
+     - 40,949 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

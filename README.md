@@ -21,17 +21,19 @@ Commit 28b41d3 repaired four faults at the ports: a ring write answered ok and t
 long core reset, stops after two to five discarded packets and after a packet cut by a core reset,
 and 2:4 tiles at 268 cycles in place of 264 (`runs/function.rst`, "Repairs of four port faults").
 The routed top and the figures of earlier commits below are of the RTL before the repairs. On the
-repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps
-at SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit
-e29d9cb and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with
-the balanced tree"). On its final views the top was placed with the core reset and the register
-block's enables in channel A, given its clock tree and globally routed (setup -4.7 ps and hold -0.2
-ps at SS and FF together, and overflow 5,310, on the detailed step's global route, `make top-route
-THREADS=12`, commit cad7074, run `build/topflow`), and its detailed route had 1,430 violations
-after 16 of its 17 iterations, about half of them shorts on M6, M4 and M2 (the fourth top left 53).
-That route was not finished or signed off (`runs/top_route.rst`, "Core reset from channel A"). No
-ECO script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages
-of the make flow and run on every build.
+repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps at
+SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit e29d9cb
+and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with the
+balanced tree"). On its final views the top was placed, given its clock tree and routed with the
+port hold margin taken off the input ports' minimum delay, which keeps about 1,400 hold buffers off
+the port registers' scan-in paths (`make top-route THREADS=12`, commit 17de7bc, run
+`build/topflow`). The detailed step's global route overflowed by 3,713 (5,571 with the margin on the
+registers) with setup -15.0 ps and hold +4.3 ps at SS and FF together, and the detailed route left
+778 violations after its 17 iterations, 703 of them in one 3 um spot of the south channel beside the
+crossing zone (the fourth top left 53). The finishing step, the top's sign-off run and the project's
+checks had not been run on this route at this commit (`runs/top_route.rst`, "Port hold margin on the
+input delays"). No ECO script or metal patch of the earlier layouts is left outside the flow: the
+ECO steps are stages of the make flow and run on every build.
 
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
 Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
@@ -66,17 +68,17 @@ unit's flat clock insertion is 548.7 ps, within its 600 ps, and its skew 165.6 p
 594,101 violations, and its sign-off run failed routing, ir, drc and lvs. Every open item has a
 row in `signoff/pending`.
 
-Two causes of the fourth top's hold miss were traced on it and fixed in the flow after the run
-(commits 66e8914 and bdd6bc4): the search for the registers behind the input ports, which get a
-raised hold margin in the flow, lost most of them once repair had buffered the ports, and the
-register trees' roots ran in default-width M6 and came 54 ps later than the tree's estimate.
-Commit b202f79 adds a balancing step to the partition's clock tree, which on the placed partition
-narrows the arrivals' spread from 77.7 ps to 21.1 ps at SS, the partition's share of the unit's
-skew. The balanced tree is now the default, and the partition built with it on the repaired RTL
-kept its routed clock arrivals within 52.6 ps at SS. The two top changes have reached only
-the global route on the repaired RTL, where the overflow rose to 4,854 (80% of it in pin channel
-A and the middle channel) and the core reset's fanout to the upper rows' return registers missed
-setup by 161 ps after the tree.
+Two causes of the fourth top's hold miss were traced on it. The flow's search for the registers
+behind the input ports, which get a raised hold margin in the flow, lost most of them once repair
+had buffered the ports, and the register trees' roots ran in default-width M6 and came 54 ps later
+than the tree's estimate. The flow now takes the raised margin off the ports' minimum input delay,
+so that no search is needed (commit 17de7bc). The roots were drawn in the trunk's wide wire (commit
+bdd6bc4) and are back in the default width (commit 99dfdcb), which left the channels' M6 overflow
+about where it was (1,579 against 1,644 on the first global route). Commit b202f79 adds a balancing
+step to the partition's clock tree, which on the placed partition narrows the arrivals' spread from
+77.7 ps to 21.1 ps at SS, the partition's share of the unit's skew. The balanced tree is now the
+default, and the partition built with it on the repaired RTL kept its routed clock arrivals within
+52.6 ps at SS.
 
 ![placed top, second floorplan](runs/pictures/wgu_top_place_routed_views.png)
 
@@ -113,6 +115,7 @@ shrink it.
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
 | top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
 | top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
+| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | port hold margin on the input delays: detailed step's global route overflow 3,713 with setup -15.0 ps and hold +4.3 ps (SS and FF together); 778 router violations after 17 iterations, 703 of them in one spot of the south channel at x = 190 to 193 um (open) | `make top-route THREADS=12`, commit 17de7bc, run `build/topflow`, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
 | spine and south channel tracks | signals within the tracks at each cut | third routed top of the second floorplan: routed spine crossings 64% (south), 60% (A), 52% (C) and 35% (B) against 55%; along-channel cuts 105% to 139% of their tracks (open) | floorplan check in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
 | SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915); top 2.0% (825 cells, third routed top, commit 61dc603, run `build/topflow_v13c`) | `make check-vt`, `checks/vt_share.py` |
@@ -168,11 +171,12 @@ runs every step even when one fails, and fails if any did. A clean run takes sev
 
 The back end runs by level: `make route finish views` for the partition (clock tree and repair,
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
-top-handoff` for the top, which reads those views. `ECO=1` (the default) adds the partition's threshold-voltage ECO on the routed database
-(`flow/backend/eco.tcl` chooses the swaps, `flow/backend/eco_apply.py` makes them); `TOP_ECO=1`
-(the default) does the same at the top. The top's detailed route follows its global route after
-`flow/top/guides.py` has mended the guides of nets that jog over a partition or detour across a
-partition row.
+top-handoff` for the top, which reads those views. `ECO=1` (the default) adds the partition's
+threshold-voltage ECO on the routed database (`flow/backend/eco.tcl` chooses the swaps,
+`flow/backend/eco_apply.py` makes them); `TOP_ECO=1` (the default) does the same at the top. With
+`TOP_GUIDES=1` the top's detailed route follows its global route after `flow/top/guides.py` has
+mended the guides of nets that jog over a partition or detour across a partition row. It is off by
+default, because on the third routed top it made the detailed route worse.
 
 The project's own checks run outside CI: `python3 checks/xcheck/run.py` (four-state reset),
 `make check-assertions` (the bench with the RTL's assertions compiled in), `make check-scan`,
