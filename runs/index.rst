@@ -438,11 +438,11 @@ runs that decided something are beside this file.
      - ``top_route.rst``
    * - ``wgu_top``
      - port hold margin on the input delays (``make top-route THREADS=12``, commit 17de7bc,
-       ``build/topflow``)
-     - detailed route, 17 iterations
-     - -15.0
-     - -0.1
-     - +4.3
+       ``build/topflow``), finishing step after 484 swaps, flow constraints
+     - finishing
+     - +7.0
+     - 0.0
+     - -44.2 (ports 25 ps tighter than sign-off)
      - 3,713
      - 778 (router, 703 in one spot of the south channel)
      - 40,949 cells
