@@ -438,7 +438,8 @@ runs that decided something are beside this file.
      - ``top_route.rst``
    * - ``wgu_top``
      - port hold margin on the input delays (``make top-route THREADS=12``, commit 17de7bc,
-       ``build/topflow``), finishing step after 484 swaps, flow constraints
+       ``build/topflow``), finishing step after 484 swaps, flow constraints; sign-off run without
+       drc: hold -21.0 ps at FF, 201 slew pins, 45 lvs shorts
      - finishing
      - +7.0
      - 0.0

@@ -32,10 +32,12 @@ registers) with setup -15.0 ps and hold +4.3 ps at SS and FF together, and the d
 778 violations after its 17 iterations, 703 of them in one 3 um spot of the south channel beside the
 crossing zone (the fourth top left 53). After its ECO of 484 threshold-voltage swaps the finishing
 step read setup +7.0 ps and hold -44.2 ps against the flow's constraints, whose port paths are 25 ps
-tighter than sign-off's, with 201 pins over the slew limit. The top's sign-off run and the project's
-checks on it had not completed at this commit (`runs/top_route.rst`, "Port hold margin on the input
-delays"). No ECO script or metal patch of the earlier layouts is left outside the flow: the ECO
-steps are stages of the make flow and run on every build.
+tighter than sign-off's, with 201 pins over the slew limit. A top sign-off run without drc then
+passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks, sdc and
+ir, and missed hold at FF by 21.0 ps (320 endpoints), slew on 201 pins, routing and lvs (45 shorts,
+and the wells tool row) (`runs/top_route.rst`, "Port hold margin on the input delays"). No ECO
+script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of
+the make flow and run on every build.
 
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
 Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
