@@ -8,11 +8,22 @@
 # in a 5 um stretch of the nearest channel part, filling rows outward from the row nearest its
 # old position and spilling into the neighbouring stretches, so the placer starts from nearly
 # legal positions. Clock cells in the spine beside a partition, where the trunk stands, stay.
+# The fill limit counts the cells that already stand in a stretch's row, and the last stretch of
+# a part is the rest of its length. Counting only the moved cells, and with whole stretches only,
+# the repeaters of the nets from the south channel up the spine were stacked on the placed cells
+# of the last whole stretch of the south channel's west part (x = 190 to 193 um), 6.5 um short of
+# its end, and 703 of the detailed route's 778 violations stood there (top routes on the repaired
+# RTL). The limit is 0.8 of a stretch's row, placed cells included. At 0.6 the moved cells spread
+# so far that the placement's repair found 284 long wires (43 before) and setup after the tree
+# fell from -42.8 to -90.1 ps. At 0.8 it found 85, setup after the tree read -70.1 ps and on the
+# detailed step's global route -0.3 ps (-15.0 before), and the first global route's overflow fell
+# from 3,508 to 2,702 (top routes on the repaired RTL, "Channel fill counts the placed cells").
 proc move_into_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stretch [expr {5 * $dbu}]
-  set fill 0.6
+  set fill 0.8
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
   # Partition outlines and the spine between the columns
   set parts {}
@@ -69,10 +80,13 @@ proc move_into_channels {} {
     }
   }
 
+  # Count the cells that stay, by channel part, stretch and row
   set moved 0
   array set used {}
+  set leaving {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$inst isFixed] && ![string match TAPCELL* [$master getName]])} {
       continue
     }
     set box [$inst getBBox]
@@ -87,8 +101,17 @@ proc move_into_channels {} {
       lassign $channel x_low y_low x_high y_high
       if {$x >= $x_low && $x + $width <= $x_high && $y >= $y_low && $y + $height <= $y_high} {
         set inside 1
+        set row_y [expr {$y_low + (($y - $y_low) / $row_height) * $row_height}]
+        set key "$x_low,$y_low,[expr {($x - $x_low) / $stretch}],$row_y"
+        if {![info exists used($key)]} {
+          set used($key) 0
+        }
+        set used($key) [expr {$used($key) + $width}]
         break
       }
+    }
+    if {[$inst isFixed]} {
+      continue
     }
     if {!$inside && [clock_cell $inst] && $x >= $west_edge && $x + $width <= $east_edge} {
       foreach span $part_rows {
@@ -97,9 +120,17 @@ proc move_into_channels {} {
         }
       }
     }
-    if {$inside} {
-      continue
+    if {!$inside} {
+      lappend leaving $inst
     }
+  }
+
+  foreach inst $leaving {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set width [expr {[$box xMax] - $x}]
+    set height [expr {[$box yMax] - $y}]
 
     # Nearest channel part
     set best ""
@@ -123,7 +154,7 @@ proc move_into_channels {} {
     lassign $best x_low y_low x_high y_high row_ys
     set cx [expr {min(max($x, $x_low), $x_high - $width)}]
     set row_order [lsort -integer -index 1 [lmap row_y $row_ys {list $row_y [expr {abs($row_y - $y)}]}]]
-    set bins [expr {max(($x_high - $x_low) / $stretch, 1)}]
+    set bins [expr {max(($x_high - $x_low + $stretch - 1) / $stretch, 1)}]
     set home [expr {min(($cx - $x_low) / $stretch, $bins - 1)}]
 
     # Next free place in the stretch, or in the neighbouring ones
@@ -134,7 +165,7 @@ proc move_into_channels {} {
         continue
       }
       set bin_x [expr {$x_low + $bin * $stretch}]
-      set limit [expr {min($stretch * $fill, $x_high - $bin_x)}]
+      set limit [expr {min($stretch, $x_high - $bin_x) * $fill}]
       foreach row $row_order {
         set row_y [lindex $row 0]
         if {$row_y + $height > $y_high} {

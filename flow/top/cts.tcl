@@ -217,9 +217,12 @@ for {set channel 0} {$channel < 4} {incr channel} {
   [$register_root findITerm A] connect [lindex $feeds $channel]
   set register_net [clock_net clk_regs_$channel]
   [$register_root findITerm Y] connect $register_net
-  # Keep the register roots in the default width. Once the trees are built the side buffers stand
-  # up to 140 um along the channel from the root, and in the wide wire the four roots took about
-  # 1,060 um of M6 in the channels, whose M6 overflow at global route rose from 947 to 1,644.
+  # Once the trees are built the side buffers stand up to 140 um along the channel from the root.
+  # In the default width on M6 that net took the routed top registers 54 ps past the placement
+  # estimate (fourth routed top of the second floorplan), so it is drawn in the wide wire. In the
+  # default width the first global route's M6 overflow stayed at 1,579 against 1,644 in the wide
+  # wire, so the wide roots are not what fills M6 (top routes on the repaired RTL).
+  assign_ndr -ndr clock_trunk -net [$register_net getName]
   lappend register_roots $register_root
   lappend register_nets $register_net
   foreach side {west east} x [list [expr {$zone_west - 4.0}] [expr {$zone_east + 2.0}]] {
