@@ -448,6 +448,18 @@ runs that decided something are beside this file.
      - 778 (router, 703 in one spot of the south channel)
      - 40,949 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - channel fill counting placed cells (``make top-finish THREADS=12``, commit 00b9aa1,
+       ``build/topflow``), finishing step after 652 swaps, flow constraints; sign-off run without
+       drc: setup -38.3 ps at SS, hold -19.9 ps at FF, 175 slew pins, 2 lvs shorts
+     - finishing
+     - -38.3
+     - -0.4
+     - -33.3 (ports 25 ps tighter than sign-off)
+     - 3,158
+     - 129 (router, all on M6 and above)
+     - 40,980 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

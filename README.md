@@ -10,10 +10,10 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The routed unit on the second floorplan (`runs/top_route.rst`, "Fourth top routed", commit
-ea87868, run `build/topflow_v14`): the eight partitions under the top's M7 straps and signal
-wires, with the channels between the rows and the spine between the columns. The routed top still
-holds 53 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
+The routed unit on the repaired RTL (`runs/top_route.rst`, "Channel fill counts the placed
+cells", commit 00b9aa1, run `build/topflow`): the eight partitions under the top's M7 straps and
+signal wires, with the channels between the rows and the spine between the columns. The routed top
+still holds 129 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
 placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
@@ -24,18 +24,20 @@ The routed top and the figures of earlier commits below are of the RTL before th
 repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps at
 SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit e29d9cb
 and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with the
-balanced tree"). On its final views the top was placed, given its clock tree and routed with the
-port hold margin taken off the input ports' minimum delay, which keeps about 1,400 hold buffers off
-the port registers' scan-in paths (`make top-route THREADS=12`, commit 17de7bc, run
-`build/topflow`). The detailed step's global route overflowed by 3,713 (5,571 with the margin on the
-registers) with setup -15.0 ps and hold +4.3 ps at SS and FF together, and the detailed route left
-778 violations after its 17 iterations, 703 of them in one 3 um spot of the south channel beside the
-crossing zone (the fourth top left 53). After its ECO of 484 threshold-voltage swaps the finishing
-step read setup +7.0 ps and hold -44.2 ps against the flow's constraints, whose port paths are 25 ps
-tighter than sign-off's, with 201 pins over the slew limit. A top sign-off run without drc then
-passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks, sdc and
-ir, and missed hold at FF by 21.0 ps (320 endpoints), slew on 201 pins, routing and lvs (45 shorts,
-and the wells tool row) (`runs/top_route.rst`, "Port hold margin on the input delays"). No ECO
+balanced tree"). On its final views the top was placed, given its clock tree, routed and finished with the
+channel legaliser counting the cells already placed in each stretch (`make top-finish
+THREADS=12`, commit 00b9aa1, run `build/topflow`). Before that change the legaliser stacked the
+south channel's long-wire repeaters in one 3 um spot beside the crossing zone, where 703 of the
+previous route's 778 violations stood (commit 17de7bc). The detailed step's global route now
+overflows by 3,158, none of it in the south channel, with setup -0.3 ps and hold -2.6 ps at SS and
+FF together. The detailed route left 129 violations after 17 iterations (44 min), all on M6 and
+above, most of them M6 shorts where the global route sends nets along a partition row over the
+partition's supply straps. After its ECO of 652 threshold-voltage swaps, a top sign-off run without
+drc passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks,
+sdc and ir. It missed setup at SS by 38.3 ps (42 endpoints, the core reset's path from channel A
+into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the reset input),
+slew on 175 pins, routing and lvs (2 shorts, and the wells tool row) (`runs/top_route.rst`,
+"Channel fill counts the placed cells"). No ECO
 script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of
 the make flow and run on every build.
 
@@ -77,8 +79,9 @@ behind the input ports, which get a raised hold margin in the flow, lost most of
 had buffered the ports, and the register trees' roots ran in default-width M6 and came 54 ps later
 than the tree's estimate. The flow now takes the raised margin off the ports' minimum input delay,
 so that no search is needed (commit 17de7bc). The roots were drawn in the trunk's wide wire (commit
-bdd6bc4) and are back in the default width (commit 99dfdcb), which left the channels' M6 overflow
-about where it was (1,579 against 1,644 on the first global route). Commit b202f79 adds a balancing
+bdd6bc4). Back in the default width (commit 99dfdcb) they left the channels' M6 overflow about
+where it was (1,579 against 1,644 on the first global route), so they are wide again (commit
+00b9aa1). Commit b202f79 adds a balancing
 step to the partition's clock tree, which on the placed partition narrows the arrivals' spread from
 77.7 ps to 21.1 ps at SS, the partition's share of the unit's skew. The balanced tree is now the
 default, and the partition built with it on the repaired RTL kept its routed clock arrivals within
@@ -119,15 +122,16 @@ shrink it.
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
 | top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
 | top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
-| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | port hold margin on the input delays: detailed step's global route overflow 3,713 with setup -15.0 ps and hold +4.3 ps (SS and FF together); 778 router violations after 17 iterations, 703 of them in one spot of the south channel at x = 190 to 193 um (open) | `make top-route THREADS=12`, commit 17de7bc, run `build/topflow`, `runs/top_route.rst` |
+| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | channel fill counting placed cells: detailed step's global route overflow 3,158 (3,713 at commit 17de7bc) with setup -0.3 ps and hold -2.6 ps (SS and FF together); 129 router violations after 17 iterations, all on M6 and above (778 at commit 17de7bc) (open) | `make top-finish THREADS=12`, commit 00b9aa1, run `build/topflow`, `runs/top_route.rst` |
+| top, repaired RTL, signed off | setup and hold met at SS and FF, data slew within 320 ps | after 652 threshold-voltage swaps, sign-off run without drc: 11 groups pass; setup -38.3 ps at SS (42 endpoints, core reset into the register block), hold -19.9 ps at FF (37 endpoints, reset input), 175 pins over the slew limit, 2 lvs shorts, routing (open) | `signoff run --only layout,timing,lvs --out build/signoff_top_s23`, commit 00b9aa1, run `build/topflow`, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
-| spine and south channel tracks | signals within the tracks at each cut | third routed top of the second floorplan: routed spine crossings 64% (south), 60% (A), 52% (C) and 35% (B) against 55%; along-channel cuts 105% to 139% of their tracks (open) | floorplan check in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
-| SLVT share | at most 25% of cells at each level | partition 2.5% on the second floorplan (1,798 of 70,690, final database of commit 5b80915); top 2.0% (825 cells, third routed top, commit 61dc603, run `build/topflow_v13c`) | `make check-vt`, `checks/vt_share.py` |
+| spine and south channel tracks | signals within the tracks at each cut | top of commit 00b9aa1 on the repaired RTL: routed spine crossings 63% (south) against 55%, the others within; along-channel cuts 108% (south), 116% (A), 148% (C) and 106% (B) of their tracks (open) | floorplan check in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
+| SLVT share | at most 25% of cells at each level | repaired RTL: partition 3.5% (73,123 cells), top 3.1% (40,980 cells, commit 00b9aa1) | `make check-vt` in `make unit-checks`, `checks/vt_share.py` |
 | stream pins | south edge, ring on the west edge | as specified | `make top-check` |
 | routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | fourth routed top of the second floorplan, flat at SS: insertion 548.7 ps (met), skew 165.6 ps (open); partition clock pins 264.5 to 280.7 ps, top registers 472.2 to 548.7 ps; the third routed top measured 559.2 ps and 167.4 ps, the first floorplan 791.3 ps and 203.7 ps | `make check-insertion`, commit ea87868, run `build/topflow_v14` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | fourth routed top of the second floorplan: functional mode setup +2.8 ps (SS), +210.6 ps (FF), hold +23.6 ps (SS), -22.5 ps (FF, 114 endpoints, the gradient stream inputs); shift mode setup met, hold +17.9 ps (SS), -28.3 ps (FF, 230 endpoints) (open) | `make check-flat`, commit ea87868, run `build/topflow_v14` |
-| scan | 35 chains, none mixing clocks | partition: 4 chains, 10,473 flops, pass (final database of commit 5b80915); unit: all 35 chains of the third routed top shift (91,872 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 61dc603, run `build/topflow_v13c` |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | top of commit 00b9aa1 on the repaired RTL, flat at SS: insertion 592.2 ps (met), skew 139.5 ps (open); the top of commit 17de7bc measured 608.1 ps and 160.6 ps, the fourth routed top of the second floorplan 548.7 ps and 165.6 ps | `make check-insertion` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | top of commit 00b9aa1 on the repaired RTL: functional mode setup -38.3 ps (SS, 42 endpoints, core reset into the register block), hold +16.3 ps (SS), -19.9 ps (FF, 39 endpoints, the reset input); shift mode setup met, hold -19.5 ps (FF, 32 endpoints) (open) | `make check-flat` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
+| scan | 35 chains, none mixing clocks | repaired RTL: partition 4 chains, 10,742 flops; unit: all 35 chains of the top of commit 00b9aa1 shift (94,084 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
 | static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
 | function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes (16 items), coverage 99.3% of lines at the top and 99.1% in the partition, mutants top 27 and 20, partition 27 and 19 with its port bench (26 with the top bench alone, which a release counts), commit c2e338d | `make ci`, `runs/function.rst` |
 
