@@ -137,10 +137,12 @@ file mkdir $report_dir
 # Route, and unroute the nets of pins that the router finds without access
 # The router can stop in pin access with DRT-1231 on a net that the ECO did not touch, when a new
 # or moved cell beside it blocks the pin's access to its old wire. Such a net loses its wire and
-# the route is tried again, up to ECO_ROUTE_RETRIES times.
+# the route is tried again, up to ECO_ROUTE_RETRIES times. The router words the error in two ways.
 set attempt 0
 while {[catch {tee -variable route_log [list route_in_detail $report_dir]} result]} {
-  if {![regexp {No access point for (\S+) \(} $route_log -> pin_name] || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
+  if {!([regexp {No access point for (\S+) \(} $route_log -> pin_name]
+        || [regexp {Pin (\S+) does not have access point} $route_log -> pin_name])
+      || $attempt >= $::env(ECO_ROUTE_RETRIES)} {
     error "eco: detailed route failed with $result"
   }
   set split [string last / $pin_name]
