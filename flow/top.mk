@@ -292,9 +292,10 @@ $(TOP_FLOW)/route.odb: $(TOP_STAMPS)/top.route.stamp | $(KIT)
 # routed top of the second floorplan the swaps (493 cells) took the finishing step's setup from
 # -160.0 to +7.3 ps; hold went from -33.3 to -31.0 ps.
 TOP_ECO ?= 1
-# TOP_ECO_BUFFERS = 1 adds the buffer step. Its incremental global route on the top, in FastRoute's
-# maze routing of the touched nets, had not ended after 78 minutes, nor after 20 with the
-# congestion allowed and eight iterations, so the top's ECO makes the threshold-voltage swaps alone.
+# TOP_ECO_BUFFERS = 1 adds the buffer step. On the second floorplan's top its incremental global
+# route had not ended after 78 minutes. On the repaired RTL's top it ended, but the detailed route of
+# the 1,064 touched nets stood at 7,593 violations after five iterations, so the top's ECO makes the
+# threshold-voltage swaps alone.
 TOP_ECO_BUFFERS ?= 0
 TOP_ECO_DB = $(if $(filter 1,$(TOP_ECO)),$(TOP_FLOW)/eco.odb,$(TOP_FLOW)/route.odb)
 TOP_ECO_ENV = ECO_SPEF=$(TOP_FLOW)/tmp/eco_before.spef
