@@ -13,8 +13,8 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 The routed unit on the repaired RTL (`runs/top_route.rst`, "Channel fill counts the placed
 cells", commit 00b9aa1, run `build/topflow`): the eight partitions under the top's M7 straps and
 signal wires, with the channels between the rows and the spine between the columns. The routed top
-still holds 129 router violations. The placed top is in `runs/pictures/wgu_top_place_routed_views.png`, the
-placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
+still holds 129 router violations. The placed top is in
+`runs/pictures/wgu_top_place_routed_views.png`, the placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
 Commit 28b41d3 repaired four faults at the ports: a ring write answered ok and then lost after a
@@ -24,8 +24,8 @@ The routed top and the figures of earlier commits below are of the RTL before th
 repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps at
 SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit e29d9cb
 and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with the
-balanced tree"). On its final views the top was placed, given its clock tree, routed and finished with the
-channel legaliser counting the cells already placed in each stretch (`make top-finish
+balanced tree"). On its final views the top was placed, given its clock tree, routed and finished
+with the channel legaliser counting the cells already placed in each stretch (`make top-finish
 THREADS=12`, commit 00b9aa1, run `build/topflow`). Before that change the legaliser stacked the
 south channel's long-wire repeaters in one 3 um spot beside the crossing zone, where 703 of the
 previous route's 778 violations stood (commit 17de7bc). The detailed step's global route now
@@ -35,11 +35,11 @@ above, most of them M6 shorts where the global route sends nets along a partitio
 partition's supply straps. After its ECO of 652 threshold-voltage swaps, a top sign-off run without
 drc passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks,
 sdc and ir. It missed setup at SS by 38.3 ps (42 endpoints, the core reset's path from channel A
-into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the reset input),
-slew on 175 pins, routing and lvs (2 shorts, and the wells tool row) (`runs/top_route.rst`,
-"Channel fill counts the placed cells"). No ECO
-script or metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of
-the make flow and run on every build.
+into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the reset input and,
+by at most 4.8 ps, stream and ring inputs), slew on 175 pins, routing and lvs (2 shorts, and the
+wells tool row) (`runs/top_route.rst`, "Channel fill counts the placed cells"). No ECO script or
+metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of the make
+flow and run on every build.
 
 The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
 Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
