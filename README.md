@@ -31,7 +31,7 @@ south channel's long-wire repeaters in one 3 um spot beside the crossing zone, w
 previous route's 778 violations stood (commit 17de7bc). The detailed step's global route now
 overflows by 3,158, none of it in the south channel, with setup -0.3 ps and hold -2.6 ps at SS and
 FF together. The detailed route left 129 violations after 17 iterations (44 min), all on M6 and
-above, most of them M6 shorts where the global route sends nets along a partition row over the
+above, most of them M6 shorts where nets that cross a partition row on M7 jog on M6 over the
 partition's supply straps. After its ECO of 652 threshold-voltage swaps, a top sign-off run without
 drc passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks,
 sdc and ir. It missed setup at SS by 38.3 ps (42 endpoints, the core reset's path from channel A
