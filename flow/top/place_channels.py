@@ -408,6 +408,25 @@ for bterm in block.getBTerms():
 for number, reached in slice_sides.items():
     if len(reached) == 1:
         home_cell(number, part("south", reached.pop()), "activation slices on their pin's side")
+# Keep the inverters on the unit-wide registers' outputs beside them
+# A flop here gives only QN, so an inverter drives each unit-wide net. Left free, the core reset's
+# inverter stood in the south channel among most of its loads, and the reset ran from channel A
+# down to it and back up to channel C, about 340 um further than from channel A (routed top of
+# 00b9aa1, setup -38.3 ps into the register block).
+for inst in cells:
+    name = inst.getName().replace("\\", "")
+    if name not in relay_homes:
+        continue
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        for load in net.getITerms():
+            cell = load.getInst()
+            number = index.get(cell.getName())
+            inputs = [pin for pin in cell.getITerms() if pin.isInputSignal()]
+            if load.isInputSignal() and number is not None and len(inputs) == 1:
+                home_cell(number, relay_homes[name], "inverters of the unit-wide registers")
 missing = [name for name in relay_homes if name not in {inst.getName().replace("\\", "") for inst in cells}]
 if missing:
     raise SystemExit(f"place: no register {', '.join(missing)} to home in channel A")
