@@ -37,7 +37,11 @@ drc passed placement, grid, macros, parasitics, power, corners, constrained, exc
 sdc and ir. It missed setup at SS by 38.3 ps (42 endpoints, the core reset's path from channel A
 into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the reset input and,
 by at most 4.8 ps, stream and ring inputs), slew on 175 pins, routing and lvs (2 shorts, and the
-wells tool row) (`runs/top_route.rst`, "Channel fill counts the placed cells"). No ECO script or
+wells tool row) (`runs/top_route.rst`, "Channel fill counts the placed cells"). The reset's path
+ran from channel A down to its inverter in the south channel and back up. Commit 5e914f9 homes
+that inverter beside its register, and setup after the tree went from -70.1 to +3.3 ps on a run
+whose routes had not ended at this writing (`runs/top_route.rst`, "Core reset inverter beside its
+register"). No ECO script or
 metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of the make
 flow and run on every build.
 
