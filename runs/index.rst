@@ -460,6 +460,18 @@ runs that decided something are beside this file.
      - 129 (router, all on M6 and above)
      - 40,980 cells
      - ``top_route.rst``
+   * - ``wgu_top``
+     - core reset inverter homed in channel A (``make top-finish THREADS=12``, commit 5e914f9,
+       ``build/topflow_s23b``), finishing step after 518 swaps, flow constraints; sign-off run
+       without drc: setup met, hold -7.8 ps at FF, 215 slew pins, 1 lvs short
+     - finishing
+     - -0.5
+     - not read
+     - -18.5 (ports 25 ps tighter than sign-off)
+     - 2,868
+     - 56 (router, all on M6)
+     - not read
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset

@@ -10,10 +10,10 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The routed unit on the repaired RTL (`runs/top_route.rst`, "Channel fill counts the placed
-cells", commit 00b9aa1, run `build/topflow`): the eight partitions under the top's M7 straps and
+The routed unit on the repaired RTL (`runs/top_route.rst`, "Core reset inverter beside its
+register", commit 5e914f9, run `build/topflow_s23b`): the eight partitions under the top's M7 straps and
 signal wires, with the channels between the rows and the spine between the columns. The routed top
-still holds 129 router violations. The placed top is in
+still holds 56 router violations. The placed top is in
 `runs/pictures/wgu_top_place_routed_views.png`, the placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
@@ -39,9 +39,11 @@ into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the 
 by at most 4.8 ps, stream and ring inputs), slew on 175 pins, routing and lvs (2 shorts, and the
 wells tool row) (`runs/top_route.rst`, "Channel fill counts the placed cells"). The reset's path
 ran from channel A down to its inverter in the south channel and back up. Commit 5e914f9 homes
-that inverter beside its register, and setup after the tree went from -70.1 to +3.3 ps on a run
-whose routes had not ended at this writing (`runs/top_route.rst`, "Core reset inverter beside its
-register"). No ECO script or
+that inverter beside its register (`make top-finish THREADS=12 TOP_FLOW=build/topflow_s23b`). Its
+detailed route left 56 violations, all M6 shorts and spacing over the partitions, and after 518
+swaps a sign-off run without drc met setup at every corner and missed hold at FF by 7.8 ps (33
+endpoints, stream and ring inputs), with 215 pins over the slew limit and 1 lvs short
+(`runs/top_route.rst`, "Core reset inverter beside its register"). No ECO script or
 metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of the make
 flow and run on every build.
 
@@ -126,8 +128,8 @@ shrink it.
 | unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
 | top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
 | top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
-| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | channel fill counting placed cells: detailed step's global route overflow 3,158 (3,713 at commit 17de7bc) with setup -0.3 ps and hold -2.6 ps (SS and FF together); 129 router violations after 17 iterations, all on M6 and above (778 at commit 17de7bc) (open) | `make top-finish THREADS=12`, commit 00b9aa1, run `build/topflow`, `runs/top_route.rst` |
-| top, repaired RTL, signed off | setup and hold met at SS and FF, data slew within 320 ps | after 652 threshold-voltage swaps, sign-off run without drc: 11 groups pass; setup -38.3 ps at SS (42 endpoints, core reset into the register block), hold -19.9 ps at FF (37 endpoints, reset input), 175 pins over the slew limit, 2 lvs shorts, routing (open) | `signoff run --only layout,timing,lvs --out build/signoff_top_s23`, commit 00b9aa1, run `build/topflow`, `runs/top_route.rst` |
+| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | core reset inverter homed in channel A: detailed step's global route overflow 2,868 (3,158 at commit 00b9aa1) with setup -10.1 ps and hold +2.2 ps (SS and FF together); 56 router violations after 17 iterations, all on M6 over the partitions (129 at commit 00b9aa1, 778 at commit 17de7bc) (open) | `make top-finish THREADS=12 TOP_FLOW=build/topflow_s23b`, commit 5e914f9, `runs/top_route.rst` |
+| top, repaired RTL, signed off | setup and hold met at SS and FF, data slew within 320 ps | after 518 threshold-voltage swaps, sign-off run without drc: 11 groups pass; setup met at every corner, hold -7.8 ps at FF (33 endpoints, stream and ring inputs), 215 pins over the slew limit, 1 lvs short, routing (open); the top of commit 00b9aa1 missed setup by 38.3 ps on the core reset | `signoff run --only layout,timing,lvs --out build/signoff_top_s23b`, commit 5e914f9, run `build/topflow_s23b`, `runs/top_route.rst` |
 | unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
 | spine and south channel tracks | signals within the tracks at each cut | top of commit 00b9aa1 on the repaired RTL: routed spine crossings 63% (south) against 55%, the others within; along-channel cuts 108% (south), 116% (A), 148% (C) and 106% (B) of their tracks (open) | floorplan check in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
 | SLVT share | at most 25% of cells at each level | repaired RTL: partition 3.5% (73,123 cells), top 3.1% (40,980 cells, commit 00b9aa1) | `make check-vt` in `make unit-checks`, `checks/vt_share.py` |
