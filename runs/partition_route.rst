@@ -868,3 +868,16 @@ floorplan check (28 items, utilisation 55.6%). The layout pictures
 ``runs/pictures/wgu_partition_place.png`` and ``runs/pictures/wgu_partition_route.png`` are of
 this build.
 
+
+Rebuild on a new build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later session found the build folder empty, and ``make views THREADS=12`` rebuilt the partition
+from synthesis on the scripts of commit ecc4d5c, which differ from the signed-off build's only in
+records and in the top's flow. The run repeated the signed-off one: the first detailed route's
+iterations began 21,265 and 4,108 as before, the ECO's detailed route ended with 0 violations
+(487, 155, 153, 0), and ``final.odb`` came out with the sha256 of the signed-off database
+(f0037a75d7b37d88...), the one that the partition's sign-off report names. Synthesis to views took
+about 3 h 50 min beside a study run of the top at 3 threads and a CI check. The ECO's detailed
+route alone took 48 min (iterations of 17, 17, 7 and 8 min), since each of its first iterations
+works over the whole partition, not only around its 18 new cells. The sign-off run was not repeated on it.
