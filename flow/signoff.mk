@@ -8,14 +8,22 @@ PARTITION_COPIES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_pa
 .PHONY: signoff signoff-partition signoff-top unit-checks
 
 # Build both levels to GDS and views, sign each off, then run the project's own checks
-# Every step runs even when an earlier one failed, and the target fails if any did.
+# The partition is signed off before the top is built, and the top only once it has built. Every
+# other step runs even when an earlier one failed, and the target fails if any did. The builds run
+# at SIGNOFF_THREADS, the count at which the recorded databases were built, because the placer
+# and routers repeat a result exactly only at a fixed thread count.
+SIGNOFF_THREADS ?= 12
+
 signoff:
-	$(MAKE) views
-	$(MAKE) top-finish top-handoff
+	$(MAKE) views THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	$(MAKE) signoff-partition || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) unit-checks || status=1; \
+	if $(MAKE) top-finish top-handoff THREADS=$(SIGNOFF_THREADS); then \
+	  $(MAKE) signoff-top || status=1; \
+	else \
+	  echo "signoff: the top did not build, so $(TOP) is not signed off"; status=1; \
+	fi; \
+	$(MAKE) unit-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # The partition's run stays in signoff's default folder, where the top's levels check reads it

@@ -71,7 +71,7 @@ top-views: $(TOP_VIEWS)/wgu_partition.lef
 
 top-floorplan: $(TOP_FLOW)/floorplan.odb
 
-$(TOP_STAMPS)/top.floorplan.stamp: $(TOP_VIEWS)/wgu_partition.lef FORCE
+$(TOP_STAMPS)/top.floorplan.stamp: $(TOP_VIEWS)/wgu_partition.lef $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ --settings "$(TOP_SETTINGS)" flow/top/read_views.tcl flow/top/floorplan.tcl \
 	  flow/top/place_partitions.py flow/top/pins.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/wgu_partition.lef
 
@@ -317,7 +317,7 @@ $(TOP_FLOW)/eco.odb: $(TOP_STAMPS)/top.eco.stamp | $(KIT)
 
 top-finish: $(TOP_FLOW)/final.gds
 
-$(TOP_STAMPS)/top.finish.stamp: $(TOP_ROUTED_DB) FORCE
+$(TOP_STAMPS)/top.finish.stamp: $(TOP_ROUTED_DB) $(PART)/final.gds FORCE
 	@$(STAMP) $@ --settings "$(TOP_BACKEND_SETTINGS)|$(FILL_CELLS)|$(REPAIR_CORNERS)" $(TOP_BACKEND_COMMON) \
 	  flow/backend/finish.tcl flow/top/gds.py flow/backend/picture.py $(RCX_RULES) $(TOP_ROUTED_DB) $(PART)/final.gds
 

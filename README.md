@@ -177,11 +177,14 @@ floorplan and scan check on the placed partition. `.ci/run` calls it with `THREA
 takes about 35 minutes.
 
 `make signoff` builds both levels from the committed files to GDS and hand-off views, runs
-`signoff run` on the partition and then on the top (each recording its figures in
-`runs/signoff.csv`), and then runs the project's own checks on the routed unit (`make
+`signoff run` on the partition, builds the top and runs `signoff run` on it (each recording its
+figures in `runs/signoff.csv`), and then runs the project's own checks on the routed unit (`make
 unit-checks`: flat timing and clock insertion of the whole unit, scan shift at both levels, the
-four-state reset check on the final netlists, the SLVT share, and the floorplan targets). It
-runs every step even when one fails, and fails if any did. A clean run takes several hours.
+four-state reset check on the final netlists, the SLVT share, and the floorplan targets). The
+partition is signed off before the top is built, and the top only if it built. Every other step
+runs even when one fails, and the target fails if any did. The builds run at twelve threads
+(`SIGNOFF_THREADS`), the count at which the recorded databases were built, since the placer and
+routers repeat a result exactly only at a fixed thread count. A clean run takes several hours.
 
 The back end runs by level: `make route finish views` for the partition (clock tree and repair,
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
