@@ -133,6 +133,9 @@ $(STAMPS)/$(PARTITION).finish.stamp: $(ROUTED_DB) FORCE
 $(PART)/final.odb: $(STAMPS)/$(PARTITION).finish.stamp | $(KIT)
 	$(call backend_step,finish,flow/backend/finish.tcl,finish,$(ROUTED_DB),$@,$(REPAIR_CORNERS))
 
+# The finishing step writes the parasitics beside the database
+$(PART)/final.spef: $(PART)/final.odb ;
+
 $(PART)/final.gds: $(PART)/final.odb
 	$(KLAYOUT) -zz -r flow/backend/gds.py -rd design=$(PARTITION) -rd design_def=$(PART)/final.def -rd design_gds=$@ \
 	  2>&1 | tee $(PART)/logs/finish_gds.log
@@ -164,7 +167,7 @@ endef
 
 views: $(VIEWS)/$(PARTITION).lef
 
-$(STAMPS)/$(PARTITION).views.stamp: $(PART)/final.gds FORCE
+$(STAMPS)/$(PARTITION).views.stamp: $(PART)/final.gds $(PART)/final.spef FORCE
 	@$(STAMP) $@ --settings "$(VIEW_CORNERS)" $(BACKEND_COMMON) $(VIEW_SCRIPTS) \
 	  $(PART)/final.odb $(PART)/final.spef $(PART)/final.gds $(PARTITION_SDC)
 

@@ -3,6 +3,7 @@
 CHECKS := build/checks
 STA ?= sta
 .PHONY: check-scan check-vt check-flat check-insertion check-wells check-withdrawn check-assertions test-assertions test-checks
+.PHONY: check-stamps test-stamps
 
 # Scan shift settings
 # SCAN_ORDER is the order report that the stitching of SCAN_DB's level wrote. The top's report
@@ -87,6 +88,18 @@ check-withdrawn:
 	mkdir -p $(CHECKS)
 	$(PYTHON) checks/withdrawn/withdrawn_cells.py $(WITHDRAWN_FILES) $(addprefix --cell ,$(WITHDRAWN_CELLS)) 2>&1 \
 	  | tee $(CHECKS)/withdrawn.log
+
+# Files that a stage's stamp hashes and that make would not build before it
+check-stamps:
+	$(PYTHON) checks/stamps/stamp_inputs.py
+
+# Show that the stamp check names a stamp whose hashed file no prerequisite builds
+test-stamps:
+	mkdir -p $(CHECKS)
+	! $(PYTHON) checks/stamps/stamp_inputs.py --makefile tests/cases/stamps/stamp_case.mk >$(CHECKS)/stamps_case.log 2>&1
+	grep -q "FAIL build/checks/stamp_case/stamps/bad.stamp hashes build/checks/stamp_case/input.txt" $(CHECKS)/stamps_case.log
+	! grep -q "FAIL build/checks/stamp_case/stamps/good.stamp" $(CHECKS)/stamps_case.log
+	@echo "test-stamps: the stamp case fails as expected"
 
 # Check that each check fails on its bad input
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 5
 
 ci:
 	$(SIGNOFF) lock
+	$(MAKE) check-stamps test-stamps
 	$(PYTHON) model/test_model.py
 	$(MAKE) test-kit
 	$(MAKE) test-floorplan-check

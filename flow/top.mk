@@ -8,6 +8,8 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 
 # The partition's hand-off views, written from its routed and extracted database
 TOP_VIEWS ?= $(PART)/views
+TOP_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_VIEWS)/wgu_partition_$(corner).lib) \
+  $(TOP_VIEWS)/wgu_partition_clock_slow.txt
 
 # Top floorplan settings
 # The spine and the west margin put both columns' pins on the M5 tracks (pitch 0.048 um): the
@@ -64,14 +66,17 @@ define top_python_step
 endef
 
 # Partition views
-# The top reads the routed partition's views; make views builds them.
+# The top reads the routed partition's views; make views builds them. The views step writes the
+# timing models and clock arrivals before the abstract.
 top-views: $(TOP_VIEWS)/wgu_partition.lef
+
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/wgu_partition.lef ;
 
 # Floorplan, partitions and pins
 
 top-floorplan: $(TOP_FLOW)/floorplan.odb
 
-$(TOP_STAMPS)/top.floorplan.stamp: $(TOP_VIEWS)/wgu_partition.lef $(TOP_NETLIST) FORCE
+$(TOP_STAMPS)/top.floorplan.stamp: $(TOP_VIEWS)/wgu_partition.lef $(TOP_VIEW_FILES) $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ --settings "$(TOP_SETTINGS)" flow/top/read_views.tcl flow/top/floorplan.tcl \
 	  flow/top/place_partitions.py flow/top/pins.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/wgu_partition.lef
 
@@ -220,9 +225,8 @@ TOP_BACKEND_ENV = $(TOP_ENV) GRT_EXTRA_ARGS="$(TOP_GRT_EXTRA_ARGS)" GRT_ITERATIO
   REPORT_CLOCKS="clk ring_clk" TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
   MAX_DELAY_BUFFERS=$(TOP_MAX_DELAY_BUFFERS) CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER)
 TOP_BACKEND_COMMON := flow/top/read_views.tcl flow/top/legalise.tcl flow/top/channels.tcl flow/backend/open.tcl \
-  flow/backend/report.tcl flow/partition/report.tcl $(TOP_VIEWS)/wgu_partition.lef \
-  $(foreach corner,slow typical fast,$(TOP_VIEWS)/wgu_partition_$(corner).lib) \
-  $(TOP_VIEWS)/wgu_partition_clock_slow.txt $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
+  flow/backend/report.tcl flow/partition/report.tcl $(TOP_VIEWS)/wgu_partition.lef $(TOP_VIEW_FILES) \
+  $(TOP_SDC) $(TOP_FLOW_SDC) $(KIT)
 TOP_ROUTE_ENV = GRT_CEILING_LAYER=$(TOP_GRT_CEILING) GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
   GRT_SPINE_LAYERS="$(TOP_GRT_SPINE_LAYERS)" GRT_SPINE_ADJUSTMENT=$(TOP_GRT_SPINE_ADJUSTMENT)
 TOP_BACKEND_SETTINGS = $(TOP_SIGNAL_LAYERS)|$(TOP_CLOCK_LAYERS)|$(TOP_DISPLACEMENT)|$(TOP_TRUNK_BUFFER)|$(TOP_DELAY_BUFFER)|$(TOP_MAX_DELAY_BUFFERS)|$(TOP_CLOCK_RC_LAYER)
@@ -324,6 +328,8 @@ $(TOP_STAMPS)/top.finish.stamp: $(TOP_ROUTED_DB) $(PART)/final.gds FORCE
 $(TOP_FLOW)/final.odb: $(TOP_STAMPS)/top.finish.stamp | $(KIT)
 	$(call top_backend_step,finish,flow/backend/finish.tcl,finish,$(TOP_ROUTED_DB),$@,$(REPAIR_CORNERS))
 
+$(TOP_FLOW)/final.spef: $(TOP_FLOW)/final.odb ;
+
 $(TOP_FLOW)/final.gds: $(TOP_FLOW)/final.odb
 	$(KLAYOUT) -zz -r flow/top/gds.py -rd design=$(TOP) -rd design_def=$(TOP_FLOW)/final.def -rd design_gds=$@ \
 	  -rd block_lefs=$(TOP_VIEWS)/wgu_partition.lef -rd block_gds=$(PART)/final.gds 2>&1 | tee $(TOP_FLOW)/logs/finish_gds.log
@@ -337,7 +343,7 @@ TOP_HANDOFF := $(TOP_FLOW)/views
 
 top-handoff: $(TOP_HANDOFF)/$(TOP).lef
 
-$(TOP_STAMPS)/top.handoff.stamp: $(TOP_FLOW)/final.gds FORCE
+$(TOP_STAMPS)/top.handoff.stamp: $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.spef FORCE
 	@$(STAMP) $@ --settings "$(VIEW_CORNERS)" $(TOP_BACKEND_COMMON) $(VIEW_SCRIPTS) \
 	  $(TOP_FLOW)/final.odb $(TOP_FLOW)/final.spef $(TOP_FLOW)/final.gds
 

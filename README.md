@@ -170,10 +170,10 @@ review or a failing test, named in its commit message.
 make ci
 ```
 
-This runs the reference model's self-test, the kit set-up test, the floorplan check's bad case,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow
-through placement and the top's synthesis, `signoff run --early` at both levels, and the
-floorplan and scan check on the placed partition. `.ci/run` calls it with `THREADS=8`, and it
+This runs the reference model's self-test, the stamp check and its bad case, the kit set-up test,
+the floorplan check's bad case, `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition's flow through placement and the top's synthesis, `signoff run --early` at
+both levels, and the floorplan and scan check on the placed partition. `.ci/run` calls it with `THREADS=8`, and it
 takes about 35 minutes.
 
 `make signoff` builds both levels from the committed files to GDS and hand-off views, runs
@@ -202,6 +202,11 @@ show them failing on their bad inputs. `make check-scan` simulates with Verilato
 that it builds from the kit's Liberty files with Yosys. `SCAN_SIMULATOR=icarus` selects Icarus
 Verilog with the platform's cell models, which is fast enough for the partition but not for the
 whole unit.
+
+`make check-stamps` reads make's database and fails if a stage's stamp hashes a file that is
+neither committed nor built before the stamp by its prerequisites, since such a stamp stops a
+clean build with a missing input. `make test-stamps` shows it failing on
+`tests/cases/stamps/stamp_case.mk`.
 
 `make check-wells` stands in for sign-off's n-well item at the top, which counts the wells inside
 the hardened partitions but not their taps (pending row `wgu_top:lvs:wells`). It merges the
