@@ -434,8 +434,10 @@ SPEF     one, from the kit's only extraction rule set, for every corner
 SDC      ``func`` and ``shift``, delays referred to the register nearest the mean arrival
 =======  ==========================================================================
 
-Rebuild in the order of the table. ``THREADS`` sets the tool threads and defaults to 4. The top
-reads the partition's routed views unless you point ``TOP_VIEWS`` at the early ones.
+Rebuild in the order of the table. ``THREADS`` sets the tool threads and defaults to 4, and ``make
+signoff`` builds at ``SIGNOFF_THREADS`` (12), the count of the recorded databases, because a route
+repeats exactly only at a fixed thread count. The top reads the partition's routed views unless you
+point ``TOP_VIEWS`` at the early ones.
 
 ============================================  ================================================
 target (``make``)                             result
@@ -452,31 +454,34 @@ target (``make``)                             result
 ``handoff handoff-check``                     hand-off folder and its read-back
 ``signoff-partition signoff-top``             sign-off of each level, into ``runs/signoff.csv``
 ``unit-checks``                               the project's own checks of the routed unit
-``signoff``                                   all of the above from the committed files
+``signoff``                                   views, top, both sign-offs and ``unit-checks``
 ============================================  ================================================
 
-``TOP_ECO=1`` adds the threshold-voltage ECO at the top, which has not been run there. A full
-build takes several hours, and the partition's detailed route alone took 5,895 s at 10 threads
+``TOP_ECO=1`` (the default) adds the threshold-voltage ECO at the top. A full build takes several
+hours, and the partition's detailed route alone took 5,895 s at 10 threads
 (``runs/partition_route.rst``, "Second floorplan", commit 2fcf40a).
 
 Open items
 ==========
 
-Every row of ``signoff/pending`` describes the second routed top of the first floorplan, with the
-figures of ``runs/top_route.rst``, "Second routed top" (layout at commit 9492ded, sign-off at
-31375af). The testbench has no pending list.
+The rows of ``signoff/pending`` describe the top on the repaired RTL. Its routing, sign-off slack,
+slew and LVS rows are those of the top of commit 5e914f9 (``runs/top_route.rst``, "Core reset
+inverter beside its register"), its clock insertion and flat timing rows those of commit 00b9aa1,
+and its drc row the first floorplan's last top run (commit 31375af). The testbench has no pending
+list.
 
 ================  ==============================================================================
 item              state
 ================  ==============================================================================
-top routing       53 router violations (M6 jogs across partitions), global overflow 3,583
-routing rules     62 M6 shorts, 4 M6 spacing, 5 more in the south channel at sign-off
-LVS and DRC       5 shorts traced; drc not run on the second floorplan
+top routing       56 router violations, all on M6 (52 shorts, 4 spacing), global overflow 2,868
+routing rules     68 M6 shorts, 4 M6 spacing and 22 supply shorts on M6 and V6 at sign-off
+LVS               1 short, supply and one activation net over a partition's M6 straps
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
-clock insertion   548.7 ps and 165.6 ps of skew, flat at SS
-flat timing       ``func`` hold -22.5 ps (FF, 114 endpoints), ``shift`` -28.3 ps (FF), setup met
-slack             setup met, hold -19.5 ps at FF on 96 stream inputs
-electrical        196 pins over the slew limit
+DRC               not run on the repaired RTL's top
+clock insertion   592.2 ps and 139.5 ps of skew against 100 ps, flat at SS
+flat timing       ``func`` setup -38.3 ps (SS), hold -19.9 ps (FF), ``shift`` hold -19.5 ps (FF)
+slack             setup met, hold -7.8 ps at FF on 33 stream and ring inputs
+electrical        215 pins over the slew limit at SS
 ================  ==============================================================================
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
@@ -487,9 +492,7 @@ netlists of both levels (``runs/xcheck.rst``, "Handshake held in reset", commit 
 
 Outside that list:
 
-* The figures in the list above are from the fourth routed top of the second floorplan and its
-  sign-off run without drc and the function and logic groups (``runs/top_route.rst``, "Fourth top
-  routed", commit ea87868). That run met the top's IR limit.
+* The sign-off run of the top of commit 5e914f9 left out drc and the function and logic groups.
 * The top's M9 straps are its power pins (``flow/top/pdn.tcl``), and the bump table in its
   sign-off configuration was written for this outline at commit b0fd406. No top abstract with
   those pins has been built or read back yet.
