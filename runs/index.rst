@@ -483,6 +483,11 @@ in that placement and 1.3% of 31,327 cells in the top placement with scan.
 The third partition run was repeated in a clean clone by ``.ci/run`` (``THREADS=8``) and gave the
 same slack to the tenth of a picosecond.
 
+``make signoff`` at commit 8ec61ed, in a fresh clone with an empty build folder, rebuilt the
+partition to the signed-off database (same sha256) and passed its sign-off again with
+``runs/signoff.csv`` unchanged. Its top repeated the figures of ``build/topflow`` through the first
+global route (``partition_route.rst`` and ``top_route.rst``, "Clean build by make signoff").
+
 On the second routed top the scan shift simulation, now in Verilator, passed all 35 chains of the
 unit (91,371 flops) in about seven minutes, compile included; see ``top_route.rst``.
 

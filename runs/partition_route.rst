@@ -881,3 +881,17 @@ iterations began 21,265 and 4,108 as before, the ECO's detailed route ended with
 about 3 h 50 min beside a study run of the top at 3 threads and a CI check. The ECO's detailed
 route alone took 48 min (iterations of 17, 17, 7 and 8 min), since each of its first iterations
 works over the whole partition, not only around its 18 new cells. The sign-off run was not repeated on it.
+
+Clean build by make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run at commit 8ec61ed in a fresh clone, with an empty build folder and an
+empty ``HOME``. It built the partition at twelve threads from synthesis to views in about 3 h
+(10:16 to 13:17, beside a CI check for its first 27 min). The detailed route's iterations began
+21,265 and 4,108 as before, and ``final.odb`` came out with the sha256 of the signed-off database
+(f0037a75d7b37d88...). The sign-off run that ``make signoff`` then started passed in 39 min::
+
+    SIGNOFF PASS wgu_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its ``--record`` left ``runs/signoff.csv`` unchanged (setup +28.7 ps at SS, hold +9.7 ps at FF).
+The lock item, which passes in the working folder, was not applicable in that clone.

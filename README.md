@@ -24,7 +24,8 @@ The routed top and the figures of earlier commits below are of the RTL before th
 repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps at
 SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit e29d9cb
 and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with the
-balanced tree"). On its final views the top was placed, given its clock tree, routed and finished
+balanced tree", and by `make signoff` in a clean clone at commit 8ec61ed, "Clean build by make
+signoff"). On its final views the top was placed, given its clock tree, routed and finished
 with the channel legaliser counting the cells already placed in each stretch (`make top-finish
 THREADS=12`, commit 00b9aa1, run `build/topflow`). Before that change the legaliser stacked the
 south channel's long-wire repeaters in one 3 um spot beside the crossing zone, where 703 of the
