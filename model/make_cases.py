@@ -251,7 +251,7 @@ class Case:
             self.add_mask(p, slot, mask)
 
     def add_tile(self, slot, first, last, tile=None, gradients=None, length=model.ACT_BEATS,
-                 grad_lengths=None, with_gradients=True):
+                 grad_lengths=None, with_gradients=True, grad_order=None):
         tag = self.next_tag()
         tile = tile or random_tile(self.rng)
         beats = resize(encode_tile(tile), length, self.rng, 256)
@@ -259,8 +259,8 @@ class Case:
         if with_gradients:
             gradients = gradients or [random_gradient(self.rng) for _ in range(model.PARTITIONS)]
             grad_lengths = grad_lengths or {}
-            for p, gradient in enumerate(gradients):
-                self.add_gradient(p, tag, gradient, grad_lengths.get(p, model.GRAD_BEATS))
+            for p in grad_order or range(model.PARTITIONS):
+                self.add_gradient(p, tag, gradients[p], grad_lengths.get(p, model.GRAD_BEATS))
         return tag
 
     def add_gradient(self, partition, tag, gradient=None, length=model.GRAD_BEATS):
@@ -419,15 +419,19 @@ def write_case(case):
 
 # cases
 
-SUSTAINED_TILES = 20
+SUSTAINED_TILES = 100
 
 
 def case_workload():
     # A run of one-tile 2:4 jobs leads, so that the spacing of their first beats settles
-    # from an idle unit as it would in a long 2:4 stream.
+    # from an idle unit as it would in a long 2:4 stream. Every tile sends its gradient
+    # packets in a new random partition order, which the source ordering allows.
     case = Case("workload", 101)
     for n in range(SUSTAINED_TILES):
-        case.add_job(8 + n % 8, 1, density=2)
+        slot = n % model.SLOTS
+        case.add_masks(slot, [random_mask(case.rng, 2) for _ in range(model.PARTITIONS)])
+        order = case.rng.sample(range(model.PARTITIONS), model.PARTITIONS)
+        case.add_tile(slot, True, True, grad_order=order)
     case.add_job(0, 4, density=4)
     case.add_job(1, 4, density=4)
     for slot in range(2, 5):

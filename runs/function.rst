@@ -4,7 +4,7 @@ Function sign-off: bench, coverage and mutants
 These runs judge the RTL with the sign-off tool's function group at both levels:
 ``signoff run signoff/wgu_top.toml --only design,bench,coverage,mutants`` and the same with
 ``signoff/wgu_partition.toml``, where the partition is tested in place as ``dut.u_part0`` to
-``dut.u_part7`` by the top's bench. The bench now has twelve runs, about 3 s of simulation
+``dut.u_part7`` by the top's bench. The bench now has twelve runs, about 7 s of simulation
 together (ten in the first runs below).
 
 First runs
@@ -447,3 +447,69 @@ repeated with the new case. Gatesim and the top's mutants were not rerun.
    * - survivors
      - 3, 15, 20, 31, 97
      - 3, 15, 20, 97
+
+Gradient packets in a changing partition order
+----------------------------------------------
+
+The *Luangwa-WGU interface*, section Source ordering, leaves the order of a tile's eight gradient
+packets among the partitions free, but every 2:4 tile of the bench sent them in partition order 0
+to 7. The ``workload`` case now leads with 100 one-tile 2:4 jobs on slots 0 to 15 in turn, and each
+tile sends its gradient packets in a new random partition order (5, 2, 4, 1, 7, 6, 3, 0 for tile
+0). Each job's eight mask packets come before its tile, every stream offers a beat in every cycle
+and ``drain_tready`` stays high. The run measures the interval between tile starts over tiles 4 to
+99 and prints its mean and its largest value (``tile_cycles_2to4`` and ``tile_cycles_2to4_max``).
+
+The limit is now taken from the package. A 2:4 tile needs ``256 x PASSES`` cycles of compute and
+264 of the input streams, so the run fails above 264 cycles a tile at ``COLUMNS`` = 8 and above
+512 at 4 to 7 columns, as in the table of compute cycles in the *Luangwa-WGU specification*,
+section Throughput. The case has 114 tiles, and the bench's stores hold 32,768 activation and
+gradient beats and 8,192 mask beats to take it.
+
+On the RTL of commit 28b41d3 the run fails at 8 columns::
+
+    tile_cycles_2to4 over 96 tiles from tile 4 to 99: mean 264.19, max 267 cycles, limit 264 at 8 columns
+    CHECK FAILED at 34489.3 ns: sustained 2:4 tiles start 264.19 cycles apart, above 264
+    BENCH FAIL sustained 2:4 tiles start 264.19 cycles apart, above 264 (1 errors)
+
+Of the 96 intervals, 89 are 264 cycles, one is 265 (tile 7) and six are 267. The same tiles, masks
+and gradients with every tile's packets in order 0 to 7 give 264 in all 96 intervals and pass, so
+the changing order alone costs the extra cycles. Cases drawn from six other seeds (102 to 107)
+gave means of 264.10 to 264.38, each with a largest interval of 267. At 6 and 4 columns (package
+edited in a copy) both orders give 512 in every interval and pass, because the compute sets the
+rate there. The RTL is unchanged and the cause has not been traced, so the bench fails until the
+RTL is repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - leading 2:4 run of ``workload``
+     - 20 jobs, packets in order 0 to 7
+     - 100 jobs, a new order each tile
+   * - ``tile_cycles_2to4`` mean and largest, 8 columns
+     - 264, 264 (tiles 4 to 19)
+     - 264.19, 267 (tiles 4 to 99)
+   * - the same, 6 and 4 columns
+     - not run
+     - 512, 512
+   * - ``workload`` run, simulated and wall time
+     - 13 us, 0.45 s
+     - 34 us, 1.8 s
+   * - all twelve runs, wall time
+     - 4.2 s
+     - 6.7 s
+   * - top bench items
+     - 16 of 16
+     - 15 of 16
+
+Coverage and mutants were run (``signoff run signoff/wgu_top.toml --only coverage,mutants -j 2``)
+but stopped at their first step, because the ``workload`` run must pass with no mutant on::
+
+    ERROR coverage     1 of 2 items passed, 310 s
+    ERROR mutants      0 of 1 items passed, 318 s
+
+They give no figures until the RTL meets the rate. Not checked: the partition's own sign-off
+runs, gatesim, and the new run at 6 and 4 columns inside the sign-off tool, which cannot change the
+package.

@@ -4,9 +4,9 @@ module wgu_tb;
   import wgu_pkg::*;
 
   // vector store sizes
-  localparam int ACT_DEPTH = 16384;
-  localparam int GRAD_DEPTH = 16384;
-  localparam int MASK_DEPTH = 4096;
+  localparam int ACT_DEPTH = 32768;
+  localparam int GRAD_DEPTH = 32768;
+  localparam int MASK_DEPTH = 8192;
   localparam int DRAIN_DEPTH = 32768;
   localparam int PART_DEPTH = 8192;
   localparam int TILE_DEPTH = 512;
@@ -40,7 +40,11 @@ module wgu_tb;
   localparam int ORDER_SKIP = 32;
   localparam int ORDER_BEATS = 64;
   localparam int SUSTAINED_SKIP = 4;
-  localparam int SUSTAINED_LIMIT = 264;
+
+  // A 2:4 tile keeps 8 blocks of 32 cycles a pass, and the input streams need ACT_BEATS cycles
+  // for it, so the slower of the two sets the tile figure (264 at 8 columns, 512 below).
+  localparam int SPARSE_COMPUTE_CYCLES = 8 * 32 * PASSES;
+  localparam int SUSTAINED_LIMIT = (SPARSE_COMPUTE_CYCLES > ACT_BEATS) ? SPARSE_COMPUTE_CYCLES : ACT_BEATS;
 
   // The core reset in the ring run lasts ten ring cycles, so the ring node has surely seen it
   // before it ends and a read in the first ring cycle afterwards can never be served from old copies.
@@ -606,9 +610,11 @@ module wgu_tb;
       report({"no steady run of 2:4 tiles for ", name});
       return;
     end
-    $display("%s over %0d tiles from tile %0d: mean %0d.%02d, max %0d cycles", name, count, first + SUSTAINED_SKIP,
-             total / count, (total % count) * 100 / count, high);
+    $display("%s over %0d tiles from tile %0d to %0d: mean %0d.%02d, max %0d cycles, limit %0d at %0d columns", name,
+             count, first + SUSTAINED_SKIP, last, total / count, (total % count) * 100 / count, high, SUSTAINED_LIMIT,
+             COLUMNS);
     $display("FIGURE %s %0d", name, (total + count - 1) / count);
+    $display("FIGURE %s_max %0d", name, high);
     if (total > SUSTAINED_LIMIT * count) begin
       report($sformatf("sustained 2:4 tiles start %0d.%02d cycles apart, above %0d", total / count,
                        (total % count) * 100 / count, SUSTAINED_LIMIT));
