@@ -70,7 +70,7 @@ module wgu_address_generator
   logic [15:0] read_stage_outer_mask;
   logic [15:0] read_stage_index;
 
-  // The half is freed this many ops ahead of the tile's last op, see wgu_partition.
+  // The half and the gradient slot are freed this many ops ahead of the tile's last op, see wgu_partition.
   localparam int RELEASE_LEAD = 8;
   localparam int RELEASE_OP = 2 * GROUPS * PASSES - 1 - RELEASE_LEAD;
   localparam int RELEASE_GROUP = RELEASE_OP / (2 * PASSES);

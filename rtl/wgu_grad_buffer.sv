@@ -15,6 +15,7 @@ module wgu_grad_buffer (
   input  logic [3:0]   read_group,
   input  logic         load,
   output logic [255:0] read_word,
+  input  logic         lookup_enable,
   input  logic         lookup_slot,
   input  logic [1:0]   lookup_scale_block,
   output logic [31:0]  grad_exponent,
@@ -25,6 +26,7 @@ module wgu_grad_buffer (
   input  logic         pop,
   input  logic         release_valid,
   input  logic         release_slot,
+  input  logic         read_done,
   input  logic         free_valid,
   input  logic         free_slot,
   output logic         credit
@@ -57,6 +59,7 @@ module wgu_grad_buffer (
   logic [5:0] macro_address;
   logic [255:0] macro_data;
   logic read_clock;
+  logic lookup_clock;
 
   assign packet_start = fill_valid & ~in_packet;
   assign packet_end = fill_end & (in_packet | fill_valid);
@@ -204,8 +207,16 @@ module wgu_grad_buffer (
     read_word <= macro_data;
   end
 
-  // look up the row scales of the scale block
-  always_ff @(posedge clk) begin
+  // Load the row scales only at the first op of each scale block, because the slot's credit
+  // goes back before the tile's last ops and a refill may then rewrite the scale beat.
+  wgu_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_enable | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     for (int row = 0; row < 4; row++) begin
       grad_exponent[8*row +: 8] <= scale[lookup_slot][8*(4*row + int'(lookup_scale_block)) +: 8];
     end
@@ -225,5 +236,37 @@ module wgu_grad_buffer (
   // A packet starts only on a credit, so its slot is free.
   start_on_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !packet_start || !busy[packet_slot]);
+
+  // count the packets held in each slot, from their end marker to their tile's last op or free
+  logic [1:0] slot_packets [2];
+  logic refill_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_packets[0] <= 2'd0;
+      slot_packets[1] <= 2'd0;
+      refill_written <= 1'b0;
+    end else begin
+      if (packet_start) begin
+        refill_written <= 1'b0;
+      end else if (in_packet && macro_write && word_address[4] == packet_slot) begin
+        refill_written <= 1'b1;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_packets[slot] <= slot_packets[slot] + 2'(packet_end && !fill_drop && packet_slot == 1'(slot))
+                              - 2'((read_done && read_slot == 1'(slot)) || (free_valid && free_slot == 1'(slot)));
+      end
+    end
+  end
+
+  // A tile must make its last read of the scale beat and of the SRAM words of its slot before
+  // the next packet in that slot writes them. The scale beat is written at the packet's start.
+  grad_scale_read_before_refill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !lookup_enable || (slot_packets[lookup_slot] == 2'd1
+                       && !((fill_valid || in_packet) && packet_slot == lookup_slot)));
+
+  grad_sram_read_before_refill: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !read_enable || (slot_packets[read_slot] == 2'd1
+                     && !(in_packet && packet_slot == read_slot && refill_written)));
 
 endmodule

@@ -255,6 +255,7 @@ module wgu_partition
     .read_group(read_group),
     .load(read_load),
     .read_word(grad_word),
+    .lookup_enable(scale_lookup),
     .lookup_slot(tile_grad_slot),
     .lookup_scale_block(read_group[3:2]),
     .grad_exponent(grad_exponent),
@@ -263,8 +264,9 @@ module wgu_partition
     .head_slot(grad_head_slot),
     .head_discard(grad_head_discard),
     .pop(grad_pop),
-    .release_valid(tile_done),
+    .release_valid(half_release),
     .release_slot(tile_grad_slot),
+    .read_done(tile_done),
     .free_valid(grad_free_valid),
     .free_slot(grad_free_slot),
     .credit(grad_credit_event)
@@ -506,11 +508,13 @@ module wgu_partition
     .drain_credit(drain_credit_in)
   );
 
-  // The activation credit goes back 8 ops before a computing tile's last op. The tile's last
-  // scale-file read then comes in the credit cycle at the latest, and its last SRAM read at
-  // most 6 cycles after it. A source that answers the credit in the next cycle writes the
-  // next tile's first scale row 2 cycles after the credit and its first SRAM word 10 cycles
-  // after, so both land later. Through the top they land 6 and 14 cycles after the credit.
+  // The activation credit and the gradient slot's credit go back 8 ops before a computing
+  // tile's last op. The tile's last scale lookups then come in the credit cycle at the latest,
+  // and its last SRAM reads at most 6 cycles after it. A source that answers the credits in the
+  // next cycle writes the next tile's first scale row and the next packet's scale beat 2 cycles
+  // after the credit, the first activation word 10 cycles after, and the gradient word of token
+  // group g no sooner than 5 + 2g cycles after, when the tile has read that group. Through the
+  // top the scale row and the scale beat land 6 and 7 cycles after the credit.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       act_credit <= 1'b0;
