@@ -134,9 +134,9 @@ and the error registers with the reference model.
      - At 2:4 density the credit round trip adds about 2 cycles to the input-bound 264 cycles a
        tile.
      - minor
-     - The activation credit returns 8 ops before a tile's last op, not at the end of the
-       compute, and the next tile's first writes into the half still follow the tile's last reads
-       there.
+     - The activation and gradient credits return 8 ops before a tile's last op, not at the end
+       of the compute, and the next tile's first writes into the half and the slot still follow
+       the tile's last reads there.
      - ``test=workload``: its 2:4 jobs report their cycles a tile
    * - m5
      - The south channel is horizontal, so the 519 stream signals fit only if their pins are

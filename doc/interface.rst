@@ -380,8 +380,8 @@ the same stream.
      - The top holds a gradient credit counter for each partition (two slots each, reset value 2).
        A packet starts only when the credit of its ``grad_tdest`` is above 0 and
        ``CONTROL.stream_enable`` is 1, and the start takes one credit. A partition returns a credit
-       (``grad_credit``) after the last SRAM read of the paired tile. It returns it when the tag
-       check drops the packet, at step 4 of `Jobs and slots`_ for a packet paired with a tile that
+       (``grad_credit``) at the op 8 ops before the paired tile's last op, with the activation
+       credit. It returns it when the tag check drops the packet, at step 4 of `Jobs and slots`_ for a packet paired with a tile that
        computes nothing (a discarded packet's marker included), and at the end marker of a dropped
        packet.
    * - mask
@@ -755,9 +755,11 @@ Requests that meet
        before the last op of the tile in it. By then the tile has read the half's scales, and its
        last SRAM read of the half comes before the next tile's first write there.
    * - gradient fill against compute
-     - Never on one slot, because a slot is filled only after its credit has returned. On the
-       gradient SRAM port a read goes first, and the buffered write of the paired word takes the
-       next free cycle.
+     - Never on one word of a slot. A slot is filled only after its credit has returned, 8 ops
+       before the last op of the paired tile. By then the tile has loaded the slot's last scales,
+       and it has read each token group's word before the next packet writes it. On the gradient
+       SRAM port a read goes first, and the buffered write of the paired word takes the next free
+       cycle.
    * - mask fill against the metadata decoder
      - Never on one slot, because the decoder reads only a claimed slot. On the mask SRAM port the
        fill write goes first, and a decoder read waits at most 8 cycles, because beat 0 of every

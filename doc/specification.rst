@@ -518,7 +518,8 @@ Clock gates and wrappers
 ------------------------
 
 Clock gates sit on register groups with a common enable: the activation scale file rows, the
-accumulator cache banks and the fill input registers. Each is the wrapper ``wgu_clock_gate``
+activation and gradient scale lookup registers, the accumulator cache banks and the fill input
+registers. Each is the wrapper ``wgu_clock_gate``
 around the kit cell ``ICGx1_ASAP7_75t_R``. A gate's enable includes the reset, so that a gated
 register sees its synchronous reset. SRAMs are reached only through the wrappers
 ``wgu_sram_act``, ``wgu_sram_grad``, ``wgu_sram_mask`` and ``wgu_sram_acc``, which hold the macro

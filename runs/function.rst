@@ -513,3 +513,103 @@ but stopped at their first step, because the ``workload`` run must pass with no 
 They give no figures until the RTL meets the rate. Not checked: the partition's own sign-off
 runs, gatesim, and the new run at 6 and 4 columns inside the sign-off tool, which cannot change the
 package.
+
+Gradient credit with the half
+-----------------------------
+
+At 2:4 the gradient stream is as busy as the activation stream, because the eight packets of a
+tile are 264 beats. A partition returned a gradient slot's credit at its tile's last op, 8 ops
+after the half's credit. The tile's gradient packets can start only when the first partition in
+their order has freed the slot of the tile two back, so the last packet of the group reached its
+partition after the tile's end marker. That partition started late, ended late and returned
+both credits late, and with a new order each tile the delays reached the activation stream as
+idle cycles.
+
+The partition now frees the gradient slot at ``half_release``, the op that returns the
+activation credit. The gradient buffer loads its row scales only at the first op of each scale
+block, behind their own clock gate, as the activation scale file does. At every ``COLUMNS`` the
+tile's last scale lookup then comes in the credit cycle at the latest, and its last SRAM read
+(token group 15) at most 6 cycles after the credit. A source that answers the credit in the next
+cycle writes the next packet's scale beat 2 cycles after the credit and the word of token group
+``g`` no sooner than ``5 + 2g`` cycles after it. Through the top the scale beat lands 7 cycles
+after the credit, measured at 4 columns where the stream waits for it. Two assertions in
+``wgu_grad_buffer``, ``grad_scale_read_before_refill`` and ``grad_sram_read_before_refill``, count
+each slot's packets from their end marker to their tile's last op or free, and fail if a tile
+reads the slot's scales or SRAM once the next packet in that slot has written them or ended.
+
+Each assertion was seen to fail on a hand-edited copy of the RTL (not committed) in the
+``mixed`` run. With the slot freed at the start of the tile's last block, the run stops at
+``grad_scale_read_before_refill`` at 8 columns and at ``grad_sram_read_before_refill`` at 4
+columns. With the slot freed at the start of the second block from the end and the scale
+assertion taken out, it stops at ``grad_sram_read_before_refill`` at 8 columns.
+
+The bench's runs were also repeated with the assertions compiled in, at 8, 6 and 4 columns
+(package edited in a copy), with no assertion failing: the twelve runs, ``backpressure`` with
+seeds 1 to 10, the partition's port bench with seeds 1 to 40, and three cases of 100 one-tile
+2:4 jobs with other seeds, each sent with every stream offered in every cycle, with random
+source gaps of 30% and ``drain_tready`` high 70% of cycles (seeds 1 to 10), and with
+``drain_tready`` high 50% of cycles (seeds 1 to 5). These cases and bench settings come from a
+scratch copy of the generator and of the bench (not committed). On the old RTL the three cases
+gave 264.19 to 264.29 cycles a tile, each with a largest interval of 267.
+
+The workload run before and after, 8 columns::
+
+    tile_cycles_2to4 over 96 tiles from tile 4 to 99: mean 264.19, max 267 cycles, limit 264 at 8 columns
+    tile_cycles_2to4 over 96 tiles from tile 4 to 99: mean 264.00, max 264 cycles, limit 264 at 8 columns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (commit 28b41d3)
+     - after
+   * - ``tile_cycles_2to4`` mean and largest, 8 columns, new order each tile
+     - 264.19, 267
+     - 264, 264
+   * - the same, packets in order 0 to 7
+     - 264, 264
+     - 264, 264
+   * - the same, 6 and 4 columns, either order
+     - 512, 512
+     - 512, 512
+   * - ``tile_cycles`` at full density, 8 and 4 to 7 columns
+     - 512, 1,024
+     - 512, 1,024
+   * - top bench items
+     - 15 of 16
+     - 16 of 16
+   * - top lines and branches covered
+     - not run
+     - 99.35%, 99.11%
+   * - top mutants (bars 26 of 30 and 14 of 20)
+     - not run
+     - 27 of 30, 19 of 20
+   * - partition bench items, lines and branches covered
+     - not run
+     - 15 of 15, 99.1%, 98.7%
+   * - partition mutants with its port bench (bars 26 of 30 and 14 of 20)
+     - not run
+     - 27 of 30, 19 of 20
+   * - top bench items at 6 and 4 columns (package edited in a copy)
+     - 16 of 16, 16 of 16
+     - 16 of 16, 16 of 16
+   * - partition synthesis, cells and flip-flops
+     - 63,257 and 10,742
+     - 63,221 and 10,742
+
+The after column comes from ``signoff run signoff/wgu_top.toml --only
+lock,design,bench,coverage,mutants -j 3`` and ``signoff run signoff/wgu_partition.toml --only
+design,bench,coverage,mutants -j 3`` on commit 69e1084, and the runs at 6 and 4 columns from
+``--only design,bench`` on copies of that commit with the package edited (coverage at 6 columns
+gave 99.8% of lines and 99.5% of branches). The lock item had no lock file to compare with.
+
+The partition's survivors are the four of `Gradient pops outside the tag check`_ (3, 15, 20 and
+97). The top's are the read gate's reset term (2), the merge stage's equivalent count bit (8) and
+the synchroniser's reset value (18), and a new control survivor 109, the reset value of
+``flight_valid`` in ``wgu_scale_accumulate`` inverted in ``u_part3``. It lies outside the code
+that this repair changed and was not traced further. It can show at the ports only through
+``landed_last``, which also needs the unreset ``flight_last`` of the last stage to be 1, so a core
+reset that lands while a job's last term is in the adder is the likely test for it.
+
+Not run: gatesim, coverage and mutants at 6 and 4 columns, the four-state reset check, and the
+partition's layout, whose signed-off database predates this RTL.

@@ -33,6 +33,18 @@ inverters included, and leaves out the SRAM macros.
      - 7,464
      - 27,000
      - 2.20
+   * - ``wgu_partition``, repaired RTL of commit 28b41d3
+     - 63,257
+     - 10,742
+     - 8,056
+     - 27,000
+     - 2.34
+   * - ``wgu_partition``, gradient credit with the half
+     - 63,221
+     - 10,742
+     - 8,057
+     - 27,000
+     - 2.34
    * - ``wgu_top``, partition as a black box
      - 28,375
      - 6,552
@@ -67,3 +79,10 @@ buffers, the broadcast stages and the eight 4-entry drain buffers (2,176 bits).
 
 Not checked here: whether the estimate of the plan assumed flip-flops with a true output. The
 scale file's size is fixed by the plan (two halves of 64 channels by 4 scale blocks by 8 bits).
+
+The gradient credit repair (*Function sign-off: bench, coverage and mutants*, section Gradient
+credit with the half) puts the gradient row scales behind a clock gate. It adds that gate and no
+flip-flop, because the 32 bits of row scales were already registered. The other changes, 58 cells
+fewer in the FP32 adder and 21 more in PE row 1, lie in units that the repair does not touch and
+come from ABC's mapping. Both rows come from ``make synth-partition`` on the same flow, the
+first on the RTL before the repair.

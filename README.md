@@ -113,7 +113,7 @@ shrink it.
 | target | specification | measured | run |
 |---|---|---|---|
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
-| tile at 2:4 outer density | input bound, 264 beats | 264.19 cycles, largest interval 267 (open), over 96 one-tile jobs in a row whose gradient packets change partition order each tile (`tile_cycles_2to4`); 264 with every tile's packets in order 0 to 7 | bench `test=workload`, commit 28b41d3 |
+| tile at 2:4 outer density | input bound, 264 beats | 264 cycles, largest interval 264, over 96 one-tile jobs in a row whose gradient packets change partition order each tile (`tile_cycles_2to4`); 264 with every tile's packets in order 0 to 7 (264.19 and 267 before the gradient credit was returned with the half) | bench `test=workload`, commit 69e1084 |
 | core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +21.9 ps, hold +11.8 ps (ideal clocks) | `make place`, commit d074bf9 |
 | core clock, partition, routed | as above, SS and FF | SIGNOFF PASS: setup +10.1 ps (SS), hold +3.2 ps (FF), clock slew 54.7 ps at TT, data slew within 320 ps; 0 router violations | `make views` at commit 8d99789, `make signoff-partition` at commit 4cf0201, `runs/partition_route.rst` |
 | core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
