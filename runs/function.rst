@@ -590,9 +590,9 @@ The workload run before and after, 8 columns::
    * - partition mutants with its port bench (bars 26 of 30 and 14 of 20)
      - not run
      - 27 of 30, 19 of 20
-   * - top bench items at 6 and 4 columns (package edited in a copy)
-     - 16 of 16, 16 of 16
-     - 16 of 16, 16 of 16
+   * - top bench at 6 and 4 columns (package edited in a copy)
+     - all twelve runs pass
+     - 16 of 16 items at each
    * - partition synthesis, cells and flip-flops
      - 63,257 and 10,742
      - 63,221 and 10,742
