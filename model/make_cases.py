@@ -612,8 +612,10 @@ def case_reset_tile():
 def case_reset_grad():
     # The cut packet starts once the second job frees its gradient slot, because a spare packet
     # holds the other slot, so the core reset falls while the job's last sums land. The cut beat
-    # sets that timing and must follow any change in the depth of the compute pipeline. The two
-    # jobs keep 17 blocks, so that the last block used cache bank 0.
+    # sets that timing and must follow any change in the depth of the compute pipeline. The reset
+    # must reach the partitions after the job's last term enters the adder and before it leaves
+    # the last stage, which cut beats 17 to 22 give with the five-stage adder. The two jobs keep
+    # 17 blocks, so that the last block used cache bank 0.
     case = Case("reset_grad", 707)
     case.add_job(4, 1, density=2)
     masks = [random_mask(case.rng, 2) for _ in range(model.PARTITIONS)]
@@ -623,7 +625,7 @@ def case_reset_grad():
     case.add_job(5, 1, masks=masks)
     case.add_gradient(3, case.next_tag())
     case.add_gradient(3, case.next_tag())
-    case.cut_last("grad", 13)
+    case.cut_last("grad", 20)
     case.add_job(4, 1, density=None)
     case.add_job(6, 1, density=None)
     return case

@@ -613,3 +613,88 @@ reset that lands while a job's last term is in the adder is the likely test for 
 
 Not run: gatesim, coverage and mutants at 6 and 4 columns, the four-state reset check, and the
 partition's layout, whose signed-off database predates this RTL.
+
+Core reset as a block's last term lands
+---------------------------------------
+
+Control mutant 109 of the top's draw inverts the enable of the reset write to the last stage of
+``flight_valid`` in ``u_part3.u_compute.u_scale`` (mutants.csv gives it as ``'flight_valid[stage] <=
+1'b0' inverted``). Out of reset the shift into that stage still wins, so the only change is that
+``flight_valid[4]`` keeps its value through a core reset. Apart from ``busy_slots``, which only
+assertions read, it drives ``landed_last`` alone, and the accumulator store, which is held in reset
+with it, samples that output at the first edge after the reset. It is then high only if a valid term
+was in the last stage when the reset started and ``flight_last[4]`` is 1 when it ends.
+``flight_last`` has no reset and keeps shifting in ``term_last``, which holds through the reset, so
+after the bench's 5-cycle cut reset it holds the last term issued before it. The mutant therefore
+shows only when the reset reaches the partition between the cycle in which a block's last term is
+issued (``issued_last``) and the cycle in which it lands (``landed_last``), six cycles in all. The
+store then marks that block's bank as landed. If it is bank 0, where the write-back pointer starts
+after a reset, the store writes the bank back at once and, for a job's last block, starts a drain,
+so partition 3 sends a packet of stale sums ahead of the first packet of the next job. The mutant is
+not equivalent. Bank 1 was not examined.
+
+The ``reset_grad`` case was meant to place its reset as a job's last sums land, with the last block
+in bank 0, but its cut beat (13) has not moved since the adder gained its fifth stage. On this RTL
+the reset reaches the partitions 4 cycles before the last block's last term is issued, so that term
+never enters the adder and the mutant survives. The case now cuts the gradient packet after 20 beats
+instead. The top's ``rst_n`` falls at cycle 873, in which partition 3 issues its job's last term,
+and the partitions see the reset 3 cycles later, when all eight are inside the window. Cut beats 17
+to 22 fall in it, and the comment in ``case_reset_grad`` says so. If you change the depth of the
+compute pipeline or the registers in front of the partitions, move the cut beat and check that the
+run still fails with the mutant's change made by hand.
+
+With the mutant the run now stops on partition 3's first drain beat of the second phase::
+
+    CHECK FAILED at 894.5 ns: partition 3 beat 0 of phase 2: expected 48a1808d48a1808d last 0, seen bfdeb9dec40bc93a last 0
+    BENCH FAIL partition 3 beat 0 of phase 2: expected 48a1808d48a1808d last 0, seen bfdeb9dec40bc93a last 0 (10 errors)
+
+The window was found with a copy of the generator that wrote the case for cut beats 10 to 30 and a
+copy of the RTL with the same change in ``u_part3`` alone, run with a probe of every partition's
+adder flags (neither committed). The hand-mutated copy failed at cut beats 17 to 22 and passed at
+every other one, and the unmutated RTL passed at all 21. The tool's own mutated netlist
+(``+signoff_mutant=109``, all flip-flops starting at one) gave the same failure at 17, 19, 20 and 22
+and passed at 13, 16 and 23. Every case but ``reset_grad`` regenerates byte for byte, and of
+``reset_grad`` only ``meta.hex``, ``meta2.hex`` and ``grad2.hex`` change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - top mutants over all modules (bar 26 of 30)
+     - 27 of 30
+     - 27 of 30
+   * - top control mutants (bar 14 of 20)
+     - 19 of 20
+     - 20 of 20
+   * - top survivors
+     - 2, 8, 18, 109
+     - 2, 8, 18
+   * - top lines and branches covered
+     - 99.35%, 99.11%
+     - 99.35%, 99.11%
+   * - partition mutants over all modules, control mutants
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - partition survivors
+     - 3, 15, 20, 97
+     - 3, 15, 20, 97
+   * - partition lines and branches covered
+     - 99.1%, 98.7%
+     - 99.1%, 98.7%
+   * - bench items, top and partition
+     - 16 of 16, 15 of 15
+     - 16 of 16, 15 of 15
+   * - ``reset_grad`` run, core cycles and wall time
+     - 2,733, 0.15 s
+     - 2,737, 0.08 s
+   * - all twelve runs, simulation time in the top's run
+     - 6.3 s
+     - 5.0 s
+
+Both columns come from ``signoff run signoff/wgu_top.toml --only design,bench,coverage,mutants -j
+3`` and ``signoff run signoff/wgu_partition.toml --only design,bench,coverage,mutants -j 3``. The
+draws are the same in both columns, and the top's mutant 109 is now caught by ``test=reset_grad``.
+The other runs' cycle counts did not change, so the shorter simulation time is the load on the
+machine. Not run: gatesim, the lock item, the assertion runs and the four-state reset check.
