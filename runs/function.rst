@@ -599,7 +599,7 @@ The workload run before and after, 8 columns::
 
 The after column comes from ``signoff run signoff/wgu_top.toml --only
 lock,design,bench,coverage,mutants -j 3`` and ``signoff run signoff/wgu_partition.toml --only
-design,bench,coverage,mutants -j 3`` on commit 69e1084, and the runs at 6 and 4 columns from
+design,bench,coverage,mutants -j 3`` on commit 109d089, and the runs at 6 and 4 columns from
 ``--only design,bench`` on copies of that commit with the package edited (coverage at 6 columns
 gave 99.8% of lines and 99.5% of branches). The lock item had no lock file to compare with.
 

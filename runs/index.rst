@@ -472,6 +472,18 @@ runs that decided something are beside this file.
      - 56 (router, all on M6)
      - not read
      - ``top_route.rst``
+   * - ``wgu_top``
+     - clean build of ``make signoff`` (commit 8ec61ed, RTL of commit 28b41d3), finishing step after
+       435 swaps, flow constraints; full sign-off run: setup met, hold -14.7 ps at FF, 179 slew
+       pins, routing, lvs, drc and rtl open
+     - finishing
+     - -1.7
+     - -0.0
+     - -27.8 (ports 25 ps tighter than sign-off)
+     - 3,210
+     - 106 (router, 96 M6 shorts)
+     - 470,802 cells with fill
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
@@ -485,8 +497,10 @@ same slack to the tenth of a picosecond.
 
 ``make signoff`` at commit 8ec61ed, in a fresh clone with an empty build folder, rebuilt the
 partition to the signed-off database (same sha256) and passed its sign-off again with
-``runs/signoff.csv`` unchanged. Its top repeated the figures of ``build/topflow`` through the first
-global route (``partition_route.rst`` and ``top_route.rst``, "Clean build by make signoff").
+``runs/signoff.csv`` unchanged. It then built, routed and finished the top, whose figures equal
+those of ``build/topflow`` wherever both were read, ran the top's full sign-off (SIGNOFF FAIL,
+recorded in ``runs/signoff.csv``) and ``make unit-checks`` (``partition_route.rst`` and
+``top_route.rst``, "Clean build by make signoff").
 
 On the second routed top the scan shift simulation, now in Verilator, passed all 35 chains of the
 unit (91,371 flops) in about seven minutes, compile included; see ``top_route.rst``.

@@ -895,3 +895,9 @@ empty ``HOME``. It built the partition at twelve threads from synthesis to views
 
 Its ``--record`` left ``runs/signoff.csv`` unchanged (setup +28.7 ps at SS, hold +9.7 ps at FF).
 The lock item, which passes in the working folder, was not applicable in that clone.
+
+The machine stopped that run just after the top's sign-off had begun. ``make signoff`` was then
+started again in the same clone and build folder. Its stamps, which hash content, found every
+stage of both levels current, so it went straight to the partition's sign-off, which passed again
+in 24 min with the same figures, and then to the top's (``top_route.rst``, "Clean build by make
+signoff").

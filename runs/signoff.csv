@@ -15,17 +15,18 @@ wgu_partition,synth_cells,63257
 wgu_partition,timed_endpoints,45103
 wgu_partition,wire_length_um,570304
 wgu_top,bench_tile_cycles,512
+wgu_top,bench_tile_cycles_2to4,264
 wgu_top,bench_tile_cycles_sparse,264
-wgu_top,cell_area_um2,6387.5
-wgu_top,core_area_um2,313010
-wgu_top,die_area_um2,313485
+wgu_top,cell_area_um2,7227.44
+wgu_top,core_area_um2,309843
+wgu_top,die_area_um2,310351
 wgu_top,excepted_endpoints,1124
 wgu_top,exceptions,10
-wgu_top,hold_slack_ns,-0.006037
+wgu_top,hold_slack_ns,-0.014711
 wgu_top,max_delays_ns,1
 wgu_top,period_ns,1
-wgu_top,power_mw,683.604
-wgu_top,setup_slack_ns,-0.570067
-wgu_top,synth_cells,30325
-wgu_top,timed_endpoints,37844
-wgu_top,wire_length_um,1.0896e+06
+wgu_top,power_mw,735.14
+wgu_top,setup_slack_ns,0.012132
+wgu_top,synth_cells,31868
+wgu_top,timed_endpoints,40134
+wgu_top,wire_length_um,1.10949e+06
