@@ -147,6 +147,10 @@ top static drop, second floorplan         VDD 2.14%, VSS 3.12% (limit 2.0%)    4
 top grid with M8 and M9 at 5.4 um         VDD 1.48%, VSS 1.65% (partitions)    5
 top cells' power, fourth routed top       32.4 mW                              6
 top static drop, fourth routed top        VDD 1.49%, VSS 1.41% (limit 2.0%)    6
+partition power, repaired RTL             87.10 mW                             7
+partition static drop, repaired RTL       0.83% (limit 1.0%)                   7
+``wgu_top`` power, repaired RTL           735.1 mW                             7
+top static drop, repaired RTL             VDD 1.62%, VSS 1.56% (limit 2.0%)    7
 ========================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second
@@ -163,7 +167,10 @@ margin and a denser upper grid"). It is not a sign-off figure. (6) is the top si
 drc on the fourth routed top, which has the current grid and bumps (``runs/top_route.rst``,
 "Fourth top routed", commit ea87868, ``build/signoff_top_v14``): both rails peak at clock buffers
 in the south channel (x = 268 to 278 um), and the partitions draw their 83.35 mW each on top of
-the top cells' power.
+the top cells' power. (7) is the clean build of ``make signoff`` at commit 8ec61ed, on the RTL of
+commit 28b41d3, with both levels' full sign-off runs (``runs/partition_route.rst`` and
+``runs/top_route.rst``, "Clean build by make signoff"): the VDD drop peaks at a clock buffer of
+the west register tree and the VSS drop inside ``u_part7``.
 
 Clocking
 ========
@@ -205,6 +212,7 @@ port registers' skew from their mean                    28.9 ps (limit 50)      
 trunk to the partition clock pins, fourth routed top    264.5 to 280.7 ps, routed            6
 top registers, fourth routed top                        472.2 to 548.7 ps                    6
 whole unit flat, fourth routed top                      insertion 548.7 ps, skew 165.6 ps    6
+whole unit flat, repaired RTL, clean build              insertion 589.6 ps, skew 143.8 ps    7
 ======================================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second floorplan", commit 5b80915, (2)
@@ -212,7 +220,8 @@ The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the s
 ``runs/top_route.rst``, "Second routed top", commit 9492ded, (5) ``runs/top_route.rst``, "Clock
 feed of the south channel and guide trials", commit 61dc603, and (4) ``runs/top_route.rst``,
 "Second floorplan", on early partition views at commit c3660ee, and (6) ``runs/top_route.rst``,
-"Fourth top routed", commit ea87868. On (6) the latest sink is a top register (``u_grad_framer``)
+"Fourth top routed", commit ea87868, and (7) the clean build of ``make signoff`` at commit 8ec61ed
+(``runs/top_route.rst``, "Clean build by make signoff"). On (6) the latest sink is a top register (``u_grad_framer``)
 and the earliest a partition's SRAM. Until the unit is signed off, use the budget for the whole
 unit. The first floorplan's figures missed it and are open (see
 `Open items`_).
@@ -245,10 +254,10 @@ clocks are bounded to 1 ns with hold dropped, in ``shift`` as well, because the 
 the two shift clocks from separate sources. The hand-off's Liberty leaves the port driver out of
 its arcs.
 
-On the first floorplan the second routed top missed these budgets at sign-off, with setup
--450.9 ps at SS from ``grad_tuser[0]`` into the gradient skid buffer, -570.1 ps on the drain
-outputs and hold -6.0 ps at FF (``runs/top_route.rst``, "Second routed top", sign-off at commit
-31375af). No port timing exists yet for the second floorplan.
+On the last finished layout (the clean build of ``make signoff`` at commit 8ec61ed) the top's
+sign-off met these budgets in setup at every corner and in hold on every output, and missed hold
+at FF by 14.7 ps on 122 stream inputs into the skid buffers (``runs/top_route.rst``, "Clean build
+by make signoff").
 
 Resets
 ======
@@ -464,24 +473,25 @@ hours, and the partition's detailed route alone took 5,895 s at 10 threads
 Open items
 ==========
 
-The rows of ``signoff/pending`` describe the top on the repaired RTL. Its routing, sign-off slack,
-slew and LVS rows are those of the top of commit 5e914f9 (``runs/top_route.rst``, "Core reset
-inverter beside its register"), its clock insertion and flat timing rows those of commit 00b9aa1,
-and its drc row the first floorplan's last top run (commit 31375af). The testbench has no pending
-list.
+The rows of ``signoff/pending`` describe the last finished layout, the clean build of ``make
+signoff`` at commit 8ec61ed on the RTL of commit 28b41d3 (``runs/top_route.rst``, "Clean build by
+make signoff"). Neither level has been laid out on the RTL with the gradient credit repair (commit
+109d089). The testbench has no pending list.
 
 ================  ==============================================================================
 item              state
 ================  ==============================================================================
-top routing       56 router violations, all on M6 (52 shorts, 4 spacing), global overflow 2,868
-routing rules     68 M6 shorts, 4 M6 spacing and 22 supply shorts on M6 and V6 at sign-off
-LVS               1 short, supply and one activation net over a partition's M6 straps
+top routing       106 router violations, 96 of them M6 shorts over partition rows 0 and 1
+routing rules     127 signal shorts, 44 supply shorts and 11 spacing markers on M6, M7 and V6
+LVS               1 short, supply and two channel nets over a partition's M6 straps
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
-DRC               not run on the repaired RTL's top
-clock insertion   592.2 ps and 139.5 ps of skew against 100 ps, flat at SS
-flat timing       ``func`` setup -38.3 ps (SS), hold -19.9 ps (FF), ``shift`` hold -19.5 ps (FF)
-slack             setup met, hold -7.8 ps at FF on 33 stream and ring inputs
-electrical        215 pins over the slew limit at SS
+DRC               14 markers in 4 rules (M6 and M7 bends and spacing) on 625 of 3,124 windows
+netlist and RTL   632 registers of 8,032 unproved or different, 616 of them in the ring domain
+clock insertion   589.6 ps (met) and 143.8 ps of skew against 100 ps, flat at SS
+flat timing       setup met; hold -14.6 ps (``func``) and -13.3 ps (``shift``) at FF, stream inputs
+floorplan tracks  spine crossings 64% and 56%, along-channel cuts 105% to 140% (limit 55%)
+slack             setup met, hold -14.7 ps at FF on 122 stream inputs
+electrical        179 pins over the slew limit at SS
 ================  ==============================================================================
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in
@@ -492,9 +502,8 @@ netlists of both levels (``runs/xcheck.rst``, "Handshake held in reset", commit 
 
 Outside that list:
 
-* The sign-off run of the top of commit 5e914f9 left out drc and the function and logic groups.
 * The top's M9 straps are its power pins (``flow/top/pdn.tcl``), and the bump table in its
-  sign-off configuration was written for this outline at commit b0fd406. No top abstract with
-  those pins has been built or read back yet.
+  sign-off configuration was written for this outline at commit b0fd406. The clean build wrote
+  the top's abstract (``make top-handoff``), but ``make handoff-check`` has not read it back.
 * A release run counts the top's bench alone, which catches 25 of the partition's 30 mutants
   against a bar of 26 (``runs/function.rst``, "Partition port bench", commit 4cf0201).

@@ -10,98 +10,59 @@ and runs the register ring. The target is ASAP7 at 1.0 GHz at the slow corner.
 
 ![routed unit](runs/pictures/wgu_top_route.png)
 
-The routed unit on the repaired RTL (`runs/top_route.rst`, "Core reset inverter beside its
-register", commit 5e914f9, run `build/topflow_s23b`): the eight partitions under the top's M7 straps and
-signal wires, with the channels between the rows and the spine between the columns. The routed top
-still holds 56 router violations. The placed top is in
-`runs/pictures/wgu_top_place_routed_views.png`, the placed partition in `runs/pictures/wgu_partition_place.png` and the routed one in
+The last finished layout, as `make signoff` builds it from a clean checkout of commit 8ec61ed
+(`runs/top_route.rst`, "Clean build by make signoff"): the eight partitions under the top's M7
+straps and signal wires, with the channels between the rows and the spine between the columns.
+The placed partition is drawn in `runs/pictures/wgu_partition_place.png` and the routed one in
 `runs/pictures/wgu_partition_route.png`.
 
-Commit 28b41d3 repaired four faults at the ports: a ring write answered ok and then lost after a
-long core reset, stops after two to five discarded packets and after a packet cut by a core reset,
-and 2:4 tiles at 268 cycles in place of 264 (`runs/function.rst`, "Repairs of four port faults").
-The routed top and the figures of earlier commits below are of the RTL before the repairs. On the
-repaired RTL the partition was laid out again and is **signed off** (SIGNOFF PASS, setup +28.7 ps at
-SS, hold +9.7 ps at FF, IR drop 0.83%, `make views` and `make signoff-partition` at commit e29d9cb
-and again on its rebuild at commit 180fdd7, `runs/partition_route.rst`, "Repaired RTL with the
-balanced tree", and by `make signoff` in a clean clone at commit 8ec61ed, "Clean build by make
-signoff"). On its final views the top was placed, given its clock tree, routed and finished
-with the channel legaliser counting the cells already placed in each stretch (`make top-finish
-THREADS=12`, commit 00b9aa1, run `build/topflow`). Before that change the legaliser stacked the
-south channel's long-wire repeaters in one 3 um spot beside the crossing zone, where 703 of the
-previous route's 778 violations stood (commit 17de7bc). The detailed step's global route now
-overflows by 3,158, none of it in the south channel, with setup -0.3 ps and hold -2.6 ps at SS and
-FF together. The detailed route left 129 violations after 17 iterations (44 min), all on M6 and
-above, most of them M6 shorts where nets that cross a partition row on M7 jog on M6 over the
-partition's supply straps. After its ECO of 652 threshold-voltage swaps, a top sign-off run without
-drc passed placement, grid, macros, parasitics, power, corners, constrained, exceptions, clocks,
-sdc and ir. It missed setup at SS by 38.3 ps (42 endpoints, the core reset's path from channel A
-into the register block in channel C), hold at FF by 19.9 ps (37 endpoints, the reset input and,
-by at most 4.8 ps, stream and ring inputs), slew on 175 pins, routing and lvs (2 shorts, and the
-wells tool row) (`runs/top_route.rst`, "Channel fill counts the placed cells"). The reset's path
-ran from channel A down to its inverter in the south channel and back up. Commit 5e914f9 homes
-that inverter beside its register (`make top-finish THREADS=12 TOP_FLOW=build/topflow_s23b`). Its
-detailed route left 56 violations, all M6 shorts and spacing over the partitions, and after 518
-swaps a sign-off run without drc met setup at every corner and missed hold at FF by 7.8 ps (33
-endpoints, stream and ring inputs), with 215 pins over the slew limit and 1 lvs short
-(`runs/top_route.rst`, "Core reset inverter beside its register"). No ECO script or
-metal patch of the earlier layouts is left outside the flow: the ECO steps are stages of the make
-flow and run on every build.
+## Status
 
-The plan's floorplan has a second revision, derived in the specification (sections Floorplan,
-Clocking and Power). Each partition now has every signal pin and `clk` on its long south edge on
-M5, and the top flips rows 0 and 2 so that two partitions' pin edges face each other across pin
-channels A and B, with one stage register set per column in each. The first floorplan's figures
-below are kept with their runs and commits.
+The RTL carries the repairs of four port faults (commit 28b41d3, `runs/function.rst`, "Repairs of
+four port faults") and the gradient credit repair (commit 109d089, "Gradient credit with the
+half"), with which a 2:4 tile takes 264 cycles whatever the partition order of its gradient
+packets.
 
-The partition was **signed off** on the first floorplan: its fourth full `signoff run` passed every
-item (setup +10.1 ps at SS, hold +3.2 ps at FF, clock slew 54.7 ps, IR drop 0.82%, DRC, LVS, the
-comparison with the RTL, and 26 of 30 mutants with its own port testbench). On the second
-floorplan it was rebuilt from synthesis, routed with 0 router violations and closed by an ECO of
-threshold-voltage swaps and hold and slew buffers on the routed database. Its full `signoff run`
-then passed every item: the partition is **signed off** on the second floorplan (SIGNOFF PASS,
-setup +3.9 ps at SS, hold +6.9 ps at FF, clock slew 42.3 ps at TT, IR drop 0.84% VDD and 0.61%
-VSS, power 83.35 mW, `make views` and `make signoff-partition` at commit 5b80915, `runs/partition_route.rst`).
+The last finished layout is that of commit 8ec61ed, on the RTL of commit 28b41d3, before the
+gradient credit repair. `make signoff` built it in a fresh clone with an empty build folder,
+signed the partition off, built and routed the top, ran the top's sign-off with every item, and
+then ran `make unit-checks`.
 
-The unit is **not signed off**. On the second floorplan and the RTL before the repairs, the top
-is placed, given its clock tree, routed and finished on the routed partition's views
-(`runs/top_route.rst`). The activation
-stream's lower half enters east of the spine, the south and pin channels are packed at 0.45, the
-spine beside the partition rows is kept free of signal wires below M7, each side of the crossing
-zone has its own register tree, and the south channel's clock feed is drawn in the trunk's wide
-wire. On the fourth routed top (commit ea87868) the global route overflows by 3,583 on the
-detailed step's route with setup -12.0 ps and hold +0.4 ps, and sixteen detailed-route iterations
-left 53 violations, most of them M6 shorts where the global route sent nets across a partition.
-After an ECO of threshold-voltage swaps, a top sign-off run without drc and the function and
-logic groups passes placement, grid, macros, power, parasitics, corners, clocks (port skew),
-exceptions, constrained, sdc and ir (1.49% VDD, 1.41% VSS), meets setup everywhere, and misses
-hold at FF by 19.5 ps on 96 stream inputs, the slew limit on 196 pins, routing and lvs. The
-unit's flat clock insertion is 548.7 ps, within its 600 ps, and its skew 165.6 ps, over its
-100 ps. On the first floorplan the top was routed for one detailed-route iteration that left
-594,101 violations, and its sign-off run failed routing, ir, drc and lvs. Every open item has a
-row in `signoff/pending`.
+- The partition is **signed off**: SIGNOFF PASS with setup +28.7 ps at SS, hold +9.7 ps at FF,
+  clock slew 49.1 ps, IR drop 0.83%, power 87.10 mW, a die of 35,710 um2 and 0 router violations
+  (`runs/partition_route.rst`, "Clean build by make signoff").
+- The unit is **not signed off**. The top's detailed route left 106 violations after 17
+  iterations, 96 of them M6 shorts over partition rows 0 and 1, where nets that cross a partition
+  row on M7 jog on M6 over the partition's supply straps. After 435 threshold-voltage swaps the
+  top's sign-off run ended SIGNOFF FAIL with 22 groups passing. Setup is met at every corner
+  (+12.1 ps at SS), and IR drop (1.62%), power, clocks and port skew pass. It misses hold at FF by
+  14.7 ps (122 endpoints, the stream inputs into the skid buffers), the slew limit on 179 pins at
+  SS (long-wire repeaters), routing (127 shorts on M6 and M7, 44 supply shorts on V6 and M6, 11
+  spacing markers), lvs (1 short), drc (14 markers in 4 rules on the windows it ran) and rtl (632
+  registers, 616 of them in the ring domain without a partner, not yet traced).
+- `make unit-checks` passed scan shift at both levels (4 chains of 10,742 flops in the partition,
+  35 chains of 94,084 in the unit), the four-state reset check on the RTL and final netlists of
+  both levels, the n-well taps (8,396 regions), the withdrawn macro, the SLVT share (3.5% and
+  2.0%) and the partition's floorplan check. Flat timing met setup in both modes and missed hold
+  at FF by 14.6 ps (`func`) and 13.3 ps (`shift`), the clock skew is 143.8 ps against 100 ps, and
+  the top's floorplan check fails six track limits at the spine crossings and along the channels.
 
-Two causes of the fourth top's hold miss were traced on it. The flow's search for the registers
-behind the input ports, which get a raised hold margin in the flow, lost most of them once repair
-had buffered the ports, and the register trees' roots ran in default-width M6 and came 54 ps later
-than the tree's estimate. The flow now takes the raised margin off the ports' minimum input delay,
-so that no search is needed (commit 17de7bc). The roots were drawn in the trunk's wide wire (commit
-bdd6bc4). Back in the default width (commit 99dfdcb) they left the channels' M6 overflow about
-where it was (1,579 against 1,644 on the first global route), so they are wide again (commit
-00b9aa1). Commit b202f79 adds a balancing
-step to the partition's clock tree, which on the placed partition narrows the arrivals' spread from
-77.7 ps to 21.1 ps at SS, the partition's share of the unit's skew. The balanced tree is now the
-default, and the partition built with it on the repaired RTL kept its routed clock arrivals within
-52.6 ps at SS.
+The partition and the top have not yet been laid out on the RTL with the gradient credit repair,
+so the layout above and the layout figures below are of the RTL before that repair. Every open
+item has a row in `signoff/pending`. No ECO script or metal patch of an earlier layout stands
+outside the flow, because the ECO steps are stages of the make flow and run on every build.
 
-![placed top, second floorplan](runs/pictures/wgu_top_place_routed_views.png)
+The floorplan is the second revision derived in the specification (sections Floorplan, Clocking
+and Power). Each partition has every signal pin and `clk` on its long south edge on M5, and the
+top flips rows 0 and 2 so that two partitions' pin edges face each other across pin channels A
+and B, with one stage register set per column in each. Earlier layouts and their figures are in
+the run records (`runs/index.rst`).
 
 ## Size
 
-The unit as routed on the first floorplan holds about 603,000 cells, against about 230,000 in the
-requirements: eight partitions of 70,633 cells before fill (62,184 synthesised, 10,473
-flip-flops, commit 8d99789) and a top of 37,630 cells (commit a63f299). The top synthesises to
-about 31,600 cells with 8,088 flip-flops at commit ca15429. Three causes account for the
+The unit as laid out at commit 8ec61ed holds about 626,000 cells, against about 230,000 in
+the requirements: eight partitions of 73,123 cells (63,257 synthesised, 10,742 flip-flops) and a
+top of 40,886 cells (31,868 synthesised, 8,148 flip-flops). Three causes account for the
 difference. The kit's flip-flops give only an inverted output, so most registers carry an
 inverter. The activation scale file is held in 4,096 bits of flip-flops in each partition,
 because no SRAM of the kit fits its shape. The drain FIFO holds another 1,040 bits of
@@ -110,37 +71,31 @@ shrink it.
 
 ## Targets and results
 
+Layout figures are those of the clean build of `make signoff` at commit 8ec61ed, on the RTL
+before the gradient credit repair.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
-| tile at 2:4 outer density | input bound, 264 beats | 264 cycles, largest interval 264, over 96 one-tile jobs in a row whose gradient packets change partition order each tile (`tile_cycles_2to4`); 264 with every tile's packets in order 0 to 7 (264.19 and 267 before the gradient credit was returned with the half) | bench `test=workload`, commit 69e1084 |
-| core clock, partition, placed | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV | WNS +21.9 ps, hold +11.8 ps (ideal clocks) | `make place`, commit d074bf9 |
-| core clock, partition, routed | as above, SS and FF | SIGNOFF PASS: setup +10.1 ps (SS), hold +3.2 ps (FF), clock slew 54.7 ps at TT, data slew within 320 ps; 0 router violations | `make views` at commit 8d99789, `make signoff-partition` at commit 4cf0201, `runs/partition_route.rst` |
-| core clock, top, placed | as above, ring 250 MHz | WNS -7.2 ps, hold +22.6 ps (ideal clocks) | `make top-place`, commit 92d4c88 |
-| core clock, top, after the tree | as above | WNS -19.5 ps, hold +2.3 ps after repair (estimated wires); -2,718 ps on the global routes, detailed route stopped with 435,095 violations (open) | `make top-route`, commit 92d4c88, `runs/top_route.rst` |
-| core clock, top, stream copies by row | as above | on early partition views: WNS -103.5 ps, hold -8.6 ps after the tree and repair; CUGR overflow 207,947 (open) | `make top-route`, commit 7174f27, `runs/top_route.rst` |
-| core clock, top, routed | as above | second route, one detailed-route iteration, 594,101 violations: sign-off setup -450.9 ps (SS, from `grad_tuser`), output -570.1 ps, hold -6.0 ps (FF); global route 144,750 overflow with M7 counted over the partitions (open) | `make top-route top-finish top-handoff` at commit 9492ded, `make signoff-top` at commit 31375af, `runs/top_route.rst` |
-| partition cells | 27,000 estimated (sign-off plan 54,000) | 62,184 synthesised, 70,633 routed before fill | `make synth-partition`, commit 8d99789 |
-| top cells | 12,000 estimated (sign-off plan 24,000) | 30,325 synthesised (commit 04d40ca), 28,375 before the stream copies | `make synth-top` |
-| partition outline | about 1.3:1 at 53%, at most 35,800 um2 | 1.29, 52.2% placed (214.70 x 166.32 um, 35,708 um2), pins on the south edge on M5 | `make partition-check`, commit 2fcf40a |
-| partition clock tree, placed | at most 300 ps to every flip-flop and SRAM at SS | SLVT tree, derated arrivals at SS behind the clock pin: placed tree flip-flops 194.3 to 256.8 ps, SRAMs 179.1 to 244.0 ps; routed 183.6 to 255.1 ps and 172.0 to 239.1 ps | `make views-early` and `make views`, commit 5b80915, `runs/partition_route.rst` |
-| partition, second floorplan, routed | as the partition above | 0 router violations; after the buffer ECO setup +0.9 ps (SS), hold +10.2 ps (FF) at the flow's final stage; SIGNOFF PASS: setup +3.9 ps (SS), hold +6.9 ps (FF), data slew within 320 ps, clock slew 42.3 ps, IR 0.84% | `make views` and `make signoff-partition`, commit 5b80915, `runs/partition_route.rst` |
-| partition, repaired RTL, routed | as the partition above | balanced tree, core at 53.3%: 0 router violations; SIGNOFF PASS: setup +28.7 ps (SS), hold +9.7 ps (FF), clock slew 49.1 ps, IR 0.83%, power 87.10 mW, die 35,710 um2 | `make views` and `make signoff-partition`, commit e29d9cb, `runs/partition_route.rst` |
-| unit outline, second floorplan | at most 312,000 um2, channels at most 10 um | 439.392 x 706.32 um (310,352 um2), spine 9.96 um, channels 9.99 um; floorplan check on the placed top passes outline, pins, zones and spine crossings | `make top-check`, commit b0fd406, early partition views |
-| top, second floorplan, global route | no overflow, setup within about 5% of the period | routed partition views, fourth top: global route overflow 3,655 before repair (third top 2,779, 5,840 at commit 1eb4213, early views 21,583, first floorplan 144,750); on the detailed step's global route 3,583 with setup -12.0 ps and hold +0.4 ps; 53 router violations after sixteen iterations (open) | `make top-route top-finish TOP_FLOW=build/topflow_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
-| top, second floorplan, routed | setup and hold met at SS and FF, data slew within 320 ps | after the threshold-voltage ECO (518 swaps): sign-off run without drc, setup met, hold -19.5 ps at FF on 96 stream inputs, 196 pins over the slew limit, port skew met (open) | `make top-finish`, `signoff run --only layout,timing,lvs --out build/signoff_top_v14`, commit ea87868, run `build/topflow_v14`, `runs/top_route.rst` |
-| top, repaired RTL, routed | no overflow, setup within about 5% of the period, no router violations | core reset inverter homed in channel A: detailed step's global route overflow 2,868 (3,158 at commit 00b9aa1) with setup -10.1 ps and hold +2.2 ps (SS and FF together); 56 router violations after 17 iterations, all on M6 over the partitions (129 at commit 00b9aa1, 778 at commit 17de7bc) (open) | `make top-finish THREADS=12 TOP_FLOW=build/topflow_s23b`, commit 5e914f9, `runs/top_route.rst` |
-| top, repaired RTL, signed off | setup and hold met at SS and FF, data slew within 320 ps | after 518 threshold-voltage swaps, sign-off run without drc: 11 groups pass; setup met at every corner, hold -7.8 ps at FF (33 endpoints, stream and ring inputs), 215 pins over the slew limit, 1 lvs short, routing (open); the top of commit 00b9aa1 missed setup by 38.3 ps on the core reset | `signoff run --only layout,timing,lvs --out build/signoff_top_s23b`, commit 5e914f9, run `build/topflow_s23b`, `runs/top_route.rst` |
-| unit outline and channels | channels at most 10 um | spine 9.72 um; south, row and north channels 9.79, 9.74, 9.55, 9.74 and 9.77 um (rows on the pin tracks) | `make top-check`, commit 7174f27, early partition views |
-| spine and south channel tracks | signals within the tracks at each cut | top of commit 00b9aa1 on the repaired RTL: routed spine crossings 63% (south) against 55%, the others within; along-channel cuts 108% (south), 116% (A), 148% (C) and 106% (B) of their tracks (open) | floorplan check in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
-| SLVT share | at most 25% of cells at each level | repaired RTL: partition 3.5% (73,123 cells), top 3.1% (40,980 cells, commit 00b9aa1) | `make check-vt` in `make unit-checks`, `checks/vt_share.py` |
-| stream pins | south edge, ring on the west edge | as specified | `make top-check` |
-| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | partition routed on M1 to M6; top signals routed on M2 to M7, none on M8 or M9 | floorplan check, router's wire report |
-| clock insertion and skew | at most 600 ps and 100 ps, flat | top of commit 00b9aa1 on the repaired RTL, flat at SS: insertion 592.2 ps (met), skew 139.5 ps (open); the top of commit 17de7bc measured 608.1 ps and 160.6 ps, the fourth routed top of the second floorplan 548.7 ps and 165.6 ps | `make check-insertion` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
-| flat timing of the unit | setup and hold met at SS and FF in both modes | top of commit 00b9aa1 on the repaired RTL: functional mode setup -38.3 ps (SS, 42 endpoints, core reset into the register block), hold +16.3 ps (SS), -19.9 ps (FF, 39 endpoints, the reset input); shift mode setup met, hold -19.5 ps (FF, 32 endpoints) (open) | `make check-flat` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
-| scan | 35 chains, none mixing clocks | repaired RTL: partition 4 chains, 10,742 flops; unit: all 35 chains of the top of commit 00b9aa1 shift (94,084 flops, Verilator), pass | `make check-scan` in `make unit-checks`, commit 00b9aa1, run `build/topflow` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.84% (VDD), 0.61% (VSS) on the second floorplan (commit 5b80915); top, fourth routed top of the second floorplan, 1.49% (VDD) and 1.41% (VSS), both in the south channel (met; the third routed top read 2.14% and 3.12%, the first floorplan 54.9% and 55.2%) | `signoff run`, partition at commit 5b80915, top commit ea87868, run `build/topflow_v14` |
-| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | bench passes (16 items), coverage 99.3% of lines at the top and 99.1% in the partition, mutants top 27 and 20, partition 27 and 19 with its port bench (26 with the top bench alone, which a release counts), commit c2e338d | `make ci`, `runs/function.rst` |
+| tile at 2:4 outer density | input bound, 264 cycles | 264 cycles, mean and largest interval over 96 one-tile jobs whose gradient packets come in a new partition order each tile; the RTL of the last layout measured 264.19 (largest 267) (open until laid out) | bench `test=workload`, commit 109d089 |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV; hold at FF | SIGNOFF PASS: setup +28.7 ps (SS), hold +9.7 ps (FF), clock slew 49.1 ps, data slew within 320 ps | `make signoff`, `runs/partition_route.rst` |
+| core clock, top | as above, ring 250 MHz | setup +12.1 ps (SS); hold -14.7 ps at FF on 122 stream input endpoints (open) | `make signoff`, `runs/top_route.rst` |
+| flat timing of the unit | setup and hold met at SS and FF in both modes | setup met in both modes at SS and FF (func +10.6 ps at SS); hold met at SS (+27.6 ps) and missed at FF, func -14.6 ps on 120 endpoints and shift -13.3 ps on 108, the stream inputs into the skid buffers (open) | `make check-flat` in `make unit-checks` |
+| clock insertion and skew | at most 600 ps and 100 ps, flat | flat at SS over 93,684 flip-flops and 88 SRAMs: insertion 589.6 ps (met); skew 143.8 ps, from g_column[1].u_act_south/out_data[16]_reg to u_part4/act_data[154]_reg (open) | `make check-insertion` in `make unit-checks` |
+| data slew | at most 320 ps | partition met; top 179 pins over at SS, worst 0.711 ns (open) | `make signoff` |
+| routing | no router violations, no shorts | partition 0; top 106 router violations, at sign-off 127 signal shorts, 44 supply shorts and 11 spacing markers on M6, M7 and V6 (open) | `make signoff`, `runs/top_route.rst` |
+| DRC and LVS | clean | partition passes both; top drc 14 markers in 4 rules on 625 of 3,124 windows, lvs 1 short (open) | `make signoff` |
+| netlist against the RTL | equal | partition passes; top `equiv` passes, `rtl` finds 632 of 8,032 registers unproved or different (open) | `make signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.83%; top 1.62% (VDD) and 1.56% (VSS) | `make signoff` |
+| power | none given | partition 87.10 mW; unit 735.1 mW | `make signoff` |
+| partition outline | about 1.3:1, at most 35,800 um2 | 214.704 x 166.32 um (35,710 um2), pins on the south edge on M5 | `make signoff` |
+| unit outline and channels | at most 312,000 um2, channels at most 10 um | 310,351 um2; spine 9.96 um, channels 9.99 um | `make signoff`, floorplan check in `make unit-checks` |
+| spine and channel tracks | signals on at most 55% of the tracks at each cut | spine crossings 64% (south) and 56% (channel A); along-channel cuts 109% (south), 113% (A), 140% (C) and 105% (B) (open) | floorplan check in `make unit-checks` |
+| SLVT share | at most 25% of cells at each level | partition 3.5% of 73,123 cells, top 2.0% of 40,886 | `make check-vt` in `make unit-checks` |
+| scan | 35 chains, none mixing clocks | partition 4 chains of 10,742 flops; unit 35 chains of 94,084 flops shift in Verilator, none mixing clocks | `make check-scan` in `make unit-checks` |
+| stream pins | south edge, ring on the west edge | as specified | floorplan check |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified | floorplan check, router's wire report |
+| function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | top: bench 16 of 16, 99.35% of lines, mutants 27 of 30 and 20 of 20; partition: 15 of 15, 99.1%, 27 of 30 and 19 of 20 with its port bench | `signoff run --only design,bench,coverage,mutants`, commit 4b19aeb, `runs/function.rst` |
 
 The documents are in `doc/`: the specification (`specification.rst`), the interface with every
 port and register (`interface.rst`), the bank map (`bank_map.rst`), the review of the plan
@@ -162,7 +117,10 @@ frozen RTL (`runs/function.rst`, "Repairs of four port faults"): the link handsh
 request through a reset, the first short packet after a core reset is dropped (new partition
 inputs `act_in_drop`, `grad_in_drop` and `mask_in_drop`), discarded packets are paired in the tag
 check, and the partition returns the activation credit 8 ops early so that 2:4 tiles take 264
-cycles. The freeze now stands at 28b41d3. A later RTL change needs a reason from a report, a
+cycles. Commit 109d089 returns a gradient slot's credit with the activation half's, because the
+workload run failed at 264.19 cycles a 2:4 tile once each tile's gradient packets came in a new
+partition order (commit 5f7a0f3, `runs/function.rst`, "Gradient packets in a changing partition
+order"). The freeze now stands at 109d089. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit message.
 
 ## Test command
@@ -185,7 +143,10 @@ four-state reset check on the final netlists, the SLVT share, and the floorplan 
 partition is signed off before the top is built, and the top only if it built. Every other step
 runs even when one fails, and the target fails if any did. The builds run at twelve threads
 (`SIGNOFF_THREADS`), the count at which the recorded databases were built, since the placer and
-routers repeat a result exactly only at a fixed thread count. A clean run takes several hours.
+routers repeat a result exactly only at a fixed thread count. A clean run at commit 8ec61ed took
+about 3 h for the partition, 39 min for its sign-off, 4 h for the top, 2 h 10 min for the top's
+sign-off and 1 h 11 min for `make unit-checks`. The stamps hash the content of each stage's
+inputs, so a run that is stopped resumes from the last stage it finished.
 
 The back end runs by level: `make route finish views` for the partition (clock tree and repair,
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
