@@ -475,8 +475,9 @@ Open items
 
 The rows of ``signoff/pending`` describe the last finished layout, the clean build of ``make
 signoff`` at commit 8ec61ed on the RTL of commit 28b41d3 (``runs/top_route.rst``, "Clean build by
-make signoff"). Neither level has been laid out on the RTL with the gradient credit repair (commit
-109d089). The testbench has no pending list.
+make signoff"). On the RTL with the gradient credit repair (commit 109d089) only the partition has
+been laid out, and its sign-off missed the 1.0% static drop on VSS with 1.19% (``runs/partition_route.rst``,
+"Gradient credit repair"). The testbench has no pending list.
 
 ================  ==============================================================================
 item              state

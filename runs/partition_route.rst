@@ -901,3 +901,49 @@ started again in the same clone and build folder. Its stamps, which hash content
 stage of both levels current, so it went straight to the partition's sign-off, which passed again
 in 24 min with the same figures, and then to the top's (``top_route.rst``, "Clean build by make
 signoff").
+
+Gradient credit repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gradient credit repair (commit 109d089) adds one clock gate to the partition and no
+flip-flop. ``make signoff`` at commit d49da5c, in a fresh clone with an empty build folder and
+``HOME``, rebuilt the partition on it at twelve threads from synthesis to views in 3 h 30 min
+(19:59 to 23:30), beside the top's sign-off run and ``make unit-checks`` of the build above for
+most of that time. The flow and its settings are those of commit 8ec61ed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 8ec61ed
+     - commit d49da5c
+   * - synthesised cells, flip-flops
+     - 63,257, 10,742
+     - 63,221, 10,742
+   * - detailed-route violations by iteration
+     - 21,265, 4,108, 3,274, 82, 14, 5, 5, 0
+     - 21,376, 3,787, 3,089, 160, 2, 1, 1, 0
+   * - threshold-voltage swaps
+     - 108
+     - 21
+   * - buffer step
+     - 18 cells new or resized, 0 markers
+     - 34 cells new or resized, 0 markers
+   * - finishing step, setup and hold (flow constraints)
+     - +28.6 ps, +9.7 ps
+     - +11.3 ps, +10.7 ps
+
+The buffer step's detailed route stopped once with DRT-1231 at
+``u_act_scales/g_half[1].g_row[7].row_data[43]_reg/D``, on a net that the ECO did not touch. The
+step unrouted that net and routed again, as it is written to, and ended with no marker.
+
+The sign-off run that ``make signoff`` then started (34 min at ``-j 8``) passed every item but one::
+
+    SIGNOFF FAIL wgu_partition (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail drop/VSS: 1.1907 % (at most 1), 8.34 mV at clkbuf_leaf_104_clk_regs (184.41, 65.88)
+
+Setup is +11.3 ps at SS and hold +10.7 ps at FF, the VDD drop 0.80%, and the bench, coverage,
+mutants, gatesim, equivalence with the RTL, DRC and LVS pass. The VSS drop of the partition of
+commit 8ec61ed was within 1.0% (0.83% on the worse rail). Why this layout's VSS drop peaks at a
+clock leaf buffer near the partition's east edge has not been traced. The partition is therefore
+not signed off on the repaired RTL, and the top has not been laid out on its views.

@@ -47,8 +47,12 @@ then ran `make unit-checks`.
   at FF by 14.6 ps (`func`) and 13.3 ps (`shift`), the clock skew is 143.8 ps against 100 ps, and
   the top's floorplan check fails six track limits at the spine crossings and along the channels.
 
-The partition and the top have not yet been laid out on the RTL with the gradient credit repair,
-so the layout above and the layout figures below are of the RTL before that repair. Every open
+On the RTL with the gradient credit repair, `make signoff` at commit d49da5c rebuilt the partition
+(0 router violations, setup +11.3 ps at SS, hold +10.7 ps at FF). Its sign-off passed every item
+but the VSS drop, 1.19% against 1.0% at a clock leaf buffer, so it is not signed off there
+(`runs/partition_route.rst`, "Gradient credit repair"). The top has not been laid out on that
+partition, so the unit layout above and the layout figures below are of the RTL before that
+repair. Every open
 item has a row in `signoff/pending`. No ECO script or metal patch of an earlier layout stands
 outside the flow, because the ECO steps are stages of the make flow and run on every build.
 
@@ -86,7 +90,7 @@ before the gradient credit repair.
 | routing | no router violations, no shorts | partition 0; top 106 router violations, at sign-off 127 signal shorts, 44 supply shorts and 11 spacing markers on M6, M7 and V6 (open) | `make signoff`, `runs/top_route.rst` |
 | DRC and LVS | clean | partition passes both; top drc 14 markers in 4 rules on 625 of 3,124 windows, lvs 1 short (open) | `make signoff` |
 | netlist against the RTL | equal | partition passes; top `equiv` passes, `rtl` finds 632 of 8,032 registers unproved or different (open) | `make signoff` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.83%; top 1.62% (VDD) and 1.56% (VSS) | `make signoff` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.83%; top 1.62% (VDD) and 1.56% (VSS); the partition rebuilt on the gradient credit repair (commit d49da5c) reads 1.19% on VSS (open) | `make signoff` |
 | power | none given | partition 87.10 mW; unit 735.1 mW | `make signoff` |
 | partition outline | about 1.3:1, at most 35,800 um2 | 214.704 x 166.32 um (35,710 um2), pins on the south edge on M5 | `make signoff` |
 | unit outline and channels | at most 312,000 um2, channels at most 10 um | 310,351 um2; spine 9.96 um, channels 9.99 um | `make signoff`, floorplan check in `make unit-checks` |
