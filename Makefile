@@ -166,11 +166,16 @@ $(PART)/floorplan.odb: $(STAMPS)/$(PARTITION).floorplan.stamp | $(KIT)
 	$(call python_step,floorplan,flow/partition/place_pins.py,floorplan_pins,$(PART)/tmp/floorplan_macros.odb,$(PART)/tmp/floorplan_pins.odb)
 	$(call openroad_step,floorplan,flow/partition/tapcell.tcl,floorplan_taps,$(PART)/tmp/floorplan_pins.odb,$@)
 
+# Every cell rail must reach a strap within one strap pitch
+RAIL_STRAP_REACH ?= 5.4
+export RAIL_STRAP_REACH
+
 $(STAMPS)/$(PARTITION).pdn.stamp: $(PART)/floorplan.odb FORCE
-	@$(STAMP) $@ $(PART_COMMON) flow/partition/pdn.tcl $(PART)/floorplan.odb
+	@$(STAMP) $@ --settings "$(RAIL_STRAP_REACH)" $(PART_COMMON) flow/partition/pdn.tcl flow/partition/check_rails.py $(PART)/floorplan.odb
 
 $(PART)/pdn.odb: $(STAMPS)/$(PARTITION).pdn.stamp | $(KIT)
 	$(call openroad_step,pdn,flow/partition/pdn.tcl,pdn,$(PART)/floorplan.odb,$@)
+	$(call python_step,pdn,flow/partition/check_rails.py,pdn_rails,$@,)
 
 $(STAMPS)/$(PARTITION).scan.stamp: $(PART)/pdn.odb FORCE
 	@$(STAMP) $@ $(PART_COMMON) flow/partition/scan_swap.py $(PART)/pdn.odb

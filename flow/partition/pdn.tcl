@@ -27,8 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set macro_masters [lsort -unique $macro_masters]
+# Cut the cell grid one rail pair (0.54 um) inside the placement halo. With the full halo the M5
+# straps stopped short of the VSS rail on the halo's edge, so that rail fed the row beside the
+# macro from the nearest strap outside it, 39 um away beside the gradient buffer.
+set grid_halo [expr {$::env(MACRO_HALO) - 0.54}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [lrepeat 4 $::env(MACRO_HALO)]
+  -halo [lrepeat 4 $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
