@@ -51,6 +51,7 @@ unit-checks: | $(KIT)
 	$(MAKE) check-wells WELLS_GDS=$(TOP_FLOW)/final.gds || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
 	$(MAKE) check-vt VT_DBS="$(PART)/final.odb $(TOP_FLOW)/final.odb" || status=1; \
+	$(MAKE) check-rtl-stitch || status=1; \
 	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level partition --db $(PART)/final.odb || status=1; \
 	$(OPENROAD) -no_splash -python -exit flow/check_floorplan.py --level top --db $(TOP_FLOW)/final.odb || status=1; \
 	exit $$status

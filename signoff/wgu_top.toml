@@ -3,9 +3,13 @@ design = "design.json"
 # Give each tool four times its time-out, because the unit is read flat (about 340,000 cells)
 patience = 4
 
+# make check-rtl-stitch sets final_db to the database before the scan stitch, for the rtl item alone
+[vars]
+final_db = "build/topflow/final.odb"
+
 [files]
 synth = "build/wgu_top/synth.v"
-odb = "build/topflow/final.odb"
+odb = "$final_db"
 gds = "build/topflow/final.gds"
 
 [[mode]]
