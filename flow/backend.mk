@@ -3,7 +3,7 @@
 PLACED_DB ?= $(PART)/place.odb
 VIEWS := $(PART)/views
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco mend finish views
 
 # Clock tree settings
 # The tree is built of SLVT buffers and gates. On the placed partition of the second floorplan an
@@ -106,7 +106,7 @@ ECO_SPLIT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 ECO_ROUTE_RETRIES ?= 6
 ECO_SPEF := $(PART)/tmp/eco_before.spef
 export ECO_SETUP_MARGIN ECO_SPEF ECO_SPLIT_LOADS ECO_SPLIT_BUFFER ECO_HOLD_MARGIN ECO_CLOCK_SLEW_PS ECO_ROUTE_RETRIES
-ROUTED_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
+ECO_DB = $(if $(filter 1,$(ECO)),$(PART)/eco.odb,$(PART)/route.odb)
 
 eco: $(PART)/eco.odb
 
@@ -117,6 +117,28 @@ $(PART)/eco.odb: $(STAMPS)/$(PARTITION).eco.stamp | $(KIT)
 	$(call backend_step,eco,flow/backend/eco.tcl,eco,$(PART)/route.odb,$(PART)/tmp/eco_swaps.txt,$(REPAIR_CORNERS))
 	$(call python_step,eco,flow/backend/eco_apply.py,eco_apply,$(PART)/route.odb,$(PART)/tmp/eco_swapped.odb)
 	$(if $(filter 1,$(ECO_BUFFERS)),$(call backend_step,eco,flow/backend/eco_buffers.tcl,eco_buffers,$(PART)/tmp/eco_swapped.odb,$@,$(REPAIR_CORNERS)),cp $(PART)/tmp/eco_swapped.odb $@)
+
+# Router marker mend
+# The nets of the markers that the last detailed route left are unrouted and routed again inside
+# their guides, for at most MEND_ROUNDS rounds. The partition of commit 88c7d20 ended its route and
+# its ECO with one M2 spacing marker beside an activation SRAM's data pin, which 60 more router
+# iterations had not cleared.
+MEND_ROUNDS ?= 3
+MARKER_REPORT = $(PART)/reports/$(if $(filter 1,$(ECO)),$(if $(filter 1,$(ECO_BUFFERS)),eco,route),route)/drc.rpt
+export MEND_ROUNDS MARKER_REPORT
+ROUTED_DB = $(PART)/mended.odb
+
+mend: $(PART)/mended.odb
+
+# The last detailed route writes its marker report beside its database
+$(MARKER_REPORT): $(ECO_DB) ;
+
+$(STAMPS)/$(PARTITION).mend.stamp: $(ECO_DB) $(MARKER_REPORT) FORCE
+	@$(STAMP) $@ --settings "$(MEND_ROUNDS)|$(DROUTE_END_ITER)" $(BACKEND_COMMON) flow/backend/route_mend.tcl \
+	  flow/backend/detail_route.tcl $(ECO_DB) $(MARKER_REPORT) $(PARTITION_SDC)
+
+$(PART)/mended.odb: $(STAMPS)/$(PARTITION).mend.stamp | $(KIT)
+	$(call backend_step,mend,flow/backend/route_mend.tcl,mend,$(ECO_DB),$@,$(REPAIR_CORNERS))
 
 # Fill, final database and GDS
 FILL_CELLS ?= FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL

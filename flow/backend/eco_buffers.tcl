@@ -57,12 +57,30 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+# Place the driver of a net, a cell pin or a port
+proc driver_point {net} {
+  set db_net [sta::sta_to_db_net $net]
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  foreach bterm [$db_net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "eco: no driver on [get_full_name $net]"
+}
+
 set split 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name [dict keys $slow_nets] {
   set net [get_nets $name]
   set loads [get_pins -of_objects $net -filter "direction==input"]
+  set groups [split_groups $loads]
   set number 0
-  foreach group [split_groups $loads] {
+  foreach group $groups {
     set x 0
     set y 0
     foreach pin $group {
@@ -70,8 +88,17 @@ foreach name [dict keys $slow_nets] {
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+    set x [expr {$x / double([llength $group])}]
+    set y [expr {$y / double([llength $group])}]
+    # Put the buffer of a net with one group halfway from its driver. At the loads it left the
+    # long wire whole and added its own delay: on the partition of commit 88c7d20 it took the path
+    # from scan_in[0] to its chain's first flop, 192 um away, to -23.7 ps at SS.
+    if {[llength $groups] == 1} {
+      lassign [driver_point $net] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $name -load_pins $group -location $location \
       -buffer_name eco_split_${split}_$number -net_name eco_split_net_${split}_$number
     incr number
