@@ -454,7 +454,7 @@ target (``make``)                             result
 ``kit``                                       kit views in ``build/kit``
 ``synth-partition place``                     partition synthesised and placed
 ``views-early``                               optional early views, for ``TOP_VIEWS``
-``route eco finish views``                    partition views in ``build/wgu_partition/views``
+``route eco mend finish views``               partition views in ``build/wgu_partition/views``
 ``synth-top``                                 top netlist
 ``top-floorplan top-pdn top-scan top-place``  top placed on the partition's views
 ``top-check``                                 floorplan check of the placed top

@@ -156,7 +156,10 @@ The back end runs by level: `make route finish views` for the partition (clock t
 global and detailed routing, fill, GDS and views in `build/wgu_partition/views`), then `make
 top-handoff` for the top, which reads those views. `ECO=1` (the default) adds the partition's
 threshold-voltage ECO on the routed database (`flow/backend/eco.tcl` chooses the swaps,
-`flow/backend/eco_apply.py` makes them); `TOP_ECO=1` (the default) does the same at the top. With
+`flow/backend/eco_apply.py` makes them, and `flow/backend/eco_buffers.tcl` adds hold and slew
+buffers); `TOP_ECO=1` (the default) does the swaps at the top. `make mend` then unroutes the nets
+of any router marker that the partition's last detailed route left and routes them again
+(`flow/backend/route_mend.tcl`, at most `MEND_ROUNDS` rounds) before the finishing step. With
 `TOP_GUIDES=1` the top's detailed route follows its global route after `flow/top/guides.py` has
 mended the guides of nets that jog over a partition or detour across a partition row. It is off by
 default, because on the third routed top it made the detailed route worse.
@@ -173,6 +176,11 @@ whole unit.
 neither committed nor built before the stamp by its prerequisites, since such a stamp stops a
 clean build with a missing input. `make test-stamps` shows it failing on
 `tests/cases/stamps/stamp_case.mk`.
+
+`make check-rtl-stitch` stands in for sign-off's rtl item at the top, which fails the stitched
+top although the scan stitch changes only scan inputs and scan_out drivers (pending row
+`wgu_top:rtl:registers`). It compares the databases before and after the stitch with
+`checks/scan/stitch_only.py` and then runs sign-off's rtl item on the database before the stitch.
 
 `make check-wells` stands in for sign-off's n-well item at the top, which counts the wells inside
 the hardened partitions but not their taps (pending row `wgu_top:lvs:wells`). It merges the
