@@ -151,6 +151,8 @@ partition power, repaired RTL             87.10 mW                             7
 partition static drop, repaired RTL       0.83% (limit 1.0%)                   7
 ``wgu_top`` power, repaired RTL           735.1 mW                             7
 top static drop, repaired RTL             VDD 1.62%, VSS 1.56% (limit 2.0%)    7
+partition power, gradient credit repair   89.01 mW                             8
+partition drop, gradient credit repair    VDD 0.62%, VSS 0.77% (limit 1.0%)    8
 ========================================  ===================================  ===
 
 The runs are (1) ``runs/partition_route.rst``, "Buffer ECO and sign-off on the second
@@ -170,7 +172,10 @@ in the south channel (x = 268 to 278 um), and the partitions draw their 83.35 mW
 the top cells' power. (7) is the clean build of ``make signoff`` at commit 8ec61ed, on the RTL of
 commit 28b41d3, with both levels' full sign-off runs (``runs/partition_route.rst`` and
 ``runs/top_route.rst``, "Clean build by make signoff"): the VDD drop peaks at a clock buffer of
-the west register tree and the VSS drop inside ``u_part7``.
+the west register tree and the VSS drop inside ``u_part7``. (8) is the partition's sign-off run
+on the RTL with the gradient credit repair, with its cell grid cut one rail pair inside the macro
+halo (``runs/partition_route.rst``, "Cell grid inside the macro halo", commit 88c7d20). That
+partition is not signed off, on setup and one router marker.
 
 Clocking
 ========
@@ -473,11 +478,13 @@ hours, and the partition's detailed route alone took 5,895 s at 10 threads
 Open items
 ==========
 
-The rows of ``signoff/pending`` describe the last finished layout, the clean build of ``make
-signoff`` at commit 8ec61ed on the RTL of commit 28b41d3 (``runs/top_route.rst``, "Clean build by
-make signoff"). On the RTL with the gradient credit repair (commit 109d089) only the partition has
-been laid out, and its sign-off missed the 1.0% static drop on VSS with 1.19% (``runs/partition_route.rst``,
-"Gradient credit repair"). The testbench has no pending list.
+The top's rows of ``signoff/pending`` describe the last finished unit layout, the clean build of
+``make signoff`` at commit 8ec61ed on the RTL of commit 28b41d3 (``runs/top_route.rst``, "Clean
+build by make signoff"). On the RTL with the gradient credit repair (commit 109d089) only the
+partition has been laid out. Its latest finished build (commit 88c7d20) meets the static drop
+(0.77%) but misses setup by 23.7 ps at SS on ``scan_in[0]`` and leaves one router marker, the two
+partition rows (``runs/partition_route.rst``, "Cell grid inside the macro halo"). The testbench
+has no pending list.
 
 ================  ==============================================================================
 item              state
@@ -487,12 +494,15 @@ routing rules     127 signal shorts, 44 supply shorts and 11 spacing markers on 
 LVS               1 short, supply and two channel nets over a partition's M6 straps
 LVS wells         sign-off's item does not trace the partitions' taps, ``make check-wells`` passes
 DRC               14 markers in 4 rules (M6 and M7 bends and spacing) on 625 of 3,124 windows
-netlist and RTL   632 registers of 8,032 unproved or different, 616 of them in the ring domain
+netlist and RTL   632 registers of 8,032 unproved or different, 616 of them in the ring domain;
+                  the item passes before the scan stitch, ``make check-rtl-stitch`` stands in
 clock insertion   589.6 ps (met) and 143.8 ps of skew against 100 ps, flat at SS
 flat timing       setup met; hold -14.6 ps (``func``) and -13.3 ps (``shift``) at FF, stream inputs
 floorplan tracks  spine crossings 64% and 56%, along-channel cuts 105% to 140% (limit 55%)
 slack             setup met, hold -14.7 ps at FF on 122 stream inputs
 electrical        179 pins over the slew limit at SS
+partition slack   setup -23.7 ps at SS, ``scan_in[0]`` into chain 0 (commit 88c7d20)
+partition routes  1 M2 spacing marker beside an activation SRAM pin (commit 88c7d20)
 ================  ==============================================================================
 
 The four-state reset check passes on the RTL of both levels (``runs/xcheck.rst``, "Top RTL in

@@ -947,3 +947,91 @@ mutants, gatesim, equivalence with the RTL, DRC and LVS pass. The VSS drop of th
 commit 8ec61ed was within 1.0% (0.83% on the worse rail). Why this layout's VSS drop peaks at a
 clock leaf buffer near the partition's east edge has not been traced. The partition is therefore
 not signed off on the repaired RTL, and the top has not been laid out on its views.
+
+Cell grid inside the macro halo
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The VSS drop of the build above peaks along one row: every cell of the row at y = 65.88 um from
+x = 184 to 213.5 um reads 8.3 mV, the value that a rail fed from one end gives. That row lies
+just below the gradient buffer's halo, and its VSS rail lies on the halo's edge. pdngen cut the
+cell grid at the full placement halo (1.08 um), so the M5 straps stopped at y = 65.36 um and no
+via reached that rail under the macro. The rail was fed from the last strap outside the macro,
+39.4 um away at the east edge, where the gradient buffer and the accumulator store stand against
+the die edge. The activation buffers' and the accumulator store's halo edges had the same fault
+on three more VSS rails (23.2 um each), which carried less current.
+
+The cell grid's halo is now one rail pair (0.54 um) inside the placement halo, so the straps reach
+the rails on the halo's edges. The pdn stage then runs ``flow/partition/check_rails.py``, which
+fails when any M2 rail lies more than ``RAIL_STRAP_REACH`` (5.4 um, one strap pitch) from a via
+to the straps. On the old grid it failed::
+
+    rails: VSS rail at y = 65.880 um, x = 1.080 to 213.624 um, 39.444 um from a strap
+    rails: VSS rail at y = 119.880 um, x = 1.080 to 213.624 um, 23.244 um from a strap
+    rails: VSS rail at y = 61.560 um, x = 1.080 to 213.624 um, 23.244 um from a strap
+    rails: VSS rail at y = 37.800 um, x = 1.080 to 213.624 um, 23.244 um from a strap
+    rails: VSS rail at y = 70.200 um, x = 1.080 to 178.200 um, 11.100 um from a strap
+    rails: 5 rails reach more than 5.4 um from a strap
+
+and on the new grid every rail is within 4.476 um of a strap (short rails between two activation
+macros, fed at their middle).
+
+``make views THREADS=12`` and ``make signoff-partition`` at commit 88c7d20 rebuilt the partition
+from synthesis in a fresh clone with an empty build folder and ``HOME`` (00:48 to 03:55, beside
+studies of the top at three threads). Its sign-off (75 min at ``-j 4``) ended::
+
+    SIGNOFF FAIL wgu_partition (not signed off): 24 passed; failed: routing, ir, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit d49da5c
+     - commit 88c7d20
+   * - IR drop, VSS and VDD
+     - 1.19%, 0.80%
+     - 0.77%, 0.62%
+   * - detailed-route violations by iteration
+     - 21,376, 3,787, 3,089, 160, 2, 1, 1, 0
+     - 21,199, 3,618, 2,799, 138, 2, then 1 in the last 42 of 47
+   * - threshold-voltage swaps, buffer step
+     - 21, 34 cells
+     - 67, 50 cells
+   * - router markers after the ECO
+     - 0
+     - 1 (M2 spacing)
+   * - finishing step, setup and hold (flow constraints)
+     - +11.3 ps, +10.7 ps
+     - -29.1 ps, +10.1 ps
+   * - sign-off setup at SS, hold at FF
+     - +11.3 ps, +10.7 ps
+     - -23.7 ps, +10.1 ps
+   * - power
+     - 89.02 mW
+     - 89.01 mW
+
+The ir item failed only because the ``wgu_partition:ir:drop/VSS`` row had nothing left to cover,
+and the row was removed. The other two failures are new:
+
+- ``routing``: one M2 spacing marker between ``net19903`` and the activation SRAM
+  ``u_act_buffer/g_half[0].g_channel[1]`` at (81.959, 147.807) um, where the net reaches the
+  macro's ``wd_in[28]`` pin on its east edge. The detailed route held it for 42 iterations and the
+  ECO's route kept it. The cell grid there is the same on both grids, so the grid change did not
+  place it. DRC passed.
+- ``slack``: setup -23.7 ps at SS from ``scan_in[0]`` into ``mask_data[3]_reg/SI``, the first flop
+  of chain 0. The pin stands at x = 210.48 um on the south edge and the flop at x = 18.2 um. The
+  ECO's slew split found that 192 um net over the slew limit and, since the net has one load,
+  put its buffer (``eco_split_0_029298``, 122 ps) at the flop, which left the long wire whole.
+
+Both are mended in the flow (commit 8bf07c6). The split now puts the buffer of a net whose loads
+make one group halfway from the driver. A new mend stage between the ECO and the finishing step
+(``flow/backend/route_mend.tcl``, ``make mend``) unroutes the nets of the markers that the last
+detailed route left and routes them again, up to three rounds. A trial of the mend on this
+partition's ECO database was stopped in its first round to free the machine for the rebuild, so
+it is not yet shown to clear such a marker. The chain's start 192 um from its pin is the
+stitching's serpentine order, which starts every chain at the west end of its band; it is
+unchanged.
+
+The routed partition of commit 88c7d20, drawn by its finishing step:
+
+.. image:: pictures/wgu_partition_route.png
+   :width: 45%

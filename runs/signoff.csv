@@ -3,18 +3,18 @@ wgu_partition,bench_tile_cycles,512
 wgu_partition,bench_tile_cycles_2to4,264
 wgu_partition,bench_tile_cycles_2to4_max,264
 wgu_partition,bench_tile_cycles_sparse,264
-wgu_partition,cell_area_um2,11348.6
+wgu_partition,cell_area_um2,11344.6
 wgu_partition,core_area_um2,34891.2
 wgu_partition,die_area_um2,35709.6
 wgu_partition,excepted_endpoints,0
 wgu_partition,exceptions,2
-wgu_partition,hold_slack_ns,0.010671
+wgu_partition,hold_slack_ns,0.010098
 wgu_partition,period_ns,1
-wgu_partition,power_mw,89.0208
-wgu_partition,setup_slack_ns,0.011339
+wgu_partition,power_mw,89.0056
+wgu_partition,setup_slack_ns,-0.023742
 wgu_partition,synth_cells,63221
 wgu_partition,timed_endpoints,45105
-wgu_partition,wire_length_um,562351
+wgu_partition,wire_length_um,562357
 wgu_top,bench_tile_cycles,512
 wgu_top,bench_tile_cycles_2to4,264
 wgu_top,bench_tile_cycles_sparse,264

@@ -39,7 +39,10 @@ then ran `make unit-checks`.
   14.7 ps (122 endpoints, the stream inputs into the skid buffers), the slew limit on 179 pins at
   SS (long-wire repeaters), routing (127 shorts on M6 and M7, 44 supply shorts on V6 and M6, 11
   spacing markers), lvs (1 short), drc (14 markers in 4 rules on the windows it ran) and rtl (632
-  registers, 616 of them in the ring domain without a partner, not yet traced).
+  registers, 616 of them in the ring domain without a partner). The rtl item passes on that top's
+  database just before the scan stitch and fails from the stitched one on, although the stitch
+  changes only scan inputs and scan_out drivers, so that row is a `tool:` row and `make
+  check-rtl-stitch` stands in (`runs/top_route.rst`, "Register check and the scan stitch").
 - `make unit-checks` passed scan shift at both levels (4 chains of 10,742 flops in the partition,
   35 chains of 94,084 in the unit), the four-state reset check on the RTL and final netlists of
   both levels, the n-well taps (8,396 regions), the withdrawn macro, the SLVT share (3.5% and
@@ -47,14 +50,18 @@ then ran `make unit-checks`.
   at FF by 14.6 ps (`func`) and 13.3 ps (`shift`), the clock skew is 143.8 ps against 100 ps, and
   the top's floorplan check fails six track limits at the spine crossings and along the channels.
 
-On the RTL with the gradient credit repair, `make signoff` at commit d49da5c rebuilt the partition
-(0 router violations, setup +11.3 ps at SS, hold +10.7 ps at FF). Its sign-off passed every item
-but the VSS drop, 1.19% against 1.0% at a clock leaf buffer, so it is not signed off there
-(`runs/partition_route.rst`, "Gradient credit repair"). The top has not been laid out on that
-partition, so the unit layout above and the layout figures below are of the RTL before that
-repair. Every open
-item has a row in `signoff/pending`. No ECO script or metal patch of an earlier layout stands
-outside the flow, because the ECO steps are stages of the make flow and run on every build.
+On the RTL with the gradient credit repair the partition is not signed off yet. Its build at
+commit d49da5c missed the VSS drop (1.19%), because the cell grid stopped short of the rails on the
+macro halos' edges. With the grid cut inside the halo (commit 88c7d20) the drop is 0.77% on VSS and
+0.62% on VDD, but that build's sign-off failed setup by 23.7 ps at SS on the path from `scan_in[0]`
+to its chain's first flop, through a slew-split buffer that the ECO put at the far end of a 192 um
+net, and routing on one M2 spacing marker beside an activation SRAM's pin
+(`runs/partition_route.rst`, "Cell grid inside the macro halo"). Commit 8bf07c6 puts such a
+split buffer halfway along the net and adds a stage that routes the nets of leftover router markers
+again; its partition build had not finished when this was written. The top has not been laid out
+on the repaired RTL, so the unit layout above and the layout figures below are of the RTL before
+the gradient credit repair. Every open item has a row in `signoff/pending`. No ECO script or
+metal patch of an earlier layout stands outside the flow, because the ECO steps are stages of the make flow and run on every build.
 
 The floorplan is the second revision derived in the specification (sections Floorplan, Clocking
 and Power). Each partition has every signal pin and `clk` on its long south edge on M5, and the
@@ -82,15 +89,15 @@ before the gradient credit repair.
 |---|---|---|---|
 | tile at full outer density, eight columns | at most 512 cycles | 512 cycles | bench `test=workload` |
 | tile at 2:4 outer density | input bound, 264 cycles | 264 cycles, mean and largest interval over 96 one-tile jobs whose gradient packets come in a new partition order each tile; the RTL of the last layout measured 264.19 (largest 267) (open until laid out) | bench `test=workload`, commit 109d089 |
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV; hold at FF | SIGNOFF PASS: setup +28.7 ps (SS), hold +9.7 ps (FF), clock slew 49.1 ps, data slew within 320 ps | `make signoff`, `runs/partition_route.rst` |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, setup 30 ps, 5% OCV; hold at FF | SIGNOFF PASS: setup +28.7 ps (SS), hold +9.7 ps (FF), clock slew 49.1 ps, data slew within 320 ps; on the gradient credit repair at commit 88c7d20 setup -23.7 ps (SS) and one router marker (open) | `make signoff`, `runs/partition_route.rst` |
 | core clock, top | as above, ring 250 MHz | setup +12.1 ps (SS); hold -14.7 ps at FF on 122 stream input endpoints (open) | `make signoff`, `runs/top_route.rst` |
 | flat timing of the unit | setup and hold met at SS and FF in both modes | setup met in both modes at SS and FF (func +10.6 ps at SS); hold met at SS (+27.6 ps) and missed at FF, func -14.6 ps on 120 endpoints and shift -13.3 ps on 108, the stream inputs into the skid buffers (open) | `make check-flat` in `make unit-checks` |
 | clock insertion and skew | at most 600 ps and 100 ps, flat | flat at SS over 93,684 flip-flops and 88 SRAMs: insertion 589.6 ps (met); skew 143.8 ps, from g_column[1].u_act_south/out_data[16]_reg to u_part4/act_data[154]_reg (open) | `make check-insertion` in `make unit-checks` |
 | data slew | at most 320 ps | partition met; top 179 pins over at SS, worst 0.711 ns (open) | `make signoff` |
 | routing | no router violations, no shorts | partition 0; top 106 router violations, at sign-off 127 signal shorts, 44 supply shorts and 11 spacing markers on M6, M7 and V6 (open) | `make signoff`, `runs/top_route.rst` |
 | DRC and LVS | clean | partition passes both; top drc 14 markers in 4 rules on 625 of 3,124 windows, lvs 1 short (open) | `make signoff` |
-| netlist against the RTL | equal | partition passes; top `equiv` passes, `rtl` finds 632 of 8,032 registers unproved or different (open) | `make signoff` |
-| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.83%; top 1.62% (VDD) and 1.56% (VSS); the partition rebuilt on the gradient credit repair (commit d49da5c) reads 1.19% on VSS (open) | `make signoff` |
+| netlist against the RTL | equal | partition passes; top `equiv` passes, `rtl` finds 632 of 8,032 registers unproved or different (open, a `tool:` row: it passes on the top before the scan stitch) | `make signoff`, `make check-rtl-stitch` |
+| static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.83%; top 1.62% (VDD) and 1.56% (VSS); the partition on the gradient credit repair read 1.19% on VSS at commit d49da5c and 0.77% at commit 88c7d20 | `make signoff` |
 | power | none given | partition 87.10 mW; unit 735.1 mW | `make signoff` |
 | partition outline | about 1.3:1, at most 35,800 um2 | 214.704 x 166.32 um (35,710 um2), pins on the south edge on M5 | `make signoff` |
 | unit outline and channels | at most 312,000 um2, channels at most 10 um | 310,351 um2; spine 9.96 um, channels 9.99 um | `make signoff`, floorplan check in `make unit-checks` |
