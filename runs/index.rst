@@ -484,6 +484,39 @@ runs that decided something are beside this file.
      - 106 (router, 96 M6 shorts)
      - 470,802 cells with fill
      - ``top_route.rst``
+   * - ``wgu_partition``
+     - gradient credit repair (``make signoff`` at commit d49da5c), finishing step; sign-off fails
+       only the VSS drop (1.19%)
+     - finishing
+     - +11.3
+     - 0.0
+     - +10.7
+     - n/a
+     - 0 (router)
+     - 72,878 cells before the ECO
+     - ``partition_route.rst``
+   * - ``wgu_partition``
+     - cell grid inside the macro halo (``make views THREADS=12`` and ``make signoff-partition``,
+       commit 88c7d20), finishing step; sign-off fails setup (-23.7 ps) and routing (1 marker)
+     - finishing
+     - -29.1
+     - -0.0
+     - +10.1
+     - n/a
+     - 1 (router, M2 spacing)
+     - 72,825 cells before the ECO
+     - ``partition_route.rst``
+   * - ``wgu_top``
+     - study with a 50 ps hold margin at the data ports, on the views of the partition of commit
+       d49da5c, three threads, global route and its repair
+     - global route
+     - -50.0 (estimated wires)
+     - -0.6
+     - -110.0
+     - 2,597
+     - n/a
+     - 40,947 cells
+     - ``top_route.rst``
 
 The function runs (bench, coverage and mutants at both levels) are recorded in
 ``function.rst``, the cell counts of both levels in ``synthesis.rst``, and the four-state reset
